@@ -1,0 +1,169 @@
+====================
+che interface
+====================
+
+This page gives everything that is seen at the ports and registers of
+``che``, fully enough to verify the block from its pins. The function behind
+it is in the specification (``doc/specification.rst``).
+
+Ports
+=====
+
+All ``car_`` and ``est_`` ports are on clk, the ``reg_`` ports on reg_clk.
+Signed values are two's complement.
+
+=====  ====================================  =====  ===  =========================================
+edge   port                                  width  dir  meaning
+=====  ====================================  =====  ===  =========================================
+west   ``car_valid``                         1      in   a carrier pair is on the bus
+west   ``car_index``                         14     in   index of the even carrier of the pair
+west   ``car_symbol``                        8      in   symbol number, +1 per symbol, modulo 256
+west   ``car_impulse``                       1      in   impulse flag of the symbol (revision B)
+west   ``car_re0``, ``car_im0``              12     in   carrier ``car_index``, signed
+west   ``car_re1``, ``car_im1``              12     in   carrier ``car_index + 1``, signed
+east   ``est_valid``                         1      out  an estimate pair is on the bus
+east   ``est_index``, ``est_symbol``         14, 8  out  index and symbol number of the pair
+east   ``est_re0``, ``est_im0``,             16     out  sum of both transmitters' estimates
+       ``est_re1``, ``est_im1``
+east   ``est_tx1_re0`` ... ``est_tx1_im1``   16     out  transmitter 1 estimate (4 ports)
+east   ``est_tx2_re0`` ... ``est_tx2_im1``   16     out  transmitter 2 estimate (4 ports)
+east   ``est_weight0``, ``est_weight1``      3      out  noise weight, 0 means unusable
+south  ``clk``                               1      in   main clock, 125 MHz
+south  ``rst_n``                             1      in   clk-domain reset, active low
+south  ``reg_clk``                           1      in   register clock, 50 MHz
+south  ``reg_rst_n``                         1      in   reg_clk-domain reset, active low
+south  ``reg_req``, ``reg_write``            1, 1   in   request and direction (1 = write)
+south  ``reg_addr``, ``reg_wdata``           10, 16 in   register address and write data
+south  ``reg_ack``, ``reg_rdata``            1, 16  out  acknowledge and read data
+south  ``test_mode``, ``scan_en``            1, 1   in   test mode and scan enable
+south  ``scan_in``, ``scan_out``             16, 16 in,  scan chains 0 to 15
+                                                    out
+=====  ====================================  =====  ===  =========================================
+
+Outside a valid output cycle, ``est_valid`` is 0 and every other ``est_``
+port is 0. Before scan insertion ``scan_out`` is driven low.
+
+Carrier bus
+===========
+
+``car_impulse`` is read by revision B only, at carrier 0. The sideband and
+data are sampled on every rising clk edge with ``car_valid`` high. The rules
+for accepted, dropped and abandoned pairs, and the cycle in which each output
+pair appears, are in the specification under Carrier stream and Output
+timing. In short, with ``car_valid`` steady each output pair leaves a fixed
+A + 9 cycles after its input pair, A = ceil(N Dx / 4).
+
+Register port
+=============
+
+The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
+``reg_req``, holds them until it sees ``reg_ack`` high, then lowers
+``reg_req``. The block lowers ``reg_ack`` after it samples ``reg_req`` low.
+``reg_rdata`` is valid while ``reg_ack`` is high after a read. The next
+request may be raised once ``reg_ack`` is low. With both clocks running and
+no reset, ``reg_ack`` rises within 8 reg_clk cycles of ``reg_req``, and a
+COMMIT that waits for a draining symbol within one symbol and its tail.
+
+Register map
+============
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
+ignore writes, and are acknowledged like any other.
+
+=============  ==========  ===  ========  ================================================
+address        name        acc  reset     fields
+=============  ==========  ===  ========  ================================================
+0x000          CTRL        RW   0x0000    [0] run
+0x001          PATTERN     RW   0x0010    [2:0] Dx code, [3] Dy, [4] FFT size
+0x002          BLEND       RW   0x0042    [2:0] a, [6:4] b
+0x003          BOOST       RW   0x0800    [15:0] g, unsigned
+0x004          NSHIFT      RW   0x0000    [3:0] noise shift
+0x005          PN_SEED     RW   0x0000    [15:0] seed of the symbol-level sequence
+0x008 - 0x00E  THRESH0-6   RW   0x0000    [7:0] weight thresholds on P
+0x010 + t      STAGE_t     RW   0x0000    [11:0] tap t of the staging row, t < N
+0x020          COMMIT      RW   0x0000    [4:0] row; a write copies the staging row
+0x030          STATUS      R/C  0x0000    sticky flags, a 1 written clears that flag
+0x031          INFO        R    N         [3:0] N, [7:4] L0 (9)
+0x100 + 16r+t  TABLE       R    0x0000    tap t of row r (r <= 16, t < N), sign-extended
+=============  ==========  ===  ========  ================================================
+
+Dx code 0 to 7 selects Dx = 3, 4, 6, 8, 12, 16, 24, 32. Dy = 2 for bit 3 = 0
+and 4 for 1. FFT size is 8K for bit 4 = 0 and 16K for 1. Signed fields read
+back sign-extended to 16 bits, and unused bits read 0. A COMMIT of a row above
+16 is acknowledged without a copy. COMMIT reads back the last row written to
+it.
+
+STATUS bits: [0] order (a symbol broken by an unexpected index), [1] jump
+(``car_symbol`` not previous + 1 at a carrier 0), [2] overflow (a write
+buffer full, unreachable by design), [3] drop (an output pair lost under the
+output-slot rule), [4] reject (COMMIT while CTRL.run = 1). Bit [8] busy reads
+1 while a running symbol is in flight, and ignores writes.
+
+When register writes take effect
+--------------------------------
+
+CTRL.run and PATTERN are latched at every accepted carrier 0 and act from that
+symbol on. BLEND, BOOST, NSHIFT and THRESH act from the clk cycle after the
+write. A write that lands while a running symbol is in flight therefore acts
+on its carriers from an arbitrary point, since the crossing between the clocks
+fixes no cycle. The host changes them between symbols. PN_SEED is read at each
+restart.
+
+Where requests meet
+===================
+
+==========================================  ======================================================
+case                                        outcome
+==========================================  ======================================================
+register write in the cycle of a carrier 0  the latched registers take the value from before the
+                                            write. The write acts from the next carrier 0.
+COMMIT while CTRL.run = 1                   acknowledged at once, no copy, STATUS.reject set
+COMMIT while CTRL.run = 0, symbol draining  acknowledged after the copy, once the tail has left
+COMMIT and a carrier 0 with run = 1         the commit is rejected if CTRL.run reads 1 when the
+                                            commit reaches the clk side. A commit that has started
+                                            its copy finishes before any later running symbol
+                                            starts, because CTRL.run can only change by another
+                                            register access.
+STATUS write of 1 and a new event           the event wins: the flag stays set
+in one cycle
+read and buffered write on one word         cannot happen (specification, Write schedule)
+read and write on one bank in one cycle     the read goes first, the write waits in the buffer
+tail of a symbol and new symbol trigger     older pair is output, newer pair is lost, STATUS.drop
+in one cycle
+restart in mid-symbol (unexpected index)    old symbol's untriggered pairs leave with zero values
+``rst_n`` during a register transfer        the clk side loses the access; ``reg_ack`` stays low
+                                            until the clk domain is out of reset, then the request
+                                            is served. If ``reg_ack`` was already high, the
+                                            transfer completes with the data already captured.
+``reg_rst_n`` during a register transfer    the reg_clk side returns to IDLE and ``reg_ack`` is
+                                            low. A write that the clk side has already performed
+                                            stays done. A request still held by the host is
+                                            served again after the reset, with the address and
+                                            data loaded afresh.
+``rst_n`` and ``reg_rst_n`` together        both domains reset, no transfer in flight afterwards
+request raised during ``reg_rst_n``         not seen by the clk side; served after the reset
+carriers during ``rst_n``                   ignored; the first accepted pair is a carrier 0 at or
+                                            after the third clk edge after ``rst_n`` rises
+==========================================  ======================================================
+
+Resets
+======
+
+=============  =================  ====================================================
+reset          minimum length     what a reset of this domain alone does
+=============  =================  ====================================================
+``rst_n``      60 ns (func),      clears the estimator, the registers (to the values
+               120 ns (shift)     above) and STATUS. Stores are not cleared. The
+                                  reg_clk side keeps running, holds ``reg_ack`` low
+                                  until the clk domain is out of reset, then serves
+                                  the pending request.
+``reg_rst_n``  60 ns (func),      clears the register port's request flop and
+               120 ns (shift)     handshake state. The estimator, the registers and
+                                  the carrier stream keep running.
+=============  =================  ====================================================
+
+The minimum length is three cycles of the slower clock, which covers both
+synchronizer stages of both clocks. The first carrier pair accepted after
+``rst_n`` is a carrier 0 sampled at the third rising clk edge after the
+release or later, and the first request is sampled at the third rising
+reg_clk edge after ``reg_rst_n`` rises.

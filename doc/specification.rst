@@ -1,0 +1,488 @@
+==========================================
+kassel-che channel estimator specification
+==========================================
+
+The block ``che`` estimates the channel of both transmitters of a two-site
+ATSC 3.0 MISO single-frequency network. For every carrier of every symbol it
+gives one estimate per transmitter, their sum, and a noise weight for the
+equalizer. It is one flat IHP SG13G2 block clocked at 125 MHz, with fifteen
+RM_IHPSG13_1P_512x64_c2_bm_bist macros.
+
+Transmitter 1 is the site without the sign code and transmitter 2 the site
+with it. The ports and registers are listed in the interface description
+(``doc/interface.rst``). This document gives the function, the timing of
+every output and memory access, and the physical plan.
+
+Carrier stream
+==============
+
+The FFT delivers two carriers per clk cycle while ``car_valid`` is high. A
+pair holds carriers ``car_index`` (even) and ``car_index + 1``. A 16K symbol
+has carriers 0 to 13,824 and an 8K symbol carriers 0 to 6,912, so a symbol
+has M = 6,913 or 3,457 pairs, and the last pair holds one carrier. The second
+slot of the last pair is ignored on input and driven to zero on output.
+``car_valid`` may be low for any number of cycles inside a symbol, and the
+next symbol may start in the cycle after the last pair of the previous one.
+
+A pair is *accepted* when its index is the one expected. After reset, and
+after the last pair of a symbol, only index 0 is expected. Inside a symbol
+the index after i is i + 2. Every accepted pair produces exactly one output
+pair, except in the single case of the output-slot rule below.
+
+An unexpected index breaks the symbol in progress. The symbol is abandoned in
+that cycle and STATUS.order is set. If the unexpected index is 0 the pair is
+accepted and starts a new symbol. Otherwise the pair, and every later pair up
+to the next index 0, is dropped with no output. Pairs dropped while no symbol
+is in progress (after reset, or after an abandoned symbol) do not set
+STATUS.order.
+
+Pilots
+======
+
+The pattern SPDx_Dy is set by the PATTERN register, with Dx in {3, 4, 6, 8,
+12, 16, 24, 32} and Dy in {2, 4}. Carrier k is *pilot-bearing* when
+k mod Dx = 0, and its pilot index is p = k / Dx. It carries a pilot in the
+symbol with symbol number l (``car_symbol``) when p mod Dy = l mod Dy. Every
+supported Dx divides 6,912, so the last carrier of a symbol is always
+pilot-bearing, with index p_last = 13,824 / Dx (16K) or 6,912 / Dx (8K). A 16K
+symbol at Dx = 3 has 4,609 pilot-bearing carriers, which sizes every store.
+Since Dx is at least 3, a pair holds at most one pilot-bearing carrier.
+Continual and edge pilots are treated as data.
+
+Reference sign
+--------------
+
+The pilot sign is regenerated as in ATSC A/322, Physical Layer Protocol,
+section on the reference sequence, from a carrier-level sequence w and a
+symbol-level sequence v. In this block both are defined as follows.
+
+* w_k for carrier k: x_0 to x_10 are 1 and x_(i+11) = x_(i+2) xor x_i
+  (polynomial x^11 + x^2 + 1), and w_k = x_k. The sequence restarts at carrier
+  0 of every symbol.
+* v_n for the n-th symbol since the last restart (n = 0, 1, ...): y_0 to y_15
+  are bits 0 to 15 of PN_SEED and y_(j+16) = y_(j+5) xor y_(j+3) xor y_(j+2)
+  xor y_j (polynomial x^16 + x^5 + x^3 + x^2 + 1), and v_n = y_n.
+
+The sign bit of pilot-bearing carrier k in symbol n is s = w_k xor v_n. The
+sign-removed value of the 12-bit input x (I and Q alike) is r = x for s = 0
+and r = -x for s = 1, where -(-2048) saturates to 2047.
+
+Despreading
+-----------
+
+Transmitter 2 applies the sign code c = +1 when floor(l / Dy) is even and
+c = -1 when it is odd, with l = ``car_symbol``. Because 256 / Dy is even, c
+runs on without a break where ``car_symbol`` wraps from 255 to 0.
+
+When a pilot carrier has a *valid pair* (see the start-up rules), r_prev is
+the sign-removed pilot that the same carrier carried Dy symbols earlier, and
+r_cur the present one. With g the unsigned 16-bit BOOST register::
+
+    s1 = r_prev + r_cur                      (13 bits)
+    s2 = c * (r_cur - r_prev)                (13 bits)
+    D1 = sat16((s1 * g + 2048) >> 12)
+    D2 = sat16((s2 * g + 2048) >> 12)
+
+Here and below ``>>`` is an arithmetic shift (rounding toward minus
+infinity), and satN saturates to the N-bit signed range. g = 2,048 gives
+D1 = (r_prev + r_cur) / 2, so BOOST holds 2,048 times the reciprocal of the
+pilot boost, times any gain wanted.
+
+Time interpolation
+------------------
+
+Lane i (i = 1, 2) keeps, for every pilot-bearing carrier p, the last estimate
+H_i[p] (16-bit I and Q). When carrier p carries a pilot with a valid pair,
+with a = BLEND.a::
+
+    e_i   = D_i - H_i[p]                     (17 bits, before the update)
+    H_i[p] = H_i[p] + (e_i >> a)             (blend)
+
+or H_i[p] = D_i in the first-estimate phase. The new value is written back.
+Otherwise H_i[p] is held. The blend result always lies between the old value
+and D_i, so it needs no saturation.
+
+Noise power
+-----------
+
+Each pilot-bearing carrier also has a noise power P[p] (8 bits, unsigned).
+When carrier p carries a pilot with a valid pair, with e' = sat12(e)
+applied to each of the four components of e_1 and e_2::
+
+    q = min(255, (e'1re^2 + e'1im^2 + e'2re^2 + e'2im^2) >> NSHIFT)
+
+In the noise-set phase P[p] = q. In the noise-blend phase, with b = BLEND.b::
+
+    P[p] = P[p] + ((q - P[p] + u) >> b)
+
+where u is the value of the low b bits of the dither register before its
+step (u = 0 for b = 0). The dither adds an unbiased fraction, so P settles on
+the mean of q rather than up to 2^b - 1 below it, with no wider storage. The
+result always stays between the old P and q.
+
+The dither register is 16 bits, z, set to 0xACE1 at every restart. It steps
+once for every blend update of P, in carrier order:
+z = {z[14:0], z[15] xor z[13] xor z[12] xor z[10]}.
+
+Frequency interpolation
+-----------------------
+
+N, the frequency-interpolator length, is a build parameter (even, 4 to 12).
+Carrier k lies in band b = floor(k / Dx) at phase phi = k mod Dx. Its window is
+the N pilot-bearing carriers b - N/2 + 1 to b + N/2, and tap t (0 to N - 1)
+takes H[b - N/2 + 1 + t]. A pilot index below 0 reads H[0] and one above
+p_last reads H[p_last] (edge repetition). H here is the value after this
+symbol's time interpolation.
+
+The coefficient table has rows 0 to 16 of N signed 12-bit taps each. For
+2 phi <= Dx the taps are row phi, c_t = ROW[phi][t]. For 2 phi > Dx they are
+row Dx - phi reversed, c_t = ROW[Dx - phi][N - 1 - t]. The host loads rows 0
+to floor(Dx/2) for the pattern in use::
+
+    est_i = sat16((sum over t of c_t * H_i[tap t] + 512) >> 10)
+
+for I and Q alike, so a tap of 1,024 is a weight of one.
+
+Combiner and weight
+-------------------
+
+The block outputs est_tx1 = est_1, est_tx2 = est_2 and the sum
+sat16(est_1 + est_2) for both carriers of the pair. The weight of carrier k
+uses P of its nearest pilot-bearing carrier, p_near = floor((k + ceil(Dx/2)
+- 1) / Dx), where a tie goes to the lower one. P here is the value after this
+symbol's update. The weight is the number of the seven registers THRESH0 to
+THRESH6 that P is strictly below (0 to 7). Weight 0 marks a carrier as
+unusable.
+
+Start-up, restart and run
+=========================
+
+The estimator *restarts* at an accepted carrier 0 when any of these holds:
+
+* it is the first symbol after ``rst_n``,
+* the previous symbol was abandoned,
+* CTRL.run is 1 and the previous symbol ran with CTRL.run = 0,
+* the PATTERN register differs from the pattern of the previous symbol,
+* ``car_symbol`` is not the previous symbol's number plus 1 (modulo 256),
+  which also sets STATUS.jump.
+
+CTRL.run, PATTERN and the FFT size are latched at every carrier 0 and hold for
+the whole symbol, including its tail (see the output timing). Symbols are
+counted from the restart (n = 0, 1, ...). A symbol latched with CTRL.run = 0
+writes nothing to the stores and outputs zero estimates and weights, with
+``est_valid`` still following the input.
+
+The phases of a running symbol are:
+
+================  =================================================  ==============
+symbol n          stores                                             output
+================  =================================================  ==============
+0 to Dy - 1       raw pilot written, no valid pair, H and P held     zero
+Dy to 2 Dy - 1    first estimate H = D, e discarded, P held          zero
+2 Dy to 3 Dy - 1  H blended, noise set P = q                         estimates, weight 0
+3 Dy and later    H blended, P blended                               estimates and weights
+================  =================================================  ==============
+
+A pilot has a valid pair from symbol Dy on, since r_prev was then written in
+the same run. Every pilot-bearing carrier carries exactly one pilot in every
+Dy symbols, so by symbol 2 Dy every H was written since the restart, and by
+3 Dy every P. No output therefore depends on memory that was not written since
+the restart.
+
+The raw pilot r_cur is written for every pilot of a running symbol. The
+restart also sets the dither register to 0xACE1 and the symbol-level sequence
+to n = 0.
+
+Output timing
+=============
+
+The carriers of band b share one completing carrier, (b + N/2) Dx, the last
+one that their windows need. For an output pair j (carriers 2j and 2j + 1) the
+pair that arrives A = ceil(N Dx / 4) pairs later always holds or follows the
+completing carriers of both its carriers. Output pair j is therefore
+*triggered* by the arrival of accepted pair j + A of the same symbol, and it
+is on the ``est_`` pins L0 = 9 cycles after the trigger pair was on the
+``car_`` pins.
+
+After the last pair of a symbol (cycle t_last), the tail is triggered as if
+pairs kept arriving: pair M - A + i is triggered in cycle t_last + 1 + i for
+i = 0 to A - 1, whatever ``car_valid`` does. When a symbol is abandoned in
+cycle t_ab, its pairs not yet triggered are triggered one per cycle from
+t_ab on, with zero estimates and weights.
+
+With ``car_valid`` steady every estimate leaves a fixed A + L0 cycles after its
+own pair, so the equalizer can buffer every carrier for the same time.
+
+=====  ==================  =========================
+Dx     A (N = 10)          fixed delay A + L0 cycles
+=====  ==================  =========================
+3      8                   17
+4      10                  19
+6      15                  24
+8      20                  29
+12     30                  39
+16     40                  49
+24     60                  69
+32     80                  89
+=====  ==================  =========================
+
+Output-slot rule. The port carries one pair per cycle. A tail of the previous
+symbol and the new symbol can only be triggered in the same cycle when the new
+symbol has a smaller A (a pattern change, which always restarts) and starts
+fewer than A_old - A_new cycles after the old one ended. In that cycle the
+older pair is output and the newer one is not, and STATUS.drop is set. Only
+pairs of the restart symbol are lost this way, and their estimates are zero.
+
+Pipeline
+--------
+
+=======  ========================  ===========================================
+cycle    stage                     work
+=======  ========================  ===========================================
+1        input register            carrier pair and sideband
+2        despread                  sign removal, pair sum and difference
+3        boost scaling             D_1, D_2
+4        time interpolation        transport to the lanes, blend, history write
+5        window                    shift into the window, select coefficients
+6        product                   c_t H products registered
+7, 8     adder tree                two adder stages, rounding and saturation
+9        combiner and output       sum, weight, ``est_*`` registers
+=======  ========================  ===========================================
+
+The noise power of a pilot is computed in cycles 5 and 6 and written to the
+pilot store in cycle 6.
+
+Latency against the 16-cycle budget
+-----------------------------------
+
+The equalizer's buffer is sized for 16 cycles from the carrier that completes
+an estimate's interpolation window to the estimate leaving the block. We read
+that budget as L0, from the completing carrier to the *first* estimate of its
+band. For even Dx the trigger pair is the pair of the completing carrier, so
+L0 = 9. For Dx = 3 a band can start in the second slot of a pair, and then the
+trigger is one pair later, so L0 is 9 or 10. The bench reports the largest L0
+as FIGURE latency_cycles.
+
+No design at two carriers per cycle can bring every estimate of a band out
+within 16 cycles of its completing carrier. The band's Dx carriers leave over
+Dx / 2 cycles after the first one, so the last estimate of a band leaves
+L0 + ceil(Dx/2) - 1 cycles after the completing carrier. Past the last carrier
+of a symbol the last N/2 bands are all completed by that carrier. The literal
+per-estimate figure is therefore:
+
+==========  =====================================  ===========================
+pattern     worst estimate inside a symbol          symbol tail (last estimate)
+==========  =====================================  ===========================
+Dx = 3      11                                      A + L0 = 17
+Dx = 4      10                                      19
+Dx = 6      11                                      24
+Dx = 8      12                                      29
+Dx = 12     14                                      39
+Dx = 16     16                                      49
+Dx = 24     20                                      69
+Dx = 32     24                                      89
+==========  =====================================  ===========================
+
+The literal figure passes 16 inside a symbol for Dx = 24 and 32, and in the
+symbol tail for every pattern. The bench prints this figure beside L0.
+
+Memories
+========
+
+Three stores of five macros each hold one 32-bit entry per pilot-bearing
+carrier, two entries to a 64-bit word.
+
+====================  ======================  =========================================  ======
+store                 instance                entry (bits 31 to 0)                        macros
+====================  ======================  =========================================  ======
+pilot store           ``u_pex.u_store``       P [31:24], raw Q [23:12], raw I [11:0]      5
+history, transmitter  ``u_lane1.u_store``     H_1 Q [31:16], H_1 I [15:0]                 5
+1
+history, transmitter  ``u_lane2.u_store``     H_2 Q [31:16], H_2 I [15:0]                 5
+2
+====================  ======================  =========================================  ======
+
+Pilot-bearing carrier p lives in word w = p / 2, bits 32 (p mod 2) upward.
+Word w is in bank w / 512 at row w mod 512, so the 2,305 words of the sizing
+case use banks 0 to 4, and a symbol sweeps the banks in order. The wrapper
+ties the BIST pins inactive and A_DLY to 1, and registers A_DOUT in flops
+beside the macro with no logic between. These flops follow the macro's
+output, which holds the last word read.
+
+Read schedule
+-------------
+
+All three stores read the same words in the same cycles. Let cycle c be the
+cycle in which the first carrier of word w is in the input register (stage 1).
+
+* In cycle c the store reads word w + 1.
+* When w + 1 is the last word (w_last = p_last / 2), the store reads word 0 of
+  the next symbol in cycle c instead, and the last word in cycle c + 1. Word 0
+  is taken into a word-0 register from the read bus in cycle c + 2.
+* At the first carrier of word w (stage 1) a current-word register per store
+  takes word w from the read bus, or from the word-0 register at carrier 0.
+
+The read data is on the read bus two cycles after the read. Since the first
+carriers of two words are at least Dx >= 3 cycles apart, the current-word
+register never waits, whatever the gaps in ``car_valid``, and the A_DOUT flops
+only ever hold the next word. Reading word 0 before the last word lets carrier
+0 of the next symbol arrive in the cycle right after the last pair. For
+Dx >= 16 (16K) or Dx >= 8 (8K) both words are in bank 0, and this order keeps
+the last word in the A_DOUT flops after word 0 has been taken.
+
+Write schedule and bank arbiter
+-------------------------------
+
+History writes are half-words in cycle 4 of the pilot. Pilot store writes are
+half-words in cycle 6, with a field enable for P so that a write of the raw
+pilot alone leaves P unchanged. A store thus sees at most one write request a
+cycle. Every write request carries the symbol tag, the low bit of a count of
+accepted carrier 0s.
+
+Each store's arbiter takes at most one read and one write request a cycle. A
+read always gets its bank in the cycle requested. A write goes to its bank in
+the same cycle when the bank has no read and no older write is waiting.
+Otherwise it joins a two-entry write buffer of the store, which drains oldest
+first into a cycle in which the oldest entry's bank has no read. One write
+bus per store carries A_DIN and A_BM, so at most one write reaches the macros
+a cycle. The grant drives A_ADDR, A_MEN, A_WEN, A_REN, A_DIN and A_BM of all
+five banks in the cycle of the request and sets the buffer occupancy for the
+next cycle, so the loop has no register stage.
+
+No overflow. Reads come Dx >= 3 cycles apart, except the pair of reads at
+cycles c and c + 1 before the last word. Writes to one store come at least
+Dx Dy / 2 >= 3 cycles apart, since only every Dy-th pilot-bearing carrier
+carries a pilot. A write can therefore meet a read at most in one cycle, or in
+two consecutive cycles at the last word, and the buffer drains in the next
+cycle without a read. The buffer never holds more than one entry. A write
+that would find it full is dropped and sets STATUS.overflow, which no input
+can reach.
+
+No read meets a buffered write to the same word. The store reads word w + 1
+while the writes in flight are to words w and w - 1, and word 0 is read near
+the end of a symbol, thousands of cycles after its pilots were written. After
+an abandoned symbol the new symbol restarts, and its first Dy symbols use no
+read data. The store therefore has no bypass from the buffer to the read
+bus, and an assertion in ``che_store`` checks that no read meets a buffered
+write of the same word.
+
+Coefficients and commit
+=======================
+
+The host writes the N taps of a staging row and then writes COMMIT with a row
+number. The commit copies the staging row into that row of the table. It is
+carried out only while CTRL.run = 0 and no running symbol is in flight, so a
+window never mixes two coefficient sets. A COMMIT written while a running
+symbol is still draining is acknowledged once the copy is done. A COMMIT
+written while CTRL.run = 1 is acknowledged at once without a copy and sets
+STATUS.reject. A full set of 17 rows is therefore loaded with the estimator
+stopped, and takes 17 staging rounds.
+
+Register port, clocks and resets
+================================
+
+Registers live in the clk domain. The register port is a four-phase
+handshake on ``reg_clk``, and every port pin is registered on reg_clk beside
+the south edge. The request crosses into the clk domain through a two-flop
+synchronizer, and the acknowledge comes back the same way.
+
+reg_clk side, in order of a transfer:
+
+1. ``reg_req`` is sampled into a request flop (cleared by ``reg_rst_n``).
+2. In state IDLE, a sampled request with the returned acknowledge low loads
+   the address, write and data registers (no reset) and enters REQ, which
+   raises the forwarded request.
+3. In REQ, the synchronized acknowledge loads the read-data register (no
+   reset) and enters ACK, which drives ``reg_ack`` high.
+4. In ACK, a sampled request low enters DROP, which lowers the forwarded
+   request and ``reg_ack``.
+5. In DROP, the synchronized acknowledge low returns to IDLE.
+
+clk side: the synchronized request with the acknowledge low performs the
+access once and then raises the acknowledge, with the read data in a register
+of the clk domain (no reset). The acknowledge falls when the synchronized
+request falls. A COMMIT raises the acknowledge only after the copy.
+
+Because IDLE waits for the returned acknowledge to fall, a new request can
+never be acknowledged by the end of an old one.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is synchronized
+in its own domain by two flops, and in test mode (``test_mode`` = 1) it is
+taken straight from its pin.
+
+* ``rst_n`` clears the clk domain, including the registers. It also has a
+  synchronizer in the reg_clk domain, asserted asynchronously, that clears the
+  acknowledge synchronizer. ``reg_ack`` itself is only ever changed on a
+  reg_clk edge. A reset of the clk domain therefore drops the transfer in
+  flight, the port acknowledges nothing until the clk domain is out of reset,
+  and the dropped request is then served. The read-data registers are not
+  reset, so a host never sees ``reg_ack`` with cleared read data.
+* ``reg_rst_n`` clears the reg_clk domain (request flop, state and
+  acknowledge synchronizer). The clk side sees the forwarded request fall and
+  finishes the handshake on its own. The address and data registers are not
+  reset, so the clk side never sees a partly cleared access.
+
+A reset of one domain alone leaves the other running. Minimum length of each
+reset: three cycles of the slower of clk and reg_clk (60 ns in functional
+mode, 120 ns in shift mode). That covers the two synchronizer stages of both
+clocks and the acknowledge path. After ``rst_n`` rises, the internal clk reset
+is released after the second rising clk edge, and the first pair that can be
+accepted is the one sampled at the third edge. After ``reg_rst_n`` rises, the
+first request is sampled at the third rising reg_clk edge. An edge counts
+from the first one at least 1 ns after the reset pin rises.
+
+Clocks
+------
+
+=========  ==========  =======================================================
+clock      period      domain
+=========  ==========  =======================================================
+clk        8.0 ns      carriers, estimates, stores, registers
+reg_clk    20.0 ns     register port pins and handshake
+=========  ==========  =======================================================
+
+The two clocks are asynchronous. Every crossing runs flop to flop and is
+bounded by set_max_delay of one clk period (8 ns), with the hold check cut.
+The crossings are the forwarded request, the acknowledge, the address, write,
+data and read-data registers (held stable by the handshake) and the resets.
+
+Test
+----
+
+Full scan with sg13g2_sdfrbp cells in 16 chains. Chains 0 to 14 hold the clk
+flops and chain 15 the reg_clk flops, so no chain crosses a clock, and no chain
+ends on a synchronizer's first stage. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 40 ns. Clock gates
+(sg13g2_slgcp_1 behind ``che_clock_gate``) serve the coefficient table and
+the configuration registers, and each lane's interpolator pipeline, which
+idles between symbols. ``scan_en`` opens every gate.
+
+Revision B
+==========
+
+Revision B reads ``car_impulse``, sampled at carrier 0 and constant over a
+symbol. A flagged symbol's pilots still feed that symbol's output, but its
+history writes and P updates are suppressed. Its raw pilots are still
+written, so that the next pair of each carrier has an r_prev.
+
+* A pair whose r_prev or r_cur comes from a flagged symbol updates neither H
+  nor P. The H and P writes of symbol l are therefore suppressed when symbol
+  l or symbol l - Dy was flagged. Otherwise the impulse would reach the
+  histories one pilot later through D1 and D2.
+* A flagged symbol with n < 3 Dy restarts the estimator at the following
+  carrier 0, since suppressed first estimates or first noise powers would
+  otherwise leave memory unwritten since the restart.
+
+The history write of a pilot (cycle 4) and its P write (cycle 6) can serve
+different symbols at a symbol boundary, so each write gate picks its flags by
+the symbol tag that travels with the write. Revision B keeps the flags of the
+symbols in flight and the Dy before them in a few flops loaded at carrier 0,
+and gates the history write requests of both lanes and the pilot store's P
+field enable. Macros, pins and the clock tree stay as in revision A, and at
+most 200 instances are added or moved. Revision A places each write-request
+term as its own gate beside its arbiter, reserves placement room there, and
+builds the clock leaves beside those gates with six sinks or fewer, so that
+the new flops can join them within IHP's fanout limit of 8.
