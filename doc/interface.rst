@@ -61,8 +61,10 @@ The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
 ``reg_req``. The block lowers ``reg_ack`` after it samples ``reg_req`` low.
 ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The next
 request may be raised once ``reg_ack`` is low. With both clocks running and
-no reset, ``reg_ack`` rises within 8 reg_clk cycles of ``reg_req``, and a
-COMMIT that waits for a draining symbol within one symbol and its tail.
+no reset, ``reg_ack`` rises within 8 reg_clk cycles of ``reg_req`` (12 when a
+reset was released during the transfer), and falls within 3 reg_clk cycles of
+``reg_req`` falling. A COMMIT that waits for a draining symbol is acknowledged
+within one symbol and its tail.
 
 Register map
 ============
@@ -90,8 +92,9 @@ address        name        acc  reset     fields
 Dx code 0 to 7 selects Dx = 3, 4, 6, 8, 12, 16, 24, 32. Dy = 2 for bit 3 = 0
 and 4 for 1. FFT size is 8K for bit 4 = 0 and 16K for 1. Signed fields read
 back sign-extended to 16 bits, and unused bits read 0. A COMMIT of a row above
-16 is acknowledged without a copy. COMMIT reads back the last row written to
-it.
+16 is acknowledged without a copy, and is rejected like any other COMMIT
+while CTRL.run = 1. COMMIT reads back the last row written to it, rejected
+ones included.
 
 STATUS bits: [0] order (a symbol broken by an unexpected index), [1] jump
 (``car_symbol`` not previous + 1 at a carrier 0), [2] overflow (a write
@@ -131,12 +134,15 @@ read and write on one bank in one cycle     the read goes first, the write waits
 tail of a symbol and new symbol trigger     older pair is output, newer pair is lost, STATUS.drop
 in one cycle
 restart in mid-symbol (unexpected index)    old symbol's untriggered pairs leave with zero values
-``rst_n`` during a register transfer        the clk side loses the access; ``reg_ack`` stays low
-                                            until the clk domain is out of reset, then the request
-                                            is served. If ``reg_ack`` was already high, the
-                                            transfer completes with the data already captured.
+``rst_n`` during a register transfer        if ``reg_ack`` is high or ``reg_req`` already low when
+                                            the reset falls, the transfer completes as it was,
+                                            with the data already captured. Otherwise the clk side
+                                            loses the access, ``reg_ack`` stays low until the clk
+                                            domain is out of reset, and the request is then
+                                            served.
 ``reg_rst_n`` during a register transfer    the reg_clk side returns to IDLE and ``reg_ack`` is
-                                            low. A write that the clk side has already performed
+                                            low. If ``reg_req`` was already low the transfer is
+                                            done. A write that the clk side has already performed
                                             stays done. A request still held by the host is
                                             served again after the reset, with the address and
                                             data loaded afresh.

@@ -164,10 +164,13 @@ The estimator *restarts* at an accepted carrier 0 when any of these holds:
 * CTRL.run is 1 and the previous symbol ran with CTRL.run = 0,
 * the PATTERN register differs from the pattern of the previous symbol,
 * ``car_symbol`` is not the previous symbol's number plus 1 (modulo 256),
-  which also sets STATUS.jump.
+  which also sets STATUS.jump. The previous symbol may be an abandoned one.
+  The first symbol after ``rst_n`` has no previous symbol and sets no jump.
 
 CTRL.run, PATTERN and the FFT size are latched at every carrier 0 and hold for
-the whole symbol, including its tail (see the output timing). Symbols are
+the whole symbol, including its tail (see the output timing). So are
+``car_symbol``, which gives l and ``est_symbol`` for the whole symbol, and
+``car_impulse``. Later pairs' symbol numbers are not read. Symbols are
 counted from the restart (n = 0, 1, ...). A symbol latched with CTRL.run = 0
 writes nothing to the stores and outputs zero estimates and weights, with
 ``est_valid`` still following the input.
@@ -226,12 +229,14 @@ Dx     A (N = 10)          fixed delay A + L0 cycles
 32     80                  89
 =====  ==================  =========================
 
-Output-slot rule. The port carries one pair per cycle. A tail of the previous
-symbol and the new symbol can only be triggered in the same cycle when the new
-symbol has a smaller A (a pattern change, which always restarts) and starts
-fewer than A_old - A_new cycles after the old one ended. In that cycle the
-older pair is output and the newer one is not, and STATUS.drop is set. Only
-pairs of the restart symbol are lost this way, and their estimates are zero.
+Output-slot rule. The port carries one pair per cycle. When several pairs
+are triggered in one cycle, the pair of the oldest symbol is output and the
+others are not, and STATUS.drop is set. A meeting needs a restart while an
+older symbol's tail or abandonment flush is still leaving. The new symbol may
+have a smaller A (a pattern change, which always restarts) and start fewer
+than A_old - A_new cycles after the old one ended, or short symbols may be
+abandoned one after another so that their flushes meet each other or a tail.
+In every case the lost pairs carry zero estimates.
 
 Pipeline
 --------
@@ -240,8 +245,8 @@ Pipeline
 cycle    stage                     work
 =======  ========================  ===========================================
 1        input register            carrier pair and sideband
-2        despread                  sign removal, pair sum and difference
-3        boost scaling             D_1, D_2
+2        despread                  sign removal
+3        boost scaling             pair sum and difference, D_1, D_2
 4        time interpolation        transport to the lanes, blend, history write
 5        window                    shift into the window, select coefficients
 6        product                   c_t H products registered
@@ -319,6 +324,11 @@ cycle in which the first carrier of word w is in the input register (stage 1).
 * When w + 1 is the last word (w_last = p_last / 2), the store reads word 0 of
   the next symbol in cycle c instead, and the last word in cycle c + 1. Word 0
   is taken into a word-0 register from the read bus in cycle c + 2.
+* At the first carrier of the last word there is no read, since the symbol has
+  no further word.
+* A carrier 0 that abandons a symbol issues no read. The restarted symbol
+  uses no read data, and a write of the abandoned symbol to word 1 may still
+  be in the write buffer.
 * At the first carrier of word w (stage 1) a current-word register per store
   takes word w from the read bus, or from the word-0 register at carrier 0.
 
@@ -362,8 +372,8 @@ No read meets a buffered write to the same word. The store reads word w + 1
 while the writes in flight are to words w and w - 1, and word 0 is read near
 the end of a symbol, thousands of cycles after its pilots were written. After
 an abandoned symbol the new symbol restarts, and its first Dy symbols use no
-read data. The store therefore has no bypass from the buffer to the read
-bus, and an assertion in ``che_store`` checks that no read meets a buffered
+read data, and the abandoning carrier 0 issues no read. The store therefore
+has no bypass from the buffer to the read bus, and an assertion in ``che_store`` checks that no read meets a buffered
 write of the same word.
 
 Coefficients and commit

@@ -1,0 +1,848 @@
+#!/usr/bin/env python3
+"""Write the bench's stimulus and expected traces from the case definitions in tests/cases."""
+
+import argparse
+import os
+import sys
+from concurrent.futures import ProcessPoolExecutor
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import che_model as cm  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# host time per register transfer, in clk cycles at 8 ns, with margin
+TRANSFER_CYCLES = 30
+
+KIND_CODES = {"clk": 1, "reg": 2, "both": 3}
+
+IMMEDIATE = {cm.BLEND, cm.BOOST, cm.NSHIFT} | set(range(cm.THRESH0, cm.THRESH0 + 7))
+LATCHED = {cm.CTRL, cm.PATTERN, cm.PN_SEED}
+
+
+class CaseError(Exception):
+    pass
+
+
+def register_address(name, taps):
+    upper = name.upper()
+    fixed = {
+        "CTRL": cm.CTRL,
+        "PATTERN": cm.PATTERN,
+        "BLEND": cm.BLEND,
+        "BOOST": cm.BOOST,
+        "NSHIFT": cm.NSHIFT,
+        "PN_SEED": cm.PN_SEED,
+        "COMMIT": cm.COMMIT,
+        "STATUS": cm.STATUS,
+        "INFO": cm.INFO,
+    }
+    if upper in fixed:
+        return fixed[upper]
+    if upper.startswith("THRESH"):
+        return cm.THRESH0 + int(upper[6:])
+    if upper.startswith("STAGE"):
+        return cm.STAGE0 + int(upper[5:])
+    if upper.startswith("TABLE"):
+        row, tap = upper[5:].split(".")
+        return cm.TABLE0 + 16 * int(row) + int(tap)
+    return int(name, 0) & 0x3FF
+
+
+def pattern_value(text):
+    """SP3_2/16k or a number."""
+    if not text.upper().startswith("SP"):
+        return int(text, 0)
+    body, _, size = text.upper()[2:].partition("/")
+    dx, dy = (int(part) for part in body.split("_"))
+    value = cm.DX_BY_CODE.index(dx) | (8 if dy == 4 else 0)
+    if size in ("", "16K"):
+        value |= 16
+    elif size != "8K":
+        raise CaseError("unknown FFT size %s" % size)
+    return value
+
+
+def options(tokens):
+    result = {}
+    marks = []
+    for token in tokens:
+        key, _, value = token.partition("=")
+        if key == "mark":
+            marks.append(value)
+        else:
+            result[key] = value
+    return result, marks
+
+
+class Channel:
+    """Two transmitters, each a few paths with slowly turning phases, plus noise."""
+
+    def __init__(self, rng, settings):
+        self.rng = rng
+        self.amp = float(settings.get("amp", 600))
+        self.snr = float(settings.get("snr", 30))
+        self.boost = float(settings.get("boost", 1.4))
+        self.extreme = float(settings.get("extreme", 0.002))
+        self.turn = float(settings.get("turn", 0.02))
+        self.paths = []
+        spreads = (float(settings.get("spread1", 40)), float(settings.get("spread2", 90)))
+        for spread in spreads:
+            count = 3
+            delays = np.sort(rng.uniform(0, spread, count))
+            gains = rng.uniform(0.2, 1.0, count) * np.exp(1j * rng.uniform(0, 2 * np.pi, count))
+            gains /= np.sqrt(np.sum(np.abs(gains) ** 2)) / 0.7
+            speeds = rng.uniform(-1, 1, count) * self.turn
+            self.paths.append((delays, gains, speeds))
+        self.time = 0
+
+    def response(self, carriers, size):
+        result = []
+        for delays, gains, speeds in self.paths:
+            phase = np.exp(1j * speeds * self.time)
+            slope = np.exp(-2j * np.pi * np.outer(carriers, delays) / size)
+            result.append(slope @ (gains * phase))
+        return result
+
+    def symbol(self, pattern, number, signs):
+        """I/Q of carriers 0 to last (and one more for the spare slot) as 12-bit integers."""
+        count = pattern.last + 2
+        carriers = np.arange(count)
+        size = 16384 if pattern.fft16 else 8192
+        h1, h2 = self.response(carriers, size)
+        rng = self.rng
+        sigma = self.amp * 10 ** (-self.snr / 20)
+        code = 1 if (number // pattern.dy) % 2 == 0 else -1
+        qpsk = (rng.choice([-1, 1], count) + 1j * rng.choice([-1, 1], count)) / np.sqrt(2)
+        value = qpsk * (h1 + h2)
+        pilot = (carriers % pattern.dx == 0) & ((carriers // pattern.dx) % pattern.dy
+                                                 == number % pattern.dy)
+        pilot[pattern.last + 1:] = False
+        flip = 1 - 2 * signs[:count]
+        value[pilot] = (self.boost * (h1 + code * h2))[pilot] * flip[pilot]
+        noise = rng.normal(0, sigma, (2, count))
+        re = np.clip(np.round(self.amp * value.real + noise[0]), -2048, 2047).astype(int)
+        im = np.clip(np.round(self.amp * value.imag + noise[1]), -2048, 2047).astype(int)
+        for part in (re, im):
+            hits = pilot & (rng.random(count) < self.extreme)
+            part[hits] = -2048
+        # the spare slot of the last pair carries anything
+        re[pattern.last + 1] = rng.integers(-2048, 2048)
+        im[pattern.last + 1] = rng.integers(-2048, 2048)
+        self.time += 1
+        return re.tolist(), im.tolist()
+
+
+def coefficient_row(kind, phase, dx, taps, rng):
+    if kind == "zero":
+        return [0] * taps
+    if kind == "random":
+        return [int(v) for v in rng.integers(-2048, 2048, taps)]
+    if kind == "unit":
+        row = [0] * taps
+        row[taps // 2 - 1] = 1024
+        return row
+    if kind != "sinc":
+        raise CaseError("unknown coefficient set %s" % kind)
+    fraction = phase / dx
+    offsets = np.arange(taps) - (taps // 2 - 1) - fraction
+    window = np.cos(np.pi * offsets / (taps + 1)) ** 2
+    ideal = np.sinc(offsets) * window
+    ideal *= 1024 / ideal.sum()
+    row = [int(round(v)) for v in ideal]
+    row[int(np.argmax(ideal))] += 1024 - sum(row)
+    return [max(-2048, min(2047, v)) for v in row]
+
+
+class Window:
+    """A host segment that runs while the carrier stream goes on."""
+
+    def __init__(self, event, start, reads, writes, deadline, transfers, status_write, held):
+        self.event = event
+        self.held = held
+        self.start = start
+        self.reads = reads
+        self.writes = writes
+        self.deadline = deadline
+        self.transfers = transfers
+        self.status_write = status_write
+        self.status = None
+
+
+class Case:
+    def __init__(self, path, taps):
+        self.path = path
+        self.name = os.path.splitext(os.path.basename(path))[0]
+        self.taps = taps
+        self.model = cm.CheModel(taps)
+        self.car = []
+        self.host = []
+        self.idle_run = 0
+        self.marker = 0
+        self.event = 0
+        self.windows = []
+        self.mark_ops = {}
+        self.number = 0
+        self.rng = np.random.default_rng(1)
+        self.channel = None
+        self.channel_settings = {}
+        self.open_symbol = None
+        self.pending_hold = []
+        self.drain_waits = 0
+        self.car_resets = 0
+        self.stats = {"cycles": 0, "pairs": 0, "outputs": 0, "transfers": 0}
+        self.impulse_mode = "random"
+
+    # trace writing
+
+    def car_line(self, text):
+        self.flush_idle()
+        self.car.append(text)
+
+    def flush_idle(self):
+        if self.idle_run == 1:
+            self.car.append("g -")
+        elif self.idle_run:
+            self.car.append("z %d" % self.idle_run)
+        self.idle_run = 0
+
+    def cycle(self, pair=None, flag=None):
+        """One clk cycle: pair is (index, number, impulse, data) or None for a gap."""
+        model = self.model
+        if pair is not None:
+            index = pair[0]
+            if index == 0 and model.hold == 0:
+                self.before_carrier0()
+        for window in self.windows:
+            self.check_window(window)
+        if pair is None:
+            out = model.step()
+        else:
+            out = model.step(True, *pair)
+            self.stats["pairs"] += 1
+        self.stats["cycles"] += 1
+        if out is None:
+            spec = "-"
+        else:
+            self.stats["outputs"] += 1
+            if out.is_zero():
+                spec = "y %x %x" % (out.index, out.symbol)
+            else:
+                spec = "o %x %x %x %x %s" % (out.index, out.symbol, out.weight0, out.weight1,
+                                            " ".join("%x" % v for v in out.values))
+        if pair is None and spec == "-" and flag is None:
+            self.idle_run += 1
+        else:
+            if flag is not None:
+                self.car_line(flag)
+            if pair is None:
+                self.car_line("g " + spec)
+            else:
+                index, number, impulse, data = pair
+                self.car_line("p %x %x %x %s %s" % (index, number, impulse,
+                                                   " ".join("%x" % (v & 0xFFF) for v in data), spec))
+        if self.drain_waits and model.pending_commit is None:
+            self.drain_waits -= 1
+            self.car_line("c")
+
+    def emit_marker(self):
+        self.marker += 1
+        self.car_line("m %d" % self.marker)
+        return self.marker
+
+    # host segments
+
+    def close_window(self, window):
+        needed = window.start + TRANSFER_CYCLES * window.transfers + 10
+        if self.model.cycle < needed:
+            raise CaseError("host segment %d has %d cycles before its deadline, needs %d"
+                            % (window.event, self.model.cycle - window.start,
+                               needed - window.start))
+        self.car_line("d %d" % window.event)
+        self.windows.remove(window)
+
+    def before_carrier0(self):
+        for window in list(self.windows):
+            if window.deadline == "c0":
+                self.close_window(window)
+            elif window.writes & LATCHED:
+                raise CaseError("a latched register write of host segment %d may land around a "
+                                "carrier 0" % window.event)
+
+    def check_window(self, window):
+        model = self.model
+        for addr, value, mask in window.reads:
+            if model.reg_read(addr) & mask != value & mask:
+                raise CaseError("register 0x%03x changes under a read of host segment %d at cycle %d"
+                                % (addr, window.event, model.cycle))
+        if window.writes & IMMEDIATE and model.busy():
+            raise CaseError("host segment %d writes an immediate register while a running symbol "
+                            "is in flight" % window.event)
+        if window.status_write:
+            if window.status is None:
+                window.status = model.status
+            elif model.status != window.status:
+                raise CaseError("STATUS event under the STATUS write of host segment %d"
+                                % window.event)
+
+    def close_windows(self):
+        self.windows = []
+
+    def host_segment(self, ops, mark_name=None, deadline="quiet"):
+        """Run host operations: at a quiet point, or after a carrier marker while traffic goes on."""
+        model = self.model
+        if mark_name is None:
+            while not model.idle_outputs():
+                self.cycle()
+            if model.pending_commit is not None:
+                raise CaseError("a commit waits for a symbol that the stream has stopped")
+            self.close_windows()
+        marker = self.emit_marker()
+        self.host.append("s %d" % marker)
+        reads = []
+        writes = set()
+        transfers = 0
+        self.after_drain = False
+        holds = sum(1 for op in ops if op[0] == "hold")
+        if holds and holds != len(ops):
+            raise CaseError("a held transfer needs a host segment of its own")
+        for op in ops:
+            if self.after_drain:
+                raise CaseError("operations after a draining commit belong in a later segment")
+            transfers += self.host_op(op, reads, writes, quiet=mark_name is None)
+        if writes & IMMEDIATE and model.busy():
+            raise CaseError("a host segment writes an immediate register while a running "
+                            "symbol is in flight")
+        self.event += 1
+        self.host.append("g %d" % self.event)
+        if mark_name is None:
+            self.car_line("w %d" % self.event)
+        else:
+            window = Window(self.event, model.cycle, reads, writes, deadline, transfers,
+                            cm.STATUS in writes, holds > 0)
+            self.windows.append(window)
+
+    def host_op(self, op, reads, writes, quiet):
+        """Emit one host operation and apply it to the model; returns the transfer count."""
+        model = self.model
+        kind = op[0]
+        taps = self.taps
+        if kind == "write" or kind == "clear":
+            if kind == "clear":
+                addr, value = cm.STATUS, 0x1F
+            else:
+                addr = register_address(op[1], taps)
+                value = pattern_value(op[2]) if addr == cm.PATTERN else int(op[2], 0)
+            return self.write(addr, value, writes)
+        if kind == "run":
+            return self.write(cm.CTRL, int(op[1], 0), writes)
+        if kind == "read":
+            addr = register_address(op[1], taps)
+            mask = int(op[2], 0) if len(op) > 2 else 0xFFFF
+            value = model.reg_read(addr)
+            self.host.append("r %x %x %x" % (addr, value, mask))
+            reads.append((addr, value, mask))
+            return 1
+        if kind == "rw":
+            addr = register_address(op[1], taps)
+            count = 0
+            for value in op[2:]:
+                count += self.write(addr, int(value, 0), writes)
+                count += self.host_op(("read", op[1]), reads, writes, quiet)
+            return count
+        if kind == "readall":
+            count = 0
+            for addr in self.mapped():
+                count += self.host_op(("read", "0x%x" % addr), reads, writes, quiet)
+            return count
+        if kind == "scan":
+            count = 0
+            mapped = set(self.mapped())
+            if op[1] == "read":
+                for addr in range(1024):
+                    count += self.host_op(("read", "0x%x" % addr), reads, writes, quiet)
+            else:
+                value = int(op[2], 0)
+                for addr in range(1024):
+                    if addr not in mapped:
+                        count += self.write(addr, value, writes)
+            return count
+        if kind == "commit":
+            return self.write(cm.COMMIT, int(op[1], 0), writes, drain="drain" in op[2:])
+        if kind == "coef":
+            settings, _ = options(op[2:])
+            pattern = model.pattern()
+            rows = settings.get("rows")
+            if rows is None:
+                first, last = 0, pattern.dx // 2
+            else:
+                first, _, last = rows.partition("-")
+                first = int(first)
+                last = int(last or first)
+            count = 0
+            for row in range(first, last + 1):
+                taps_row = coefficient_row(op[1], row, pattern.dx, taps, self.rng)
+                for t, coef in enumerate(taps_row):
+                    count += self.write(cm.STAGE0 + t, coef & 0xFFFF, writes)
+                count += self.write(cm.COMMIT, row, writes)
+            return count
+        if kind == "config":
+            settings, _ = options(op[1:])
+            order = ["pattern", "blend", "boost", "nshift", "seed", "thresh"]
+            count = 0
+            for key in order:
+                if key not in settings:
+                    continue
+                value = settings[key]
+                if key == "pattern":
+                    count += self.write(cm.PATTERN, pattern_value(value), writes)
+                elif key == "thresh":
+                    for i, level in enumerate(value.split(",")):
+                        count += self.write(cm.THRESH0 + i, int(level, 0), writes)
+                elif key == "boost" and value == "auto":
+                    g = int(round(2048 / self.channel.boost))
+                    count += self.write(cm.BOOST, g, writes)
+                else:
+                    addr = {"blend": cm.BLEND, "boost": cm.BOOST, "nshift": cm.NSHIFT,
+                            "seed": cm.PN_SEED}[key]
+                    count += self.write(addr, int(value, 0), writes)
+            unknown = set(settings) - set(order)
+            if unknown:
+                raise CaseError("unknown config keys %s" % sorted(unknown))
+            return count
+        if kind == "pause":
+            self.host.append("i %d" % int(op[1]))
+            return int(op[1]) // 8 + 1
+        if kind == "xfer":
+            return self.xfer(op[1], int(op[2]), op[3], op[4], op[5] if len(op) > 5 else None,
+                             writes, quiet)
+        if kind == "xsweep":
+            # xsweep KIND K0 K1 REG VALUE REG2 VALUE2: for every k, a write of REG and a read of
+            # REG2 (written plainly first), each with its reset k reg_clk cycles after the request
+            count = 0
+            for k in range(int(op[2]), int(op[3]) + 1):
+                count += self.xfer(op[1], k, op[4], "write", op[5], writes, quiet)
+                count += self.write(register_address(op[6], taps), int(op[7], 0), writes)
+                count += self.xfer(op[1], k, op[6], "read", None, writes, quiet)
+            return count
+        if kind == "stage":
+            pattern = model.pattern()
+            row = coefficient_row(op[1], int(op[2]), pattern.dx, taps, self.rng)
+            count = 0
+            for t, coef in enumerate(row):
+                count += self.write(cm.STAGE0 + t, coef & 0xFFFF, writes)
+            return count
+        if kind == "hold":
+            if quiet:
+                raise CaseError("hold belongs in a segment that a carrier-stream reset meets")
+            addr = register_address(op[1], taps)
+            write = op[2] == "write"
+            if write:
+                data = int(op[3], 0) & 0xFFFF
+                done = cm.reset_read(addr, taps)
+                served = cm.reg_field(addr, data, taps)
+                if served is None or not cm.STAGE0 <= addr < cm.STAGE0 + taps:
+                    raise CaseError("hold writes only staging taps")
+                model.reg_write(addr, data)
+            else:
+                data = 0
+                done = model.reg_read(addr)
+                served = cm.reset_read(addr, taps)
+            self.pending_hold.append((addr, write))
+            self.host.append("y %d %x %d %x %x %x" % (self.car_resets + 1, addr, int(write), data,
+                                                      done, served))
+            self.stats["transfers"] += 2
+            return 4
+        raise CaseError("unknown host command %s" % kind)
+
+    def mapped(self):
+        taps = self.taps
+        addrs = [cm.CTRL, cm.PATTERN, cm.BLEND, cm.BOOST, cm.NSHIFT, cm.PN_SEED]
+        addrs += list(range(cm.THRESH0, cm.THRESH0 + 7))
+        addrs += list(range(cm.STAGE0, cm.STAGE0 + taps))
+        addrs += [cm.COMMIT, cm.STATUS, cm.INFO]
+        for row in range(cm.ROWS):
+            addrs += [cm.TABLE0 + 16 * row + t for t in range(taps)]
+        return addrs
+
+    def write(self, addr, value, writes, drain=False):
+        model = self.model
+        value &= 0xFFFF
+        if addr == cm.COMMIT:
+            waits = not (model.regs[cm.CTRL] & 1) and (value & 0x1F) < cm.ROWS and model.busy()
+            if drain and not waits:
+                raise CaseError("a draining commit at cycle %d finds nothing in flight" % model.cycle)
+            model.reg_write(addr, value)
+            if waits:
+                self.drain_waits += 1
+                self.after_drain = True
+                self.host.append("q %x %x" % (addr, value))
+                self.stats["transfers"] += 1
+                return 1
+        else:
+            model.reg_write(addr, value)
+        self.host.append("w %x %x" % (addr, value))
+        writes.add(addr)
+        self.stats["transfers"] += 1
+        return 1
+
+    def xfer(self, kind_name, k, reg, direction, value, writes, quiet):
+        """A transfer with a host-timed reset k reg_clk cycles after the request."""
+        model = self.model
+        kind = KIND_CODES[kind_name]
+        addr = register_address(reg, self.taps)
+        write = direction == "write"
+        if kind & 1 and not quiet:
+            raise CaseError("a host-timed rst_n needs a quiet carrier stream")
+        if write:
+            data = int(value, 0) & 0xFFFF
+            served = cm.reg_field(addr, data, self.taps)
+            if served is None or addr in (cm.COMMIT, cm.STATUS):
+                raise CaseError("xfer writes a plain register")
+            if kind & 1:
+                model.reset()
+                done = model.reg_read(addr)
+                if done != served:
+                    model.forget(addr)
+                else:
+                    model.reg_write(addr, data)
+            else:
+                model.reg_write(addr, data)
+                done = served
+                writes.add(addr)
+        else:
+            data = 0
+            done = model.reg_read(addr)
+            if kind & 1:
+                model.reset()
+            served = model.reg_read(addr)
+        self.host.append("x %d %d %x %d %x %x %x" % (kind, k, addr, int(write), data, done, served))
+        self.stats["transfers"] += 2
+        return 3
+
+    # carrier steps
+
+    def next_symbol_number(self):
+        number = self.number
+        self.number = (self.number + 1) % 256
+        return number
+
+    def make_symbol(self, number):
+        """Carrier data of a new symbol, signed for the run the model will put it in."""
+        model = self.model
+        restart, n, run, pattern, _ = model.peek_start(number)
+        vbit = model.symbol_sign(restart, n)
+        signs = np.array(model.w + [0], dtype=int) ^ vbit
+        re, im = self.channel.symbol(pattern, number, signs)
+        if self.impulse_mode == "random":
+            impulse = int(self.rng.integers(0, 2))
+        else:
+            impulse = int(self.impulse_mode)
+        return {"number": number, "pattern": pattern, "re": re, "im": im, "next": 0,
+                "impulse": impulse}
+
+    def pair_of(self, symbol, j):
+        re = symbol["re"]
+        im = symbol["im"]
+        return (2 * j, symbol["number"], symbol["impulse"],
+                (re[2 * j], im[2 * j], re[2 * j + 1], im[2 * j + 1]))
+
+    def gap(self, settings):
+        rate = float(settings.get("gap", 0))
+        long_rate = float(settings.get("long", 0))
+        rng = self.rng
+        if long_rate and rng.random() < long_rate:
+            return int(rng.integers(64, 512))
+        if rate and rng.random() < rate:
+            mean = float(settings.get("gaplen", 3))
+            return int(rng.geometric(1 / mean))
+        return 0
+
+    def stream_symbol(self, settings, marks, count=None, measure=False):
+        symbol = self.make_symbol(self.next_symbol_number())
+        pattern = symbol["pattern"]
+        pairs = pattern.pairs if count is None else count
+        if measure:
+            self.car_line("P %x %x %x %x" % (pattern.dx, self.taps, pattern.last, symbol["number"]))
+        for j in range(pairs):
+            for name, at in marks:
+                if at == j:
+                    self.fire_mark(name)
+            if j:
+                for _ in range(self.gap(settings)):
+                    self.cycle()
+            self.cycle(self.pair_of(symbol, j))
+        for name, at in marks:
+            if at == "end":
+                self.fire_mark(name)
+            elif not 0 <= at < pairs:
+                raise CaseError("mark %s at pair %s lies outside the symbol" % (name, at))
+        symbol["next"] = pairs
+        return symbol
+
+    def fire_mark(self, name):
+        for window in list(self.windows):
+            if window.deadline == name:
+                self.close_window(window)
+        ops, deadline = self.mark_ops.get(name, ([], "quiet"))
+        if not ops:
+            self.emit_marker()
+            return
+        self.host_segment(ops, mark_name=name, deadline=deadline)
+
+    def step_symbols(self, tokens):
+        count = int(tokens[0])
+        settings, marks = options(tokens[1:])
+        parsed = []
+        for mark in marks:
+            name, index, at = mark.split(":")
+            if int(index) >= count:
+                raise CaseError("mark %s names symbol %s of %d" % (name, index, count))
+            parsed.append((name, int(index), at if at == "end" else int(at)))
+        between = settings.get("between", "0")
+        measure = settings.get("measure", "0") == "1"
+        self.open_symbol = None
+        for i in range(count):
+            if i:
+                if between == "rand":
+                    idle = int(self.rng.choice([0, 0, 1, 2, 5, 40]))
+                else:
+                    idle = int(between)
+                for _ in range(idle):
+                    self.cycle()
+            mine = [(name, at) for name, index, at in parsed if index == i]
+            self.stream_symbol(settings, mine, measure=measure)
+
+    def step_partial(self, tokens):
+        count = int(tokens[0])
+        settings, marks = options(tokens[1:])
+        parsed = []
+        for mark in marks:
+            name, at = mark.split(":")
+            parsed.append((name, at if at == "end" else int(at)))
+        self.open_symbol = self.stream_symbol(settings, parsed, count=count)
+
+    def step_break(self, tokens):
+        """An unexpected index after the open symbol's pairs (or a fresh partial symbol)."""
+        mode = tokens[0]
+        settings, _ = options(tokens[1:])
+        symbol = self.open_symbol
+        if symbol is None:
+            raise CaseError("break needs a partial symbol before it")
+        j = symbol["next"]
+        more = int(settings.get("more", 0))
+        if mode == "skip":
+            indices = [j + 1 + i for i in range(more + 1)]
+        elif mode == "repeat":
+            indices = [j - 1] + [j + i for i in range(more)]
+        else:
+            raise CaseError("unknown break mode %s" % mode)
+        for index in indices:
+            if index >= symbol["pattern"].pairs:
+                break
+            self.cycle(self.pair_of(symbol, index))
+        self.open_symbol = None
+
+    def step_junk(self, tokens):
+        count = int(tokens[0])
+        rng = self.rng
+        for _ in range(count):
+            index = int(rng.integers(1, 16384))
+            data = tuple(int(v) for v in rng.integers(-2048, 2048, 4))
+            self.cycle((index, int(rng.integers(0, 256)), int(rng.integers(0, 2)), data))
+
+    def step_reset(self, tokens):
+        kind = KIND_CODES[tokens[0]]
+        if not kind & 1:
+            raise CaseError("a carrier-stream reset includes rst_n")
+        settings, marks = options(tokens[1:])
+        probe = "probe" in settings
+        model = self.model
+        for window in self.windows:
+            if not window.held and model.cycle < window.start + TRANSFER_CYCLES * window.transfers:
+                raise CaseError("the reset may meet host segment %d while it still runs"
+                                % window.event)
+        symbol = self.open_symbol
+        self.open_symbol = None
+        model.reset(hold=9)
+        self.car_resets += 1
+        for addr, write in self.pending_hold:
+            if write:
+                model.forget(addr)
+        self.pending_hold = []
+        for i in range(9):
+            flag = None
+            if i == 0:
+                flag = "r %d" % kind
+            elif i == 7:
+                flag = "u %d" % kind
+            pair = None
+            if probe and i >= 7:
+                data = tuple(int(v) for v in self.rng.integers(-2048, 2048, 4))
+                pair = (0, self.number, 0, data)
+            elif symbol is not None and symbol["next"] < symbol["pattern"].pairs:
+                pair = self.pair_of(symbol, symbol["next"])
+                symbol["next"] += 1
+            self.cycle(pair, flag)
+            if i == 7:
+                for name in marks:
+                    self.fire_mark(name)
+
+    # parsing and running
+    #
+    # A case file holds one command a line; # starts a comment.
+    #   seed N, channel KEY=VALUE..., number L, jump D, impulse 0|1|random
+    #   symbols COUNT [gap=P gaplen=L long=P between=N|rand measure=1 mark=NAME:SYMBOL:PAIR|end]
+    #   partial PAIRS [mark=NAME:PAIR], break skip|repeat [more=K], junk COUNT
+    #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME]
+    # Host commands run at a quiet point of the stream unless written @NAME (after mark NAME,
+    # done by the next carrier 0), @NAME..LATER (done by mark LATER) or @NAME..quiet:
+    #   write REG VALUE, read REG [MASK], rw REG VALUE..., readall, scan read, scan write VALUE,
+    #   run 0|1, clear, config KEY=VALUE..., coef sinc|unit|random|zero [rows=A-B],
+    #   stage KIND ROW, commit ROW [drain], pause CYCLES,
+    #   xfer clk|reg|both K REG write VALUE|read, xsweep KIND K0 K1 REG VALUE REG2 VALUE2,
+    #   hold REG write VALUE|read (a transfer that the next carrier-stream reset meets)
+
+    def parse(self):
+        steps = []
+        with open(self.path) as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.split("#", 1)[0].strip()
+                if not text:
+                    continue
+                tokens = text.split()
+                if tokens[0].startswith("@"):
+                    target, _, deadline = tokens[0][1:].partition("..")
+                    ops, _ = self.mark_ops.setdefault(target, ([], deadline or "c0"))
+                    if deadline:
+                        self.mark_ops[target] = (ops, deadline)
+                    ops.append(tokens[1:])
+                    continue
+                steps.append((number, tokens))
+        return steps
+
+    HOST = {"write", "read", "readall", "scan", "commit", "coef", "config", "run", "clear",
+            "pause", "xfer", "xsweep", "stage", "hold", "rw"}
+
+    def run(self):
+        steps = self.parse()
+        # power-up: both resets low, rst_n released in cycle 7
+        self.model.hold = 9
+        self.host.append("i 4")
+        self.host.append("v")
+        for i in range(9):
+            self.cycle(None, "u 1" if i == 7 else None)
+        pending = []
+        for number, tokens in steps:
+            command = tokens[0]
+            try:
+                if command in self.HOST:
+                    pending.append(tokens)
+                    continue
+                if pending:
+                    self.host_segment(pending)
+                    pending = []
+                self.carrier_step(command, tokens[1:])
+            except (CaseError, cm.ModelError) as error:
+                raise CaseError("%s:%d: %s" % (self.path, number, error)) from None
+        if pending:
+            self.host_segment(pending)
+        while not self.model.idle_outputs():
+            self.cycle()
+        marker = self.emit_marker()
+        self.host.append("s %d" % marker)
+        self.host.append("e")
+        self.car_line("e")
+
+    def carrier_step(self, command, args):
+        if command == "seed":
+            self.rng = np.random.default_rng(int(args[0]))
+            self.channel = Channel(self.rng, self.channel_settings)
+        elif command == "channel":
+            self.channel_settings, _ = options(args)
+            self.channel = Channel(self.rng, self.channel_settings)
+        elif command == "impulse":
+            self.impulse_mode = args[0]
+        elif command == "number":
+            self.number = int(args[0], 0) % 256
+        elif command == "jump":
+            self.number = (self.number - 1 + int(args[0])) % 256
+        elif command == "symbols":
+            self.step_symbols(args)
+        elif command == "partial":
+            self.step_partial(args)
+        elif command == "break":
+            self.step_break(args)
+        elif command == "junk":
+            self.step_junk(args)
+        elif command == "idle":
+            for _ in range(int(args[0])):
+                self.cycle()
+        elif command == "drain":
+            while not self.model.idle_outputs():
+                self.cycle()
+        elif command == "mark":
+            self.fire_mark(args[0])
+        elif command == "reset":
+            self.step_reset(args)
+        else:
+            raise CaseError("unknown command %s" % command)
+
+    def write_files(self, out_dir):
+        source = os.path.relpath(self.path, ROOT)
+        header = "# generated by model/make_cases.py from %s, do not edit" % source
+        self.flush_idle()
+        with open(os.path.join(out_dir, self.name + ".car"), "w") as handle:
+            handle.write(header + "\n")
+            handle.write("\n".join(self.car) + "\n")
+        with open(os.path.join(out_dir, self.name + ".reg"), "w") as handle:
+            handle.write(header + "\n")
+            handle.write("\n".join(self.host) + "\n")
+        with open(os.path.join(out_dir, self.name + ".log"), "w") as handle:
+            handle.write(header + "\n")
+            for cycle, text in self.model.events:
+                handle.write("%8d  %s\n" % (cycle, text))
+
+
+def generate(path, out_dir, taps):
+    case = Case(path, taps)
+    case.run()
+    case.write_files(out_dir)
+    stats = case.stats
+    return "%-12s %7d cycles, %7d pairs, %7d outputs, %5d transfers" % (
+        case.name, stats["cycles"], stats["pairs"], stats["outputs"], stats["transfers"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case files (default: every tests/cases/*.case)")
+    parser.add_argument("-o", "--out", default=os.path.join(ROOT, "build", "cases"))
+    parser.add_argument("-n", "--taps", type=int, default=10, help="interpolator length N")
+    parser.add_argument("-j", "--jobs", type=int, default=3)
+    args = parser.parse_args()
+    cases = args.cases
+    if not cases:
+        folder = os.path.join(ROOT, "tests", "cases")
+        cases = sorted(os.path.join(folder, name) for name in os.listdir(folder)
+                       if name.endswith(".case"))
+    os.makedirs(args.out, exist_ok=True)
+    failed = False
+    with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(generate, path, args.out, args.taps) for path in cases]
+        for future in futures:
+            try:
+                print(future.result())
+            except CaseError as error:
+                print("error: %s" % error, file=sys.stderr)
+                failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
