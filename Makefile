@@ -1,0 +1,117 @@
+# che: synthesis and layout through placement
+
+include tools/tools.mk
+
+BUILD_DIR ?= build/che
+DESIGN_JSON ?= design.json
+CONFIG ?= signoff/che.toml
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+THREADS ?= 6
+export BUILD_DIR PLATFORM_DIR THREADS
+
+B := $(BUILD_DIR)
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC_FILES := constraints/che_func.sdc constraints/che_shift.sdc constraints/che_common.sdc
+SETTINGS := flow/settings.tcl
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fault picture clean FORCE
+
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+place: $(B)/placed.def
+
+# A stage is redone when the content of its inputs changes. Each stage keeps the
+# hashes of its inputs and of the tool versions in a file that is only rewritten
+# when they differ, so dates alone never start a stage.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); echo "PLATFORM_DIR=$(PLATFORM_DIR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage with its log; on a failure the end of the log is shown.
+define run_logged
+	@mkdir -p $(B)/logs
+	$(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 30 $(B)/logs/$(2).log; exit 1; }
+endef
+
+# synthesis
+$(B)/synth.inputs: $(RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl $(SDC_FILES) FORCE
+	$(if $(RTL_FILES),,$(error no RTL files listed in $(DESIGN_JSON)))
+	$(call hash_inputs,$(SYNTH_VERSION))
+
+$(B)/synth.v: $(B)/synth.inputs
+	$(call run_logged,$(SYNTH) tools/synth.tcl $(B) $(RTL_FILES),synth)
+
+# The SRAM's Liberty gives A_DOUT's capacitance limit in farads under a pF
+# unit, so it reads as zero and repair buffers every read bit in vain. The
+# layout reads a copy with the 64 fF that the delay tables cover.
+$(B)/views/$(SRAM)_slow_1p08V_125C.lib: $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+VIEWS := $(B)/views/$(SRAM)_slow_1p08V_125C.lib
+
+# floorplan, scan swap, power grid and placement
+$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/floorplan.odb $(B)/floorplan.def &: $(B)/floorplan.inputs
+	$(call run_logged,$(PNR) flow/floorplan.tcl,floorplan)
+
+$(B)/scan.inputs: $(B)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/scan.odb: $(B)/scan.inputs
+	$(call run_logged,$(PNR) flow/scan_swap.tcl,scan_swap)
+
+$(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/pdn.odb: $(B)/pdn.inputs
+	$(call run_logged,$(PNR) flow/pdn.tcl,pdn)
+
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
+	$(call run_logged,$(PNR) flow/place.tcl,place)
+	@cat $(B)/reports/place_summary.txt
+
+# sign-off of the constraints on the placed design
+early: $(B)/placed.def
+	signoff run $(CONFIG) --early $(B)/placed.def
+
+# floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings $(SETTINGS) --netlist $(B)/synth.v $(addprefix --lef ,$(LEF_FILES))
+
+check-floorplan: $(B)/placed.def
+	$(CHECK_FLOORPLAN) --def $(B)/placed.def
+
+# The check must pass on a small DEF with the placed design's outline, rows and
+# macros only, and report a miss (exit 1, not a crash) once the first macro of
+# that DEF is turned to R180, which DEF writes as S.
+check-floorplan-fault: $(B)/placed.def
+	@mkdir -p $(B)/check
+	awk '/^COMPONENTS/ { print "COMPONENTS 15 ;"; keep = 1; next } /^END COMPONENTS/ { print; keep = 0; next } \
+	     /^(PINS|NETS|SPECIALNETS|BLOCKAGES) / { skip = 1 } /^END (PINS|NETS|SPECIALNETS|BLOCKAGES)/ { skip = 0; next } \
+	     keep { if ($$3 == "$(SRAM)") print; next } !skip' $(B)/placed.def > $(B)/check/macros.def
+	$(CHECK_FLOORPLAN) --only macros --def $(B)/check/macros.def
+	sed '0,/\($(SRAM) + FIXED ( [0-9]* [0-9]* )\) N /s//\1 S /' $(B)/check/macros.def > $(B)/check/rotated.def
+	grep -q ') S + HALO' $(B)/check/rotated.def
+	$(CHECK_FLOORPLAN) --only macros --def $(B)/check/rotated.def > $(B)/check/rotated.log 2>&1; test $$? -eq 1
+	cat $(B)/check/rotated.log
+	grep -q 'orientation S, expected R0' $(B)/check/rotated.log
+
+# placed-layout picture
+picture: $(B)/placed.png
+
+$(B)/placed.png: $(B)/placed.def flow/picture.tcl $(SETTINGS)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
+	test -s $@
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,208 @@
+# che placement and scan stitching
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build/pdn.odb
+read_sdc $func_sdc
+
+# The flow leaves the test inputs free, so that scan_en gets its buffer tree and
+# the shift paths (scan data, and the reset pins to every register in test mode)
+# are timed and repaired with the functional ones. Sign-off holds them per mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Serpentine order, north up the west half of the flops and south down the
+# east half, so that a chain starts and ends near its pins on the south edge.
+proc chain_order {flops band} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {up down} {
+    set bands {}
+    foreach flop $side {
+      dict lappend bands [expr {int([lindex $flop 2] / $band)}] $flop
+    }
+    set numbers [lsort -integer [dict keys $bands]]
+    if {$direction eq "down"} {
+      set numbers [lreverse $numbers]
+    }
+    set turn 0
+    foreach number $numbers {
+      set row [lsort -real -index 1 [dict get $bands $number]]
+      if {$turn % 2} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      incr turn
+    }
+  }
+  return $order
+}
+
+set domains [dict create clk {} reg_clk {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $clock]} {
+    error "[$inst getName]: clock pin traced to '$clock', neither clk nor reg_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $clock [list $inst [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Chains 0 to 14 split the clk flops into strips of equal count from west to
+# east. Chain 15 holds the reg_clk flops.
+set clk_flops [lsort -real -index 1 [dict get $domains clk]]
+set per_chain [expr {int(ceil(double([llength $clk_flops]) / $clk_chain_count))}]
+set chains {}
+for {set chain 0} {$chain < $clk_chain_count} {incr chain} {
+  set strip [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  lappend chains [chain_order $strip $scan_band_height]
+}
+lappend chains [chain_order [dict get $domains reg_clk] $scan_band_height]
+
+set record [open $build/scan_chains.txt w]
+set chain 0
+foreach order $chains {
+  if {![llength $order]} {
+    error "scan chain $chain has no flops"
+  }
+
+  # A chain must not end on a synchronizer's first stage, whose output would
+  # then reach scan_out directly, so the last flop that is none moves to the end.
+  set names [lmap flop $order {[lindex $flop 0] getName}]
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [regexp $sync_first_stage [lindex $names $last]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "scan chain $chain holds only synchronizer first stages"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm Q] getNet]
+    puts $record "$chain [$inst getName]"
+  }
+
+  # scan_out leaves its tie cell for the chain's last flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  foreach iterm [$tied getITerms] {
+    set tie [$iterm getInst]
+    if {[[$tie getMaster] getName] ne $tie_low_cell} {
+      error "scan_out\[$chain\] is driven by [$tie getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  $port disconnect
+  odb::dbNet_destroy $tied
+  $port connect $net
+  puts "scan chain $chain: [llength $order] flops"
+  incr chain
+}
+close $record
+
+# port buffers, then placement again around the stitched chains
+buffer_ports -buffer_cell $port_buffer_cell
+global_placement -timing_driven -incremental -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build/placed.odb
+write_def $build/placed.def
+
+# Reports at the slow corner with ideal clocks, first as the flow times the
+# design, then in functional mode with the test inputs at 0 as sign-off holds them.
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/place_flow_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+tee -quiet -file $reports/place_area.txt {report_design_area}
+tee -quiet -file $reports/place_cells.txt {report_cell_usage -verbose}
+set summary [open $reports/place_summary.txt w]
+puts $summary "flow setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
+puts $summary "flow hold wns [format %.3f [worst_slack -min]] tns [format %.3f [total_negative_slack -min]]"
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/place_hold.txt
+puts $summary "func setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
+puts $summary "func hold wns [format %.3f [worst_slack -min]] tns [format %.3f [total_negative_slack -min]]"
+report_wns
+report_tns
+report_wns -min
+report_design_area
+
+# congestion estimate from a global route, which is not kept
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/place_global_route_setup.txt
+set congestion [open $reports/place_congestion.rpt]
+set crowded [dict create Horizontal 0 Vertical 0]
+foreach line [split [read $congestion] \n] {
+  if {[regexp {^violation type: (\w+) congestion} $line -> direction]} {
+    dict incr crowded $direction
+  }
+}
+close $congestion
+puts $summary "congested gcells horizontal [dict get $crowded Horizontal] vertical [dict get $crowded Vertical]"
+puts $summary "func global route setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
+close $summary

@@ -1,0 +1,66 @@
+# che layout settings, by stage
+
+# views
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/$sram_cell.lef]
+set slow_libs [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $build/views/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set func_sdc constraints/che_func.sdc
+
+# floorplan: outline from the synthesized area
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_utilization 0.57
+set core_aspect 2.0
+set die_area_max 7.0e6
+set core_margin_x 9.6
+set core_margin_y 11.34
+
+# floorplan: three columns of five macros, west to east P, H1 and H2, bank 0 south
+set column_stores {u_pex u_lane1 u_lane2}
+set column_names {P H1 H2}
+set macros_per_column 5
+set input_strip_width 120.0
+set column_gap 200.0
+set macro_halo 10.0
+
+# floorplan: pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_pin_x {0.48 0.52}
+set register_port_x {0.80 0.95}
+set scan_pin_offset 1.92
+
+# scan
+set scan_cell sg13g2_sdfrbp_1
+set tie_low_cell sg13g2_tielo
+set flop_cells {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set clk_chain_count 15
+set sync_first_stage {stage_first(\[[0-9]+\])?(\$_[A-Za-z0-9_]+)?$}
+
+# power grid
+set rail_width 0.44
+set top_stripe_width 2.2
+set top_stripe_pitch 75.6
+set top_stripe_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# placement
+set place_density 0.45
+set port_buffer_cell sg13g2_buf_2
+set scan_band_height 30.0
+
+# routing, and the global route that estimates congestion after placement
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
