@@ -1,8 +1,9 @@
 // Frequency interpolator of one lane. Each of the two windows holds the last TAPS + 1 histories
 // of one symbol, newest first, filled with carrier 0's history at its start and fed the edge
-// history again by the tail's virtual pairs. For each output pair one window is chosen, each
-// carrier takes its TAPS taps at its own offset (0 or 1, only at Dx = 3), and four tap sums give
-// the I and Q estimates of both carriers.
+// history again by the tail's virtual pairs. For each output pair one window is chosen, and each
+// carrier's TAPS operands are registered at its own offset (0 or 1, only at Dx = 3) from that
+// window as it stands after the same edge's shift. Four tap sums then give the I and Q estimates
+// of both carriers.
 module che_freq_interp #(
   parameter int TAPS = 10
 ) (
@@ -10,19 +11,22 @@ module che_freq_interp #(
   input  logic                 reset_n,
   input  logic                 test_enable,
 
-  // window shifts, stage 4
-  input  logic                 shift,
-  input  logic                 shift_tag,
-  input  logic                 shift_fill,
+  // window moves, a bit per window, stage 4
+  input  logic [1:0]           window_fill,
+  input  logic [1:0]           window_step,
+  input  logic [1:0]           window_tail,
+  input  logic [1:0]           select_fill,
+  input  logic [1:0]           select_step,
+  input  logic [1:0]           select_tail,
   input  logic [31:0]          shift_value,
-  input  logic                 tail_shift,
-  input  logic                 tail_tag,
 
   // output pair, stage 4
   input  logic                 real_pair,
   input  logic                 real_tag,
   input  logic                 offset0,
   input  logic                 offset1,
+
+  // coefficients, stage 5
   input  logic [TAPS*12-1:0]   taps0,
   input  logic [TAPS*12-1:0]   taps1,
 
@@ -37,32 +41,23 @@ module che_freq_interp #(
   logic real5;
   logic real6;
   logic real7;
-  logic tag5;
-  logic offset0_5;
-  logic offset1_5;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       real5 <= 1'b0;
       real6 <= 1'b0;
       real7 <= 1'b0;
-      tag5 <= 1'b0;
-      offset0_5 <= 1'b0;
-      offset1_5 <= 1'b0;
     end else begin
       real5 <= real_pair;
       real6 <= real5;
       real7 <= real6;
-      tag5 <= real_tag;
-      offset0_5 <= offset0;
-      offset1_5 <= offset1;
     end
   end
 
-  // The gated registers load exactly in the cycles named here: a window shift, and the product,
-  // partial-sum and final stage of a pair with estimates.
+  // The gated registers load exactly in the cycles named here: a window shift, and the operand,
+  // product, carry-save and final stage of a pair with estimates.
   logic gated_clock;
-  wire  gate_enable = shift | tail_shift | real5 | real6 | real7;
+  wire  gate_enable = (|(window_fill | window_step | window_tail)) | real_pair | real5 | real6 | real7;
 
   che_clock_gate u_gate (
     .clock       (clock),
@@ -80,53 +75,98 @@ module che_freq_interp #(
       window0 <= '0;
       window1 <= '0;
     end else begin
-      if (shift & ~shift_tag) begin
-        if (shift_fill) begin
-          window0 <= {(TAPS + 1){shift_value}};
-        end else begin
-          window0 <= {window0[TAPS-1:0], shift_value};
-        end
-      end else if (tail_shift & ~tail_tag) begin
+      if (window_fill[0]) begin
+        window0 <= {(TAPS + 1){shift_value}};
+      end else if (window_step[0]) begin
+        window0 <= {window0[TAPS-1:0], shift_value};
+      end else if (window_tail[0]) begin
         window0 <= {window0[TAPS-1:0], window0[0]};
       end
-      if (shift & shift_tag) begin
-        if (shift_fill) begin
-          window1 <= {(TAPS + 1){shift_value}};
-        end else begin
-          window1 <= {window1[TAPS-1:0], shift_value};
-        end
-      end else if (tail_shift & tail_tag) begin
+      if (window_fill[1]) begin
+        window1 <= {(TAPS + 1){shift_value}};
+      end else if (window_step[1]) begin
+        window1 <= {window1[TAPS-1:0], shift_value};
+      end else if (window_tail[1]) begin
         window1 <= {window1[TAPS-1:0], window1[0]};
       end
     end
   end
 
-  // operands, tap t of a carrier at window index TAPS - 1 - t + offset
+  // operand selects, one-hot per carrier
+  // Tap t of a carrier reads index TAPS - 1 - t + offset of its window as that window stands
+  // after the coming edge, so each operand is taken one entry further back when its window moves.
+  // Index 0 of a moving window is the shifted-in value, or the old entry 0 at a tail shift.
+  logic [1:0]      move;
+  logic [1:0]      offset;
+  logic [1:0]      chosen;
+  logic [1:0]      pick_value;
+  logic [1:0]      pick_value_last;
+  logic [1:0][1:0] pick_older;
+  logic [1:0][1:0] pick_same;
+  logic [1:0][1:0] pick_same_last;
+  logic [1:0][1:0] pick_newer;
+
+  assign move = select_step | select_tail;
+  assign offset = {offset1, offset0};
+  assign chosen = {real_tag, ~real_tag};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pick_value[c] = |(chosen & select_fill);
+      pick_value_last[c] = |(chosen & (select_fill | (select_step & {2{~offset[c]}})));
+      for (int w = 0; w < 2; w++) begin
+        pick_older[c][w] = chosen[w] & move[w] & ~offset[c];
+        pick_same[c][w] = chosen[w] & ((~select_fill[w] & ~move[w] & ~offset[c]) | (move[w] & offset[c]));
+        pick_same_last[c][w] = pick_same[c][w] | (chosen[w] & select_tail[w] & ~offset[c]);
+        pick_newer[c][w] = chosen[w] & ~select_fill[w] & ~move[w] & offset[c];
+      end
+    end
+  end
+
+  // selected operands
+  logic [1:0][TAPS-1:0][31:0] selected;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < TAPS - 1; t++) begin
+        selected[c][t] = ({32{pick_value[c]}} & shift_value)
+                       | ({32{pick_older[c][0]}} & window0[TAPS - 2 - t])
+                       | ({32{pick_same[c][0]}} & window0[TAPS - 1 - t])
+                       | ({32{pick_newer[c][0]}} & window0[TAPS - t])
+                       | ({32{pick_older[c][1]}} & window1[TAPS - 2 - t])
+                       | ({32{pick_same[c][1]}} & window1[TAPS - 1 - t])
+                       | ({32{pick_newer[c][1]}} & window1[TAPS - t]);
+      end
+      selected[c][TAPS-1] = ({32{pick_value_last[c]}} & shift_value)
+                          | ({32{pick_same_last[c][0]}} & window0[0])
+                          | ({32{pick_newer[c][0]}} & window0[1])
+                          | ({32{pick_same_last[c][1]}} & window1[0])
+                          | ({32{pick_newer[c][1]}} & window1[1]);
+    end
+  end
+
+  // operands, stage 5
+  logic [1:0][TAPS-1:0][31:0] operand;
+
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      operand <= '0;
+    end else begin
+      operand <= selected;
+    end
+  end
+
   logic [TAPS*16-1:0] operands_re0;
   logic [TAPS*16-1:0] operands_im0;
   logic [TAPS*16-1:0] operands_re1;
   logic [TAPS*16-1:0] operands_im1;
-  logic [31:0]        entry0;
-  logic [31:0]        entry1;
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      case ({tag5, offset0_5})
-        2'b00:   entry0 = window0[TAPS - 1 - t];
-        2'b01:   entry0 = window0[TAPS - t];
-        2'b10:   entry0 = window1[TAPS - 1 - t];
-        default: entry0 = window1[TAPS - t];
-      endcase
-      case ({tag5, offset1_5})
-        2'b00:   entry1 = window0[TAPS - 1 - t];
-        2'b01:   entry1 = window0[TAPS - t];
-        2'b10:   entry1 = window1[TAPS - 1 - t];
-        default: entry1 = window1[TAPS - t];
-      endcase
-      operands_re0[16*t +: 16] = entry0[15:0];
-      operands_im0[16*t +: 16] = entry0[31:16];
-      operands_re1[16*t +: 16] = entry1[15:0];
-      operands_im1[16*t +: 16] = entry1[31:16];
+      operands_re0[16*t +: 16] = operand[0][t][15:0];
+      operands_im0[16*t +: 16] = operand[0][t][31:16];
+      operands_re1[16*t +: 16] = operand[1][t][15:0];
+      operands_im1[16*t +: 16] = operand[1][t][31:16];
     end
   end
 

@@ -110,12 +110,21 @@ module che_lane #(
   wire [15:0] new_im = history_first ? d_im : blend_im;
   wire [31:0] new_entry = {new_im, new_re};
 
-  logic        window_shift;
-  logic        window_fill;
-  logic        window_tag;
+  // window moves, a bit per window
+  wire [1:0] load_next = {window_load & pilot_tag, window_load & ~pilot_tag};
+  wire [1:0] fill_next = load_next & {2{window_start}};
+  wire [1:0] step_next = load_next & {2{~window_start}};
+  wire [1:0] tail_next = ~load_next & {tail_shift & tail_tag, tail_shift & ~tail_tag};
+
+  // The operand selects get copies of the moves of their own, so that their trees stay apart
+  // from the windows' load enables.
+  logic [1:0]  window_fill;
+  logic [1:0]  window_step;
+  logic [1:0]  window_tail;
+  logic [1:0]  select_fill;
+  logic [1:0]  select_step;
+  logic [1:0]  select_tail;
   logic [31:0] window_value;
-  logic        window_tail_shift;
-  logic        window_tail_tag;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -126,12 +135,13 @@ module che_lane #(
       write_tag <= 1'b0;
       error_re <= 12'd0;
       error_im <= 12'd0;
-      window_shift <= 1'b0;
-      window_fill <= 1'b0;
-      window_tag <= 1'b0;
+      window_fill <= 2'd0;
+      window_step <= 2'd0;
+      window_tail <= 2'd0;
+      select_fill <= 2'd0;
+      select_step <= 2'd0;
+      select_tail <= 2'd0;
       window_value <= 32'd0;
-      window_tail_shift <= 1'b0;
-      window_tail_tag <= 1'b0;
     end else begin
       write_request <= history_update;
       write_word <= pilot_word;
@@ -140,12 +150,13 @@ module che_lane #(
       write_tag <= pilot_tag;
       error_re <= saturate12(error_full_re);
       error_im <= saturate12(error_full_im);
-      window_shift <= window_load;
-      window_fill <= window_start;
-      window_tag <= pilot_tag;
+      window_fill <= fill_next;
+      window_step <= step_next;
+      window_tail <= tail_next;
+      select_fill <= fill_next;
+      select_step <= step_next;
+      select_tail <= tail_next;
       window_value <= history_update ? new_entry : old_entry;
-      window_tail_shift <= tail_shift;
-      window_tail_tag <= tail_tag;
     end
   end
 
@@ -156,12 +167,13 @@ module che_lane #(
     .clock       (clock),
     .reset_n     (reset_n),
     .test_enable (test_enable),
-    .shift       (window_shift),
-    .shift_tag   (window_tag),
-    .shift_fill  (window_fill),
+    .window_fill (window_fill),
+    .window_step (window_step),
+    .window_tail (window_tail),
+    .select_fill (select_fill),
+    .select_step (select_step),
+    .select_tail (select_tail),
     .shift_value (window_value),
-    .tail_shift  (window_tail_shift),
-    .tail_tag    (window_tail_tag),
     .real_pair   (pair_estimate),
     .real_tag    (pair_tag),
     .offset0     (pair_offset0),
