@@ -138,8 +138,10 @@ module che #(
   logic [4:0]           select_row1;
   logic                 select_reverse0;
   logic                 select_reverse1;
-  logic [TAPS*12-1:0]   taps0;
-  logic [TAPS*12-1:0]   taps1;
+  logic [TAPS*12-1:0]   lane1_taps0;
+  logic [TAPS*12-1:0]   lane1_taps1;
+  logic [TAPS*12-1:0]   lane2_taps0;
+  logic [TAPS*12-1:0]   lane2_taps1;
 
   che_coef_table #(
     .TAPS (TAPS)
@@ -160,8 +162,10 @@ module che #(
     .select_row1     (select_row1),
     .select_reverse0 (select_reverse0),
     .select_reverse1 (select_reverse1),
-    .taps0           (taps0),
-    .taps1           (taps1)
+    .lane1_taps0     (lane1_taps0),
+    .lane1_taps1     (lane1_taps1),
+    .lane2_taps0     (lane2_taps0),
+    .lane2_taps1     (lane2_taps1)
   );
 
   // pilot extractor
@@ -313,8 +317,8 @@ module che #(
     .pair_tag           (pair_tag),
     .pair_offset0       (pair_offset0),
     .pair_offset1       (pair_offset1),
-    .taps0              (taps0),
-    .taps1              (taps1),
+    .taps0              (lane1_taps0),
+    .taps1              (lane1_taps1),
     .est_re0            (tx1_re0),
     .est_im0            (tx1_im0),
     .est_re1            (tx1_re1),
@@ -353,8 +357,8 @@ module che #(
     .pair_tag           (pair_tag),
     .pair_offset0       (pair_offset0),
     .pair_offset1       (pair_offset1),
-    .taps0              (taps0),
-    .taps1              (taps1),
+    .taps0              (lane2_taps0),
+    .taps1              (lane2_taps1),
     .est_re0            (tx2_re0),
     .est_im0            (tx2_im0),
     .est_re1            (tx2_re1),

@@ -26,8 +26,10 @@ module che_coef_table #(
   input  logic [4:0]        select_row1,
   input  logic              select_reverse0,
   input  logic              select_reverse1,
-  output logic [TAPS*12-1:0] taps0,
-  output logic [TAPS*12-1:0] taps1
+  output logic [TAPS*12-1:0] lane1_taps0,
+  output logic [TAPS*12-1:0] lane1_taps1,
+  output logic [TAPS*12-1:0] lane2_taps0,
+  output logic [TAPS*12-1:0] lane2_taps1
 );
 
   localparam int ROWS = 17;
@@ -187,13 +189,26 @@ module che_coef_table #(
     end
   end
 
+  // Each lane gets its own copy of the selected taps, so that the registers
+  // sit beside that lane's multipliers and the long wire from the table comes
+  // before them, not in the multiply cycle.
+  logic [WIDTH-1:0] next_taps0;
+  logic [WIDTH-1:0] next_taps1;
+
+  assign next_taps0 = select_reverse0 ? reversed0 : selected0;
+  assign next_taps1 = select_reverse1 ? reversed1 : selected1;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      taps0 <= '0;
-      taps1 <= '0;
+      lane1_taps0 <= '0;
+      lane1_taps1 <= '0;
+      lane2_taps0 <= '0;
+      lane2_taps1 <= '0;
     end else begin
-      taps0 <= select_reverse0 ? reversed0 : selected0;
-      taps1 <= select_reverse1 ? reversed1 : selected1;
+      lane1_taps0 <= next_taps0;
+      lane1_taps1 <= next_taps1;
+      lane2_taps0 <= next_taps0;
+      lane2_taps1 <= next_taps1;
     end
   end
 
