@@ -248,9 +248,11 @@ cycle    stage                     work
 2        despread                  sign removal
 3        boost scaling             pair sum and difference, D_1, D_2
 4        time interpolation        transport to the lanes, blend, history write
-5        window                    shift into the window, select coefficients
+5        window                    shift into the window, select the operand
+                                   of every tap and the coefficients
 6        product                   c_t H products registered
-7, 8     adder tree                two adder stages, rounding and saturation
+7        carry-save tree           the products compressed to a sum and a carry
+8        final add                 carry-propagate add, rounding, saturation
 9        combiner and output       sum, weight, ``est_*`` registers
 =======  ========================  ===========================================
 
