@@ -102,6 +102,12 @@ class Channel:
             self.paths.append((delays, gains, speeds))
         self.time = 0
 
+    def step(self, tx, gain, delay):
+        """Adds a still path of the given gain and delay to one transmitter's channel."""
+        delays, gains, speeds = self.paths[tx - 1]
+        self.paths[tx - 1] = (np.append(delays, delay), np.append(gains, gain),
+                              np.append(speeds, 0.0))
+
     def response(self, carriers, size):
         result = []
         for delays, gains, speeds in self.paths:
@@ -431,6 +437,22 @@ class Case:
                 count += self.write(register_address(op[6], taps), int(op[7], 0), writes)
                 count += self.xfer(op[1], k, op[6], "read", None, writes, quiet)
             return count
+        if kind == "xslow":
+            # xslow clk K0 K1 H0 H1 REG read|write [VALUE] OTHER VALUE2: for every k and h, an
+            # access to REG with its reset k reg_clk cycles after the request, from a host that
+            # holds reg_req h cycles past reg_ack and then puts a write of VALUE2 to OTHER on the
+            # pins; REG and OTHER are read back after each
+            write = op[7] == "write"
+            value = op[8] if write else None
+            other, other_value = op[9:11] if write else op[8:10]
+            count = 0
+            for k in range(int(op[2]), int(op[3]) + 1):
+                for hold in range(int(op[4]), int(op[5]) + 1):
+                    count += self.slow_xfer(op[1], k, hold, op[6], value, other, other_value,
+                                            quiet)
+                    count += self.host_op(("read", op[6]), reads, writes, quiet)
+                    count += self.host_op(("read", other), reads, writes, quiet)
+            return count
         if kind == "stage":
             pattern = model.pattern()
             row = coefficient_row(op[1], int(op[2]), pattern.dx, taps, self.rng)
@@ -523,6 +545,41 @@ class Case:
                 model.reset()
             served = model.reg_read(addr)
         self.host.append("x %d %d %x %d %x %x %x" % (kind, k, addr, int(write), data, done, served))
+        self.stats["transfers"] += 2
+        return 3
+
+    def slow_xfer(self, kind_name, k, hold, reg, value, other, other_value, quiet):
+        """An access with a host-timed rst_n, from a host that is slow to lower reg_req.
+
+        The clk side may serve the held request again once it is out of reset, so a write
+        must carry the register's reset value for its outcome not to depend on the crossing.
+        """
+        model = self.model
+        kind = KIND_CODES[kind_name]
+        if kind != KIND_CODES["clk"] or not quiet:
+            raise CaseError("a slow-host transfer needs rst_n alone and a quiet carrier stream")
+        if hold < 1:
+            raise CaseError("a slow host holds reg_req for at least one cycle")
+        addr = register_address(reg, self.taps)
+        other_addr = register_address(other, self.taps)
+        other_data = int(other_value, 0) & 0xFFFF
+        if cm.reg_field(other_addr, other_data, self.taps) is None:
+            raise CaseError("the write left on the pins must name a writable register")
+        if value is None:
+            data = 0
+            done = model.reg_read(addr)
+            model.reset()
+            served = model.reg_read(addr)
+        else:
+            data = int(value, 0) & 0xFFFF
+            served = cm.reg_field(addr, data, self.taps)
+            if served is None or served != cm.reset_read(addr, self.taps):
+                raise CaseError("a slow-host write carries the register's reset value")
+            model.reset()
+            done = served
+        self.host.append("h %d %d %d %x %d %x %x %x %x %x"
+                         % (kind, k, hold, addr, int(value is not None), data, done, served,
+                            other_addr, other_data))
         self.stats["transfers"] += 2
         return 3
 
@@ -700,13 +757,15 @@ class Case:
     #   seed N, channel KEY=VALUE..., number L, jump D, impulse 0|1|random
     #   symbols COUNT [gap=P gaplen=L long=P between=N|rand measure=1 mark=NAME:SYMBOL:PAIR|end]
     #   partial PAIRS [mark=NAME:PAIR], break skip|repeat [more=K], junk COUNT
-    #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME]
+    #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME],
+    #   step tx=1|2 gain=G delay=D (a still path added to one transmitter's channel)
     # Host commands run at a quiet point of the stream unless written @NAME (after mark NAME,
     # done by the next carrier 0), @NAME..LATER (done by mark LATER) or @NAME..quiet:
     #   write REG VALUE, read REG [MASK], rw REG VALUE..., readall, scan read, scan write VALUE,
     #   run 0|1, clear, config KEY=VALUE..., coef sinc|unit|random|zero [rows=A-B],
     #   stage KIND ROW, commit ROW [drain], pause CYCLES,
     #   xfer clk|reg|both K REG write VALUE|read, xsweep KIND K0 K1 REG VALUE REG2 VALUE2,
+    #   xslow clk K0 K1 H0 H1 REG read|write [VALUE] OTHER VALUE2,
     #   hold REG write VALUE|read (a transfer that the next carrier-stream reset meets)
 
     def parse(self):
@@ -728,7 +787,7 @@ class Case:
         return steps
 
     HOST = {"write", "read", "readall", "scan", "commit", "coef", "config", "run", "clear",
-            "pause", "xfer", "xsweep", "stage", "hold", "rw"}
+            "pause", "xfer", "xsweep", "xslow", "stage", "hold", "rw"}
 
     def run(self):
         steps = self.parse()
@@ -767,6 +826,9 @@ class Case:
         elif command == "channel":
             self.channel_settings, _ = options(args)
             self.channel = Channel(self.rng, self.channel_settings)
+        elif command == "step":
+            settings, _ = options(args)
+            self.channel.step(int(settings["tx"]), float(settings["gain"]), float(settings["delay"]))
         elif command == "impulse":
             self.impulse_mode = args[0]
         elif command == "number":

@@ -632,8 +632,12 @@ module che_tb;
     return int'((6913.0 + 89.0 + 40.0) * period_ns / 20.0) + ack_limit;
   endfunction
 
+  // A slow host (hold > 0) keeps reg_req high for hold more cycles after it sees reg_ack, then
+  // lowers it and puts another write on the pins, which no access may pick up.
   task automatic transfer(input bit write, input logic [9:0] addr, input logic [15:0] data,
-                          output logic [15:0] rdata, input int limit, input bit relaxed);
+                          output logic [15:0] rdata, input int limit, input bit relaxed,
+                          input int hold = 0, input logic [9:0] other_addr = '0,
+                          input logic [15:0] other_data = '0);
     int waited;
     xfer_active = 1'b1;
     xfer_hit = 1'b0;
@@ -668,7 +672,13 @@ module che_tb;
       end
     end
     rdata = reg_rdata;
+    repeat (hold) @(negedge reg_clk);
     reg_req = 1'b0;
+    if (hold > 0) begin
+      reg_write = 1'b1;
+      reg_addr = other_addr;
+      reg_wdata = other_data;
+    end
     waited = 0;
     forever begin
       @(negedge reg_clk);
@@ -704,7 +714,7 @@ module che_tb;
     string header;
     int n;
     logic [7:0] tag;
-    logic [15:0] field [7];
+    logic [15:0] field [10];
     logic [15:0] rdata;
     #0.01;
     path = {case_dir, "/", test_name, ".reg"};
@@ -783,6 +793,14 @@ module che_tb;
           reset_transfer(int'(field[0]), int'($signed(field[1])), field[2][9:0], field[3][0],
                          field[4], field[5], field[6]);
         end
+        "h": begin
+          if ($fscanf(reg_fd, "%d %d %d %h %h %h %h %h %h %h", field[0], field[1], field[2],
+                      field[3], field[4], field[5], field[6], field[7], field[8], field[9]) != 10) begin
+            finish_bench("unparsed host slow reset-transfer line");
+          end
+          reset_transfer(int'(field[0]), int'($signed(field[1])), field[3][9:0], field[4][0],
+                         field[5], field[6], field[7], int'(field[2]), field[8][9:0], field[9]);
+        end
         "y": begin
           if ($fscanf(reg_fd, "%d %h %h %h %h %h", field[0], field[1], field[2], field[3],
                       field[4], field[5]) != 6) begin
@@ -812,7 +830,9 @@ module che_tb;
   // a transfer with a reset k reg_clk cycles after the request (before it for k < 0)
   task automatic reset_transfer(input int kind, input int k, input logic [9:0] addr,
                                 input bit write, input logic [15:0] data,
-                                input logic [15:0] done_value, input logic [15:0] served_value);
+                                input logic [15:0] done_value, input logic [15:0] served_value,
+                                input int hold = 0, input logic [9:0] other_addr = '0,
+                                input logic [15:0] other_data = '0);
     logic [15:0] rdata;
     logic [15:0] want;
     bit done;
@@ -825,15 +845,15 @@ module che_tb;
       repeat (-k) @(negedge reg_clk);
     end
     after = pulses_done == pulses_started;
-    transfer(write, addr, data, rdata, ack_limit, 1'b1);
+    transfer(write, addr, data, rdata, ack_limit, 1'b1, hold, other_addr, other_data);
     while (pulses_done < pulses_started) begin
       @(negedge reg_clk);
     end
     done = after ? 1'b0 : xfer_hit ? xfer_done_before : 1'b1;
     want = done ? done_value : served_value;
     if (verbose) begin
-      $display("reset kind %0d at %0d: %s of 0x%03h, %s", kind, k, write ? "write" : "read", addr,
-               done ? "done before the reset" : "served after the reset");
+      $display("reset kind %0d at %0d, hold %0d: %s of 0x%03h, %s", kind, k, hold,
+               write ? "write" : "read", addr, done ? "done before the reset" : "served after the reset");
     end
     check_outcome(write, addr, rdata, want);
   endtask
