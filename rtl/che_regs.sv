@@ -58,6 +58,9 @@ module che_regs #(
   port_state_t port_state;
   port_state_t port_next;
   logic        request_sampled;
+  logic        write_sampled;
+  logic [9:0]  address_sampled;
+  logic [15:0] data_sampled;
   logic        request_forward;
   logic        acknowledge_synced;
   logic        core_reset_reg_n;
@@ -75,6 +78,16 @@ module che_regs #(
     end else begin
       request_sampled <= reg_req;
     end
+  end
+
+  // The other pins are sampled on the same edge as the request, so that an
+  // access always takes the pins of the cycle in which its request was seen.
+  // A host may change them once it has seen reg_ack, which can be the very
+  // cycle after a reset, while a request is still in the request flop.
+  always_ff @(posedge reg_clock) begin
+    write_sampled <= reg_write;
+    address_sampled <= reg_addr;
+    data_sampled <= reg_wdata;
   end
 
   // acknowledge from the clk domain
@@ -136,13 +149,13 @@ module che_regs #(
   end
 
   // access and read data, no reset
-  // The access registers load from the pins only on IDLE to REQ and then hold
-  // while the forwarded request is high, so the clk side never sees a change.
+  // The access registers load only on IDLE to REQ and then hold while the
+  // forwarded request is high, so the clk side never sees a change.
   always_ff @(posedge reg_clock) begin
     if ((port_state == IDLE) & (port_next == REQ)) begin
-      port_write <= reg_write;
-      port_address <= reg_addr;
-      port_data <= reg_wdata;
+      port_write <= write_sampled;
+      port_address <= address_sampled;
+      port_data <= data_sampled;
     end
     if ((port_state == REQ) & acknowledge_synced) begin
       reg_rdata <= core_read_data;
