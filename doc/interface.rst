@@ -145,7 +145,10 @@ restart in mid-symbol (unexpected index)    old symbol's untriggered pairs leave
                                             done. A write that the clk side has already performed
                                             stays done. A request still held by the host is
                                             served again after the reset, with the address and
-                                            data loaded afresh.
+                                            data loaded afresh. A request that is high when the
+                                            reset ends is a new request, so the host holds it,
+                                            with its address and data, until it sees
+                                            ``reg_ack``.
 ``rst_n`` and ``reg_rst_n`` together        both domains reset, no transfer in flight afterwards
 request raised during ``reg_rst_n``         not seen by the clk side; served after the reset
 carriers during ``rst_n``                   ignored; the first accepted pair is a carrier 0 at or
