@@ -16,7 +16,7 @@ SDC_FILES := constraints/che_func.sdc constraints/che_shift.sdc constraints/che_
 SETTINGS := flow/settings.tcl
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault picture clean FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fault picture congestion clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -74,7 +74,7 @@ $(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(B)/pdn.odb: $(B)/pdn.inputs
 	$(call run_logged,$(PNR) flow/pdn.tcl,pdn)
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
@@ -111,6 +111,13 @@ picture: $(B)/placed.png
 
 $(B)/placed.png: $(B)/placed.def flow/picture.tcl $(SETTINGS)
 	$(call run_logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
+	test -s $@
+
+# congestion map of the global route after placement
+congestion: $(B)/congestion.png
+
+$(B)/congestion.png: $(B)/placed.odb flow/congestion.tcl $(SETTINGS)
+	$(call run_logged,$(PNR) flow/congestion.tcl,congestion)
 	test -s $@
 
 clean:

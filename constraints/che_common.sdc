@@ -19,6 +19,7 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk reg_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 set_load 0.030 [get_ports est_*]
+set_max_fanout 8 [current_design]
 
 # The SRAM's Liberty gives the A_DOUT capacitance limit in farads under a pF
 # unit, so it reads as zero. These pins are held to the 64 fF that its tables cover.

@@ -55,13 +55,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Macros stand in three columns, one store each. The rows share one pitch, so the
-# channels below the macros line up into five west-to-east channels.
+# Macros stand in three columns, one store each. The columns share their rows,
+# so the channels below the macros line up into five west-to-east channels. The
+# lowest channel also holds the coefficient table and is taller than the others.
 set sram [[ord::get_db] findMaster $sram_cell]
 set macro_width [expr {double([$sram getWidth]) / $dbu}]
 set macro_height [expr {double([$sram getHeight]) / $dbu}]
-set row_pitch [expr {$core_height / $macros_per_column}]
-set channel [expr {$row_pitch - $macro_height}]
+set channel [expr {($core_height - $bottom_channel - $macros_per_column * $macro_height) / ($macros_per_column - 1)}]
 set placed 0
 foreach store $column_stores column $column_names {
   set names [lsort -dictionary [lmap inst $macros {
@@ -74,11 +74,11 @@ foreach store $column_stores column $column_names {
   }
   set index [lsearch $column_names $column]
   set x [expr {$core_x0 + $input_strip_width + $index * ($macro_width + $column_gap)}]
-  set x [expr {floor($x / $site_width) * $site_width}]
+  set x [expr {ceil($x / $site_width) * $site_width}]
   set bank 0
   foreach name $names {
     set inst [$block findInst $name]
-    set y [expr {$core_y0 + floor((($bank + 1) * $row_pitch - $macro_height) / $row_height) * $row_height}]
+    set y [expr {$core_y0 + floor(($bottom_channel + $bank * ($macro_height + $channel)) / $row_height) * $row_height}]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -163,6 +163,7 @@ foreach line [list \
   "die um [format %.2f $die_width] x [format %.2f $die_height]" \
   "die area um2 [format %.0f $die_area]" \
   "utilization pct [format %.2f $utilization]" \
+  "bottom channel um [format %.2f $bottom_channel]" \
   "channel um [format %.2f $channel]" \
   "east region um [format %.2f $east_region]"] {
   puts $report $line

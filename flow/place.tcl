@@ -23,12 +23,146 @@ foreach {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] fences.tcl]
 
-# scan chains by location
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# cells behind the given nets, back to the registers, macros and ports that drive them
+proc input_cone {nets} {
+  set cone [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $cone $inst]} continue
+        dict set cone $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cone
+}
+
+# Fences keep whole modules in one area of the floorplan: the east region, or
+# one channel from the west edge of the core to the east region. A module's
+# registers go by name, the innermost module first, and a logic cell joins a
+# fence when it feeds that fence's registers and no other register, macro or
+# port. Some registers stand in another fence than the logic that feeds them.
+set fence_nets [dict create]
+set fence_cells [dict create]
+set other_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master findMTerm CLK] eq "NULL"} continue
+  set name [$inst getName]
+  set owner ""
+  set depth 0
+  foreach {fence modules} $fences {
+    foreach module $modules {
+      if {[string match "$module.*" $name] && [string length $module] > $depth} {
+        set owner $fence
+        set depth [string length $module]
+      }
+    }
+  }
+  set place $owner
+  foreach {fence prefixes} $fenced_registers {
+    foreach prefix $prefixes {
+      if {[string match "$prefix*" $name]} {
+        set place $fence
+      }
+    }
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$owner eq ""} {
+    lappend other_nets {*}$nets
+    continue
+  }
+  dict lappend fence_nets $owner {*}$nets
+  if {![$master isBlock]} {
+    dict lappend fence_cells $place $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend other_nets [$bterm getNet]
+  }
+}
+set shared [input_cone $other_nets]
+foreach {fence modules} $fences {
+  dict set cones $fence [input_cone [dict get $fence_nets $fence]]
+}
+
+# areas: the east region beside the last column, and the channels below the macro rows
+set core [$block getCoreArea]
+set column_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "[lindex $column_stores end].*" [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend column_macros [list [$box yMin] [$box yMax] [$box xMax]]
+  }
+}
+set column_macros [lsort -integer -index 0 $column_macros]
+set east_x0 [lindex $column_macros 0 2]
+
+# An area runs up to the macros' edges. The rows under their halos are cut, so
+# a cell that stands there is legalized into the area beside it.
+proc fence_box {area} {
+  global core column_macros east_x0
+  if {$area eq "east"} {
+    return [list $east_x0 [$core yMin] [$core xMax] [$core yMax]]
+  }
+  regexp {^channel([0-9]+)$} $area -> channel
+  set y0 [expr {$channel == 0 ? [$core yMin] : [lindex $column_macros [expr {$channel - 1}] 1]}]
+  set y1 [lindex $column_macros $channel 0]
+  return [list [$core xMin] $y0 $east_x0 $y1]
+}
+
+foreach {fence modules} $fences {
+  set members [dict get $fence_cells $fence]
+  dict for {inst -} [dict get $cones $fence] {
+    set alone [expr {![dict exists $shared $inst]}]
+    foreach {other -} $fences {
+      if {$other ne $fence && [dict exists [dict get $cones $other] $inst]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      lappend members $inst
+    }
+  }
+
+  set region [odb::dbRegion_create $block $fence]
+  lassign [fence_box $fence] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $fence]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set box_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+  puts "fence $fence: [llength $members] cells, [format %.0f $area] um2 in [format %.0f $box_area] um2"
+}
+
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
 # the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
   set net [$iterm getNet]
@@ -157,10 +291,29 @@ close $record
 
 # port buffers, then placement again around the stitched chains
 buffer_ports -buffer_cell $port_buffer_cell
+sort_fences
 global_placement -timing_driven -incremental -density $place_density
+write_db $build/place_global.odb
 
+# slew, capacitance and fanout (IHP's limit of 8) on the placed wires
 estimate_parasitics -placement
 repair_design
+write_db $build/place_design.odb
+
+# setup at the slow corner, with ideal clocks until the tree is built
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+write_db $build/place_timing.odb
+
+sort_fences
+detailed_placement
+write_db $build/place_legal.odb
+
+# Legalizing moves the cells that the repair added or enlarged, some of them
+# far from crowded spots, so setup is repaired once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+sort_fences
 detailed_placement
 check_placement -verbose
 

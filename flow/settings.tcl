@@ -29,7 +29,8 @@ set column_stores {u_pex u_lane1 u_lane2}
 set column_names {P H1 H2}
 set macros_per_column 5
 set input_strip_width 120.0
-set column_gap 200.0
+set column_gap 150.0
+set bottom_channel 230.0
 set macro_halo 10.0
 
 # floorplan: pins
@@ -58,9 +59,18 @@ set sram_strap_offset 6.0
 # placement
 set place_density 0.45
 set port_buffer_cell sg13g2_buf_2
+set place_setup_margin 0.0
 set scan_band_height 30.0
+
+# placement: fences, each holding whole modules in the east region or in one
+# channel, and registers that stand apart from the logic that feeds them
+set fences {east {u_lane1.u_fi u_lane2.u_fi u_comb} channel0 {u_coef u_pex.u_store.u_bank0 u_lane1.u_store.u_bank0 u_lane2.u_store.u_bank0}}
+set fenced_registers {east {u_coef.lane1_taps u_coef.lane2_taps}}
 
 # routing, and the global route that estimates congestion after placement
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# pictures
+set map_resolution 2.5
