@@ -1,6 +1,7 @@
 # che: synthesis and layout through placement
 
 include tools/tools.mk
+include tools/fourstate.mk
 
 BUILD_DIR ?= build/che
 DESIGN_JSON ?= design.json
@@ -122,3 +123,5 @@ $(B)/congestion.png: $(B)/placed.odb flow/congestion.tcl $(SETTINGS)
 
 clean:
 	rm -rf $(B)
+
+include checks.mk

@@ -1,0 +1,45 @@
+# che: the project's own checks and the CI test, included by the top Makefile
+
+CASES_DIR := build/cases
+CASE_FILES := $(sort $(wildcard tests/cases/*.case))
+PENDING := signoff/pending
+
+.PHONY: cases test check-slack check-slack-fault noise-test
+
+# stimulus and expected traces of the bench, written by the reference model
+$(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CASES_DIR)/cases.done: $(CASES_DIR)/cases.inputs
+	python3 model/make_cases.py -o $(CASES_DIR) -j 3
+	@touch $@
+
+cases: $(CASES_DIR)/cases.done
+
+noise-test:
+	python3 tests/test_noise_average.py
+
+# negative placed slack passes only while the pending list gives its reason
+check-slack: $(B)/placed.def
+	python3 flow/check_slack.py --summary $(B)/reports/place_summary.txt --pending $(PENDING) --stage place
+
+# the slack check must fail on the placed summary with an empty pending list
+check-slack-fault: $(B)/placed.def
+	@mkdir -p $(B)/check
+	printf '# no rows\n' > $(B)/check/empty_pending
+	printf 'func setup wns -0.500 tns -1.000\n' > $(B)/check/negative_summary.txt
+	python3 flow/check_slack.py --summary $(B)/check/negative_summary.txt --pending $(B)/check/empty_pending --stage place > $(B)/check/slack_fault.log 2>&1; test $$? -eq 1
+	grep -q 'place_setup_slack is not pending' $(B)/check/slack_fault.log
+
+# CI: function checks on the RTL, the flow at full size through placement,
+# early sign-off of the placed design, and the project's own checks
+test: cases
+	$(MAKE) noise-test
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) check-slack check-slack-fault
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) fourstate

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Hold a stage's timing summary to the pending list.
+
+Negative setup slack in a mode passes only when signoff/pending lists the
+stage's own key (for example place_setup_slack), and such a row must go once
+the slack is met. A missing file or a line that can't be read fails.
+"""
+
+import argparse
+import re
+import sys
+
+SUMMARY_LINE = re.compile(r"^(\S+) (setup|hold) wns (\S+) tns (\S+)$")
+OTHER_LINE = re.compile(r"^(flow (setup|hold)|congested gcells|\S+ global route setup) ")
+
+
+def read_pending(path):
+    keys = {}
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            keys[key] = reason.strip()
+    return keys
+
+
+def read_summary(path, modes):
+    slacks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            match = SUMMARY_LINE.match(text)
+            if match and match.group(1) in modes:
+                slacks[(match.group(1), match.group(2))] = float(match.group(3))
+            elif not match and not OTHER_LINE.match(text):
+                raise ValueError("%s:%d: unread line: %s" % (path, number, text))
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--modes", default="func")
+    args = parser.parse_args()
+
+    modes = args.modes.split(",")
+    try:
+        pending = read_pending(args.pending)
+        slacks = read_summary(args.summary, modes)
+    except (OSError, ValueError) as error:
+        print("check_slack: FAIL: %s" % error)
+        return 1
+
+    key = "%s_setup_slack" % args.stage
+    failed = False
+    for mode in modes:
+        if (mode, "setup") not in slacks:
+            print("check_slack: FAIL: no setup slack of mode %s in %s" % (mode, args.summary))
+            failed = True
+            continue
+        slack = slacks[(mode, "setup")]
+        if slack < 0 and key not in pending:
+            print("check_slack: FAIL: %s setup WNS %.3f ns after %s, and %s is not pending" % (mode, slack, args.stage, key))
+            failed = True
+        elif slack < 0:
+            print("check_slack: %s setup WNS %.3f ns after %s, pending: %s" % (mode, slack, args.stage, pending[key]))
+        elif key in pending:
+            print("check_slack: FAIL: %s setup met (%.3f ns), so %s must leave the pending list" % (mode, slack, key))
+            failed = True
+        else:
+            print("check_slack: %s setup WNS %.3f ns after %s" % (mode, slack, args.stage))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
