@@ -33,11 +33,11 @@ south  ``rst_n``                             1      in   clk-domain reset, activ
 south  ``reg_clk``                           1      in   register clock, 50 MHz
 south  ``reg_rst_n``                         1      in   reg_clk-domain reset, active low
 south  ``reg_req``, ``reg_write``            1, 1   in   request and direction (1 = write)
-south  ``reg_addr``, ``reg_wdata``           10, 16 in   register address and write data
+south  ``reg_addr``, ``reg_wdata``           10,16  in   register address and write data
 south  ``reg_ack``, ``reg_rdata``            1, 16  out  acknowledge and read data
 south  ``test_mode``, ``scan_en``            1, 1   in   test mode and scan enable
-south  ``scan_in``, ``scan_out``             16, 16 in,  scan chains 0 to 15
-                                                    out
+south  ``scan_in``                           16     in   scan chain inputs 0 to 15
+south  ``scan_out``                          16     out  scan chain outputs 0 to 15
 =====  ====================================  =====  ===  =========================================
 
 Outside a valid output cycle, ``est_valid`` is 0 and every other ``est_``

@@ -58,10 +58,11 @@ Other checks of our own
 Mutants and coverage
 ====================
 
-The mutant check of the sign-off command runs in CI. On the RTL of the first
-landing it caught 27 of 30 mutants over all modules and 19 of 20 in control
-logic, and the runs reach 100% of the lines and 99% of the branches. Three
-survivors cannot be shown by any stimulus that the specification allows:
+The mutant check of the sign-off command runs in CI. On the RTL of commit
+bdfe091 it caught 27 of 30 mutants over all modules and 19 of 20 in control
+logic (90% and 95%), and the runs reach 100% of the lines and 99% of the
+branches. Of the four survivors, three cannot be shown by any stimulus that
+the specification allows, as argued here:
 
 * A lost reset of ``u_pex.u_trigger.virtual_weight``. Its bits only reach an
   output during a symbol tail, and after ``rst_n`` a tail follows only a
@@ -74,6 +75,15 @@ survivors cannot be shown by any stimulus that the specification allows:
   ``che_regs``. Addresses 0x210 to 0x3FF then take the coefficient path, which
   reads 0 and writes nothing, as the register path does. The only change is one
   clk cycle of acknowledge delay, inside the interface's bound.
+
+The fourth came with the restructured interpolator and is still open:
+``~select_fill[w]`` stuck at 1 in ``u_lane2.u_fi.pick_same``. It ORs the old
+window entry into an operand in a cycle in which that window is being filled
+by the first pilot of a symbol. By our reading no pair with estimates is
+computed from a window in its fill cycle, since a symbol's first trigger comes
+A pairs after its carrier 0 and the tail of the symbol before uses the other
+window. That reading has not been confirmed by a probe, so the survivor stays
+listed until a test shows it or a proof rules it out.
 
 Not covered yet
 ===============
