@@ -24,3 +24,41 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+# register port handshake across clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_forward", "u_regs.core_acknowledge"]
+reason = "the forwarded request and the returned acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_write", "u_regs.port_address", "u_regs.port_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
+reason = "loaded when a request starts and held while the forwarded request is high; taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "held while the acknowledge is high; taken when the synchronized acknowledge rises"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage_first", "u_reset_clk.stage_last", "u_regs.u_core_reset_sync.stage_first", "u_regs.u_core_reset_sync.stage_last"]
+modes = ["func"]
+reason = "clk-domain reset pin, synchronized in the clk domain and again in the reg_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_reg.stage_first", "u_reset_reg.stage_last"]
+modes = ["func"]
+reason = "reg_clk-domain reset pin, synchronized in its own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["car_impulse"]
+reason = "the impulse flag is read by revision B only; revision A ignores it, as the specification says"
