@@ -4,7 +4,7 @@ CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 
-.PHONY: cases test check-slack check-slack-fault noise-test
+.PHONY: cases test check-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -41,5 +41,17 @@ test: cases
 	$(MAKE) place
 	$(MAKE) check-slack check-slack-fault
 	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
 	$(MAKE) fourstate
+
+# IR-drop feed points of the sign-off configuration, from the power grid
+FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50
+
+feed-points: $(B)/placed.def
+	$(FEED_POINTS) -o signoff/che.power.toml
+
+# the committed feed points must be those of the current grid
+check-feed-points: $(B)/placed.def
+	@mkdir -p $(B)/check
+	$(FEED_POINTS) -o $(B)/check/che.power.toml
+	cmp $(B)/check/che.power.toml signoff/che.power.toml

@@ -50,9 +50,13 @@ resets are taken straight from their pins.
 Power
 =====
 
-The block's supplies are VDD and VSS on TopMetal1 stripes. TopMetal2 belongs
-to the chip, and its straps are expected to cross the block's TopMetal1
-stripes and feed them there. The IR-drop limit of 3% per rail is the block's
+The block's supplies are VDD and VSS on vertical TopMetal1 stripes, 2.2 um
+wide, each net every 75.6 um. TopMetal2 belongs to the chip. Its straps are
+expected to run east to west over the block, each net every 100 um (VDD at
+y = 50 + 100 k um, VSS 50 um above), and to feed the block's stripes where they
+cross. The sign-off drop is judged with exactly those feed points, which
+``flow/feed_points.py`` writes from the grid (912 on VDD, 882 on VSS). A chip
+with a coarser strap pitch must check the block's drop again. The IR-drop limit of 3% per rail is the block's
 share. The chip's own drop down to TopMetal1 adds to it, and the chip must
 budget for that.
 

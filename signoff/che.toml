@@ -1,4 +1,4 @@
-include = "signoff/che.limits.toml"
+include = ["signoff/che.limits.toml", "signoff/che.power.toml"]
 design = "design.json"
 
 [files]
@@ -22,8 +22,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
-[power]
-workload = "test=workload"
 
 # register port handshake across clk and reg_clk
 [[crossing]]
