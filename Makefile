@@ -17,11 +17,15 @@ SDC_FILES := constraints/che_func.sdc constraints/che_shift.sdc constraints/che_
 SETTINGS := flow/settings.tcl
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault picture congestion clean FORCE
+.PHONY: synth floorplan place cts route gds final clock-report early check-floorplan check-floorplan-fault picture congestion clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 place: $(B)/placed.def
+cts: $(B)/cts.def
+route: $(B)/final.def
+gds: $(B)/final.gds
+final: $(B)/final.def $(B)/final.v $(B)/final.gds
 
 # A stage is redone when the content of its inputs changes. Each stage keeps the
 # hashes of its inputs and of the tool versions in a file that is only rewritten
@@ -54,7 +58,13 @@ $(B)/views/$(SRAM)_slow_1p08V_125C.lib: $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_1
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
+$(B)/views/$(SRAM)_fast_1p32V_m55C.lib: $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
 VIEWS := $(B)/views/$(SRAM)_slow_1p08V_125C.lib
+FAST_VIEWS := $(B)/views/$(SRAM)_fast_1p32V_m55C.lib
 
 # floorplan, scan swap, power grid and placement
 $(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
@@ -81,6 +91,52 @@ $(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/fences.tcl $(SETTINGS) $(SDC
 $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
 	$(call run_logged,$(PNR) flow/place.tcl,place)
 	@cat $(B)/reports/place_summary.txt
+
+# clock trees, with timing repaired on propagated clocks at the slow and fast corners
+$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/clock_report.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
+	$(call run_logged,$(PNR) flow/cts.tcl,cts)
+	@cat $(B)/reports/cts_summary.txt $(B)/reports/cts_clock.txt
+
+# routing: global route and its repair, detailed route, then fill, checks and the final views
+ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS)
+
+$(B)/route_global.inputs: $(B)/cts.odb $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/route_global.odb $(B)/route_global.guide &: $(B)/route_global.inputs
+	$(call run_logged,ROUTE_STEP=global $(PNR) flow/route.tcl,route_global)
+
+$(B)/route_detail.inputs: $(B)/route_global.odb $(B)/route_global.guide $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/route_detail.odb: $(B)/route_detail.inputs
+	$(call run_logged,ROUTE_STEP=detail $(PNR) flow/route.tcl,route_detail)
+
+$(B)/final.inputs: $(B)/route_detail.odb $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.inputs
+	$(call run_logged,ROUTE_STEP=final $(PNR) flow/route.tcl,route_final)
+	@cat $(B)/reports/route_summary.txt
+
+# clock arrivals at the registers and the SRAMs on the routed, extracted design
+clock-report: $(B)/final.odb
+	$(call run_logged,CLOCK_STAGE=final $(PNR) flow/clock_report.tcl,clock_report)
+	@cat $(B)/reports/final_clock.txt
+
+# GDS: the final DEF with the kit's cell and SRAM layouts
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+$(B)/gds.inputs: $(B)/final.def flow/gds.py $(LEF_FILES) $(GDS_FILES) $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call hash_inputs,klayout -v)
+
+$(B)/final.gds: $(B)/gds.inputs
+	$(call run_logged,klayout -zz -r flow/gds.py -rd def=$(B)/final.def -rd gds=$@ \
+	  -rd lefs="$(LEF_FILES)" -rd layouts="$(GDS_FILES)" -rd map=$(PLATFORM_DIR)/sg13g2.map -rd top=che,gds)
+	@tail -n 3 $(B)/logs/gds.log
 
 # sign-off of the constraints on the placed design
 early: $(B)/placed.def
@@ -125,3 +181,5 @@ clean:
 	rm -rf $(B)
 
 include checks.mk
+include tools/scan.mk
+

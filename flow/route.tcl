@@ -1,0 +1,233 @@
+# che routing, in three steps with a database each: global, detail and final
+# (ROUTE_STEP), so that a change restarts from its own step
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set step $::env(ROUTE_STEP)
+set inputs [dict create global cts detail route_global final route_detail]
+if {![dict exists $inputs $step]} {
+  error "ROUTE_STEP is '$step', not one of [dict keys $inputs]"
+}
+
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $build/views/${sram_cell}_fast_1p32V_m55C.lib]
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build/[dict get $inputs $step].odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source [file join [file dirname [info script]] fences.tcl]
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# the same hold margin at the SRAMs' inputs as after the tree
+set sram_hold_margin 0.1
+set hold_margin 0.03
+set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
+
+# A global route, stopped when it overflows. Over the adjusted capacity the
+# router may still use the tracks that the adjustment holds back for detailed
+# routing, and it says so (GRT-9010). Without -allow_congestion it stops with
+# an error where real tracks run out. Returns the tracks and gcell edges over
+# the adjusted capacity.
+proc checked_global_route {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "the global route overflows: $message"
+  }
+  set over {}
+  foreach line [split $log \n] {
+    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $line -> edges tracks]} {
+      set over [list $tracks $edges]
+    } elseif {[regexp {GRT-9010\]} $line]} {
+      error "unread global route summary: $line"
+    }
+  }
+  # the router names no edge when none is over the adjusted capacity
+  if {![llength $over]} {
+    set over {0 0}
+  }
+  return $over
+}
+
+proc write_timing_summary {file stage} {
+  set summary [open $file a]
+  foreach corner {slow fast} {
+    puts $summary "func $stage $corner setup wns [format %.3f [worst_slack -max -corner $corner]] tns [format %.3f [total_negative_slack -max -corner $corner]]"
+    puts $summary "func $stage $corner hold wns [format %.3f [worst_slack -min -corner $corner]] tns [format %.3f [total_negative_slack -min -corner $corner]]"
+  }
+  close $summary
+}
+
+# functional mode with the SDC's own uncertainty, for the reports
+proc functional_view {} {
+  global sram_clock_inputs
+  unset_clock_uncertainty -hold $sram_clock_inputs
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+if {$step eq "global"} {
+  set summary_file $reports/route_global_summary.txt
+  file delete $summary_file
+
+  set summary [open $summary_file a]
+  if {[catch {checked_global_route -congestion_report_file $reports/route_congestion.rpt} over]} {
+    puts $summary "global route overflows: $over"
+    close $summary
+    error $over
+  }
+  puts $summary "global route over adjusted capacity tracks [lindex $over 0] edges [lindex $over 1]"
+  close $summary
+
+  # Repair on the global routes, which the router follows incrementally:
+  # setup in functional mode, hold with the test inputs free, as after the
+  # tree. The hold buffers and the nets that they split are routed anew, so
+  # rounds go on until both are met on the updated routes.
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
+  for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -setup
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin $hold_margin
+    sort_fences
+    detailed_placement
+    global_route -end_incremental
+
+    estimate_parasitics -global_routing
+    set hold [worst_slack -min]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set setup [worst_slack -max]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    puts "global route repair round $round: functional setup [format %.3f $setup] ns, hold [format %.3f $hold] ns with margins"
+    if {$setup >= 0 && $hold >= 0} break
+  }
+
+  # the repaired routes once more, on a copy of the design
+  set routable [check_routability -report_file $reports/route_crowded.rpt]
+  set summary [open $summary_file a]
+  puts $summary "repaired design routes clean by check_routability: [expr {$routable ? "yes" : "no"}]"
+  close $summary
+  if {!$routable} {
+    error "the repaired design does not route clean, see $reports/route_crowded.rpt"
+  }
+  check_placement -verbose
+
+  write_db $build/route_global.odb
+  write_guides $build/route_global.guide
+
+  functional_view
+  estimate_parasitics -global_routing
+  write_timing_summary $summary_file global
+  report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew capacitance fanout} -digits 3 > $reports/route_global_setup.txt
+  report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew capacitance fanout} -digits 3 > $reports/route_global_hold.txt
+  puts [read [set handle [open $summary_file]]][close $handle]
+}
+
+if {$step eq "detail"} {
+  read_guides $build/route_global.guide
+
+  # antennas: diodes on the global routes, then the router's own cure
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  check_placement -verbose
+  set antennas [check_antennas]
+  puts "antenna violations left for detailed routing: $antennas"
+
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  write_db $build/route_detail.odb
+}
+
+if {$step eq "final"} {
+  set summary_file $reports/route_summary.txt
+  file delete $summary_file
+
+  # plain fill, since the decap cells break the kit's Metal1 spacing rule
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+
+  # checks: placement, router rules, antennas, opens and unrouted nets
+  check_placement -verbose
+  set violations [detailed_route -check_only -output_drc $reports/route_final_drc.rpt]
+  set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+  set faults [check_wiring]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set summary [open $summary_file w]
+  puts $summary "router violations $violations"
+  puts $summary "antenna violations $antennas"
+  puts $summary "wiring faults $faults"
+  puts $summary "unrouted nets [llength $unrouted]"
+  close $summary
+  foreach name [lrange $unrouted 0 19] {
+    puts "unrouted: $name"
+  }
+
+  # The views are written before extraction, which drops the router's patches.
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
+
+  # slack on the extracted wires, with the kit's nominal extraction rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+  }
+  functional_view
+  write_timing_summary $summary_file extracted
+  report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew capacitance fanout} -digits 3 > $reports/route_setup.txt
+  report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew capacitance fanout} -digits 3 > $reports/route_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+  tee -quiet -file $reports/route_area.txt {report_design_area}
+
+  source [file join [file dirname [info script]] clock_report.tcl]
+  report_clock_tree $reports/route_clock.txt
+  puts [read [set handle [open $summary_file]]][close $handle]
+
+  if {$violations || $antennas || $faults || [llength $unrouted]} {
+    error "the routed design fails its checks, see $summary_file"
+  }
+}
