@@ -4,7 +4,7 @@ CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 
-.PHONY: cases test check-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases test check-slack check-cts-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -21,9 +21,12 @@ cases: $(CASES_DIR)/cases.done
 noise-test:
 	python3 tests/test_noise_average.py
 
-# negative placed slack passes only while the pending list gives its reason
+# negative slack passes only while the pending list gives its reason
 check-slack: $(B)/placed.def
 	python3 flow/check_slack.py --summary $(B)/reports/place_summary.txt --pending $(PENDING) --stage place
+
+check-cts-slack: $(B)/cts.def
+	python3 flow/check_slack.py --summary $(B)/reports/cts_summary.txt --pending $(PENDING) --stage cts
 
 # the slack check must fail on the placed summary with an empty pending list
 check-slack-fault: $(B)/placed.def
@@ -33,8 +36,8 @@ check-slack-fault: $(B)/placed.def
 	python3 flow/check_slack.py --summary $(B)/check/negative_summary.txt --pending $(B)/check/empty_pending --stage place > $(B)/check/slack_fault.log 2>&1; test $$? -eq 1
 	grep -q 'place_setup_slack is not pending' $(B)/check/slack_fault.log
 
-# CI: function checks on the RTL, the flow at full size through placement,
-# early sign-off of the placed design, and the project's own checks
+# CI: function checks on the RTL, the flow at full size through the clock
+# tree, early sign-off of the placed design, and the project's own checks
 test: cases
 	$(MAKE) noise-test
 	signoff run $(CONFIG) --only lock,design,bench,mutants
@@ -42,6 +45,9 @@ test: cases
 	$(MAKE) check-slack check-slack-fault
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
+	$(MAKE) scan-sim scan-sim-fault
+	$(MAKE) cts
+	$(MAKE) check-cts-slack
 	$(MAKE) fourstate
 
 # IR-drop feed points of the sign-off configuration, from the power grid

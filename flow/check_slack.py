@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Hold a stage's timing summary to the pending list.
 
-Negative setup slack in a mode passes only when signoff/pending lists the
-stage's own key (for example place_setup_slack), and such a row must go once
-the slack is met. A missing file or a line that can't be read fails.
+Negative setup slack in a mode, and after the clock tree negative hold slack
+at any corner, passes only when signoff/pending lists the stage's own key (for
+example place_setup_slack or cts_hold_slack), and such a row must go once the
+slack is met. A missing file or a line that can't be read fails.
 """
 
 import argparse
 import re
 import sys
 
-SUMMARY_LINE = re.compile(r"^(\S+) (setup|hold) wns (\S+) tns (\S+)$")
+SUMMARY_LINE = re.compile(r"^(\S+)(?: (slow|fast))? (setup|hold) wns (\S+) tns (\S+)$")
 OTHER_LINE = re.compile(r"^(flow (setup|hold)|congested gcells|\S+ global route setup) ")
 
 
@@ -33,7 +34,11 @@ def read_summary(path, modes):
             text = line.strip()
             match = SUMMARY_LINE.match(text)
             if match and match.group(1) in modes:
-                slacks[(match.group(1), match.group(2))] = float(match.group(3))
+                corner = match.group(2) or "slow"
+                kind = match.group(3)
+                if corner == "slow" or kind == "hold":
+                    key = (match.group(1), kind)
+                    slacks[key] = min(slacks.get(key, float("inf")), float(match.group(4)))
             elif not match and not OTHER_LINE.match(text):
                 raise ValueError("%s:%d: unread line: %s" % (path, number, text))
     return slacks
@@ -55,24 +60,30 @@ def main():
         print("check_slack: FAIL: %s" % error)
         return 1
 
-    key = "%s_setup_slack" % args.stage
+    # hold counts once the clocks are propagated, at every corner
+    kinds = ["setup"] if args.stage == "place" else ["setup", "hold"]
     failed = False
     for mode in modes:
-        if (mode, "setup") not in slacks:
-            print("check_slack: FAIL: no setup slack of mode %s in %s" % (mode, args.summary))
-            failed = True
-            continue
-        slack = slacks[(mode, "setup")]
-        if slack < 0 and key not in pending:
-            print("check_slack: FAIL: %s setup WNS %.3f ns after %s, and %s is not pending" % (mode, slack, args.stage, key))
-            failed = True
-        elif slack < 0:
-            print("check_slack: %s setup WNS %.3f ns after %s, pending: %s" % (mode, slack, args.stage, pending[key]))
-        elif key in pending:
-            print("check_slack: FAIL: %s setup met (%.3f ns), so %s must leave the pending list" % (mode, slack, key))
-            failed = True
-        else:
-            print("check_slack: %s setup WNS %.3f ns after %s" % (mode, slack, args.stage))
+        for kind in kinds:
+            key = "%s_%s_slack" % (args.stage, kind)
+            if (mode, kind) not in slacks:
+                print("check_slack: FAIL: no %s slack of mode %s in %s" % (kind, mode, args.summary))
+                failed = True
+                continue
+            slack = slacks[(mode, kind)]
+            if slack < 0 and key not in pending:
+                print("check_slack: FAIL: %s %s WNS %.3f ns after %s, and %s is not pending"
+                      % (mode, kind, slack, args.stage, key))
+                failed = True
+            elif slack < 0:
+                print("check_slack: %s %s WNS %.3f ns after %s, pending: %s"
+                      % (mode, kind, slack, args.stage, pending[key]))
+            elif key in pending:
+                print("check_slack: FAIL: %s %s met (%.3f ns), so %s must leave the pending list"
+                      % (mode, kind, slack, key))
+                failed = True
+            else:
+                print("check_slack: %s %s WNS %.3f ns after %s" % (mode, kind, slack, args.stage))
     return 1 if failed else 0
 
 
