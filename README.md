@@ -9,18 +9,23 @@ placement, with a frequency-interpolator length of N = 10.
 
 ![placed layout, run r03](runs/r03_placed.png)
 
-**Status: trial netlist, placed at full size. Not signed off.** The clock
-tree, routing, GDS and the whole sign-off run are not done yet, so every
-layout target below that needs them is open.
+**Status: placed and clock tree built at full size. Not signed off.** The
+global route after the clock tree still overflows, so no detailed route, GDS
+or whole sign-off run exists yet, and every layout target below that needs
+them is open. The RTL is not frozen.
 
 ## Targets and results
 
-Figures are from commit 583cb37 (placement, run r03) and from the CI test of
-commit bdfe091 (bench and checks), unless the row says otherwise.
+Figures are from commit 583cb37 (placement, run r03), commit a8ce10e (clock
+tree, run r04) and the CI test of commit bdfe091 (bench and checks).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at slow corner | 8.0 ns, WNS >= 0 | +0.233 ns placed, +0.177 ns after a global route (ideal clocks) | r03 |
+| main clock, setup at slow corner | 8.0 ns, WNS >= 0 | +0.233 ns placed (ideal clocks, r03), +0.060 ns after the clock tree (r04), not routed | r03, r04 |
+| hold, fast corner | >= 0 | +0.049 ns after the clock tree, placement parasitics | r04 |
+| macro clock lead | about 0.5 ns before the registers | 0.512 ns at the slow corner | r04 |
+| register clock skew | - | 0.125 ns spread at the slow corner | r04 |
+| global-route overflow | none before detailed routing | 4,927 tracks on 3,333 gcell edges after the tree | r04 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | bench, workload run |
 | latency L0 | <= 16 cycles | 10 (9 for even Dx) | bench, workload run |
 | literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (symbol tail) | bench, workload run |
@@ -31,7 +36,9 @@ commit bdfe091 (bench and checks), unless the row says otherwise.
 | mutants | 85% of 30, 70% of 20 in control | pass, 4 survivors listed | CI, doc/verification.rst |
 | coverage | 90% lines and branches | 100% lines, 99% branches (not yet in CI) | signoff coverage run |
 | early sign-off (sdc, constrained, exceptions) | pass | pass | CI |
-| hold at fast corner, clock skew, IR drop 3%, DRC, LVS, antennas | pass | not run | - |
+| IR drop 3%, DRC, LVS, antennas, extracted timing, power | pass | not run (no routed layout) | - |
+| scan shift, 16 chains | every chain shifts | pass on the placed netlist | CI, scan-sim |
+| equivalence of the flow's netlist with the RTL | proved | not yet in CI | - |
 
 ## Using the repository
 
@@ -40,8 +47,10 @@ commit bdfe091 (bench and checks), unless the row says otherwise.
 | command | what it does |
 |---|---|
 | `make cases` | writes the bench's stimulus and expected traces from the reference model |
-| `make test` | the CI test: noise-average test, lock, design, bench and mutant checks, the flow at full size through placement, the slack and floorplan checks, early sign-off, the four-state run |
+| `make test` | the CI test: noise-average test, lock, design, bench and mutant checks, the flow at full size through the clock tree, the slack and floorplan checks, early sign-off, the scan shift and four-state runs |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement |
+| `make cts` | the clock trees and their repair |
+| `make scan-sim` | the scan shift simulation through all 16 chains |
 | `make picture congestion` | the placed picture and the congestion map |
 
 The project needs the installed `signoff` command, which is its sign-off,
