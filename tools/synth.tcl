@@ -36,7 +36,9 @@ set_tie_cells -per_port
 read_rtl -top che {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/che_func.sdc
 
-synthesize
+# The inner stages change nothing in the netlist. They guide the equivalence check.
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
