@@ -1,4 +1,4 @@
-# che: synthesis and layout through placement
+# che: synthesis, layout and the final views
 
 include tools/tools.mk
 include tools/fourstate.mk
@@ -106,10 +106,10 @@ ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl $(SETTINGS)
 $(B)/route_global.inputs: $(B)/cts.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
-$(B)/route_global.odb $(B)/route_global.guide &: $(B)/route_global.inputs
+$(B)/route_global.odb: $(B)/route_global.inputs
 	$(call run_logged,ROUTE_STEP=global $(PNR) flow/route.tcl,route_global)
 
-$(B)/route_detail.inputs: $(B)/route_global.odb $(B)/route_global.guide $(ROUTE_INPUTS) FORCE
+$(B)/route_detail.inputs: $(B)/route_global.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/route_detail.odb: $(B)/route_detail.inputs
@@ -182,4 +182,4 @@ clean:
 
 include checks.mk
 include tools/scan.mk
-
+include tools/equiv.mk

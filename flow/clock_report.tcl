@@ -49,10 +49,11 @@ proc clock_arrivals {clock} {
 }
 
 # The SRAMs' clock is to lead the registers' mean arrival by about 0.5 ns.
-proc report_clock_tree {file} {
+proc report_clock_tree {file parasitics} {
   set sram_lead 0.5
   set sram_lead_tolerance 0.15
   set out [open $file w]
+  puts $out "clock arrivals in ns, midway between early and late, on $parasitics"
   puts $out [format "%-8s %-5s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]
   set misses 0
   foreach clock {clk reg_clk} {
@@ -77,6 +78,7 @@ proc report_clock_tree {file} {
     }
   }
   puts $out ""
+  puts $out "The timer's skew below counts the clock gates, which the tree reaches early, as sinks."
   close $out
   report_clock_skew >> $file
   puts [read [set handle [open $file]]][close $handle]
@@ -108,13 +110,13 @@ if {[ord::get_db_block] eq "NULL"} {
     foreach corner {slow fast} {
       read_spef -corner $corner $build/$stage.spef
     }
-    puts "parasitics: extracted, $build/$stage.spef"
+    set parasitics "extracted parasitics"
   } else {
     estimate_parasitics -placement
-    puts "parasitics: estimated from the placement"
+    set parasitics "parasitics estimated from the placement"
   }
   file mkdir $build/reports
-  if {[report_clock_tree $build/reports/${stage}_clock.txt]} {
+  if {[report_clock_tree $build/reports/${stage}_clock.txt $parasitics]} {
     error "the SRAM clock lead misses its target"
   }
 }

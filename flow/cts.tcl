@@ -34,8 +34,8 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The clock network below a port: each buffer or inverter with its output net
-# and depth, stopping at registers, clock gates and macros.
+# The clock network below a port: each buffer, inverter or clock gate with its
+# output net and depth, stopping at registers and macros.
 proc clock_buffers {port} {
   set block [ord::get_db_block]
   set found {}
@@ -49,7 +49,7 @@ proc clock_buffers {port} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} continue
+        if {[$master isBlock] || ([$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL")} continue
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend found [list $inst [$output getNet] $depth]
@@ -315,9 +315,11 @@ foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[[$sram getBBox] yMin] - 3 * round($row_height * $dbu)}]
-  set buffer [odb::dbInst_create $block $branch_master ${name}_clock_branch]
-  set driver [odb::dbInst_create $block $sram_clock_master ${name}_clock]
-  set trunk [odb::dbNet_create $block ${name}_clock_branch]
+  # Nets and cells take different names, because a parasitics file names a
+  # net's inner nodes NET:N, which reads as a pin where a cell has that name.
+  set buffer [odb::dbInst_create $block $branch_master ${name}_branch_buffer]
+  set driver [odb::dbInst_create $block $sram_clock_master ${name}_clock_buffer]
+  set trunk [odb::dbNet_create $block ${name}_branch]
   set branch [odb::dbNet_create $block ${name}_clock]
   $trunk setSigType CLOCK
   $branch setSigType CLOCK
@@ -457,11 +459,11 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The SRAMs' inputs ask about 1 ns of hold at the slow corner. Their capture
-# clock gets 0.1 ns more hold uncertainty for the repair, as a margin that
-# only these checks pay.
+# The SRAMs' inputs ask about 1 ns of hold at the slow corner, so their hold
+# checks are repaired to sram_hold_margin and all others to hold_margin. The
+# difference is hold uncertainty on the SRAM clock pins during the repair.
 set sram_hold_margin 0.1
-set hold_margin 0.03
+set hold_margin 0.05
 set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
 
@@ -523,7 +525,7 @@ set_case_analysis 0 [get_ports test_mode]
 set reports $build/reports
 file mkdir $reports
 estimate_parasitics -placement
-report_clock_tree $reports/cts_clock.txt
+report_clock_tree $reports/cts_clock.txt "parasitics estimated from the placement"
 report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt

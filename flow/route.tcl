@@ -1,5 +1,4 @@
-# che routing, in three steps with a database each: global, detail and final
-# (ROUTE_STEP), so that a change restarts from its own step
+# che routing in three steps (ROUTE_STEP), each with its own database
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -43,7 +42,7 @@ file mkdir $reports
 
 # the same hold margin at the SRAMs' inputs as after the tree
 set sram_hold_margin 0.1
-set hold_margin 0.03
+set hold_margin 0.05
 set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
 
 # A global route, stopped when it overflows. Over the adjusted capacity the
@@ -103,36 +102,30 @@ if {$step eq "global"} {
   puts $summary "global route over adjusted capacity tracks [lindex $over 0] edges [lindex $over 1]"
   close $summary
 
-  # Repair on the global routes, which the router follows incrementally:
+  # Repair on the global routes, which the router then follows incrementally:
   # setup in functional mode, hold with the test inputs free, as after the
-  # tree. The hold buffers and the nets that they split are routed anew, so
-  # rounds go on until both are met on the updated routes.
+  # tree. Slew and load keep a fifth of their limits in hand for the detailed
+  # routes, and are repaired again after hold, whose buffers lengthen nets.
+  # Further rounds here made timing worse, because the nets that a round
+  # changes find the column gaps full and go round, so what is left is
+  # repaired on the detailed routes.
+  set limit_margin 20
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
-  for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-    repair_design
-    estimate_parasitics -global_routing
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-    repair_timing -setup
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
-    repair_timing -hold -hold_margin $hold_margin
-    sort_fences
-    detailed_placement
-    global_route -end_incremental
-
-    estimate_parasitics -global_routing
-    set hold [worst_slack -min]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-    set setup [worst_slack -max]
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
-    puts "global route repair round $round: functional setup [format %.3f $setup] ns, hold [format %.3f $hold] ns with margins"
-    if {$setup >= 0 && $hold >= 0} break
-  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin $hold_margin
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  sort_fences
+  detailed_placement
+  global_route -end_incremental
 
   # the repaired routes once more, on a copy of the design
   set routable [check_routability -report_file $reports/route_crowded.rpt]
@@ -145,7 +138,6 @@ if {$step eq "global"} {
   check_placement -verbose
 
   write_db $build/route_global.odb
-  write_guides $build/route_global.guide
 
   functional_view
   estimate_parasitics -global_routing
@@ -156,8 +148,6 @@ if {$step eq "global"} {
 }
 
 if {$step eq "detail"} {
-  read_guides $build/route_global.guide
-
   # antennas: diodes on the global routes, then the router's own cure
   repair_antennas sg13g2_antennanp -ratio_margin 10
   check_placement -verbose
@@ -165,6 +155,24 @@ if {$step eq "detail"} {
   puts "antenna violations left for detailed routing: $antennas"
 
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  write_db $build/route_detail_first.odb
+
+  # Setup, hold and the limits on the extracted routes, in functional mode.
+  # Each round is routed and extracted again, and a round that ends worse is
+  # taken back. Sign-off reads the nominal extraction rules with 12% more
+  # capacitance at the slow corner, which put a few long nets over their load
+  # and slew limits. The repair keeps a margin on load, and a slew limit of
+  # 1.5 ns against the library's 2.5 ns, since sign-off read 2.52 ns at the
+  # far end of a bank address line where this timer read 1.71 ns.
+  set limit_margin 15
+  set_max_transition 1.5 [current_design]
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  repair_routed_timing -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
+    -route_args [list -output_drc $reports/route_drc.rpt]
   write_db $build/route_detail.odb
 }
 
@@ -184,7 +192,12 @@ if {$step eq "final"} {
 
   # checks: placement, router rules, antennas, opens and unrouted nets
   check_placement -verbose
-  set violations [detailed_route -check_only -output_drc $reports/route_final_drc.rpt]
+  utl::teeStringBegin
+  detailed_route -check_only -output_drc $reports/route_final_drc.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp {.*Number of violations = (\d+)} $log -> violations]} {
+    error "the router's check printed no count of violations"
+  }
   set antennas [check_antennas -report_file $reports/route_antennas.rpt]
   set faults [check_wiring]
   set unrouted {}
@@ -224,7 +237,7 @@ if {$step eq "final"} {
   tee -quiet -file $reports/route_area.txt {report_design_area}
 
   source [file join [file dirname [info script]] clock_report.tcl]
-  report_clock_tree $reports/route_clock.txt
+  report_clock_tree $reports/route_clock.txt "extracted parasitics"
   puts [read [set handle [open $summary_file]]][close $handle]
 
   if {$violations || $antennas || $faults || [llength $unrouted]} {
