@@ -85,7 +85,7 @@ $(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(B)/pdn.odb: $(B)/pdn.inputs
 	$(call run_logged,$(PNR) flow/pdn.tcl,pdn)
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
@@ -93,7 +93,7 @@ $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
 	@cat $(B)/reports/place_summary.txt
 
 # clock trees, with timing repaired on propagated clocks at the slow and fast corners
-$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/clock_report.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
+$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
@@ -101,7 +101,7 @@ $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
 	@cat $(B)/reports/cts_summary.txt $(B)/reports/cts_clock.txt
 
 # routing: global route and its repair, detailed route, then fill, checks and the final views
-ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS)
+ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS)
 
 $(B)/route_global.inputs: $(B)/cts.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
@@ -163,11 +163,11 @@ check-floorplan-fault: $(B)/placed.def
 	cat $(B)/check/rotated.log
 	grep -q 'orientation S, expected R0' $(B)/check/rotated.log
 
-# placed-layout picture
-picture: $(B)/placed.png
+# layout pictures, placed and routed
+picture: $(B)/placed.png $(B)/final.png
 
-$(B)/placed.png: $(B)/placed.def flow/picture.tcl $(SETTINGS)
-	$(call run_logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
+$(B)/placed.png $(B)/final.png: $(B)/%.png: $(B)/%.def flow/picture.tcl $(SETTINGS)
+	$(call run_logged,PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_$*)
 	test -s $@
 
 # congestion map of the global route after placement

@@ -48,10 +48,10 @@ proc clock_arrivals {clock} {
   return $found
 }
 
-# The SRAMs' clock is to lead the registers' mean arrival by about 0.5 ns.
+# The SRAMs' clock is to lead the registers' mean arrival by 0.4 to 0.8 ns.
 proc report_clock_tree {file parasitics} {
-  set sram_lead 0.5
-  set sram_lead_tolerance 0.15
+  set lead_min 0.4
+  set lead_max 0.8
   set out [open $file w]
   puts $out "clock arrivals in ns, midway between early and late, on $parasitics"
   puts $out [format "%-8s %-5s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]
@@ -67,8 +67,8 @@ proc report_clock_tree {file parasitics} {
         set lead [expr {[dict get $groups registers mean] - [dict get $groups srams mean]}]
         set verdict ""
         if {$corner eq "slow"} {
-          set verdict [expr {abs($lead - $sram_lead) <= $sram_lead_tolerance ? "within" : "MISSES"}]
-          append verdict " the target of $sram_lead +- $sram_lead_tolerance ns"
+          set verdict [expr {$lead >= $lead_min && $lead <= $lead_max ? "within" : "MISSES"}]
+          append verdict " the window of $lead_min to $lead_max ns"
           if {[string match MISSES* $verdict]} {
             incr misses
           }

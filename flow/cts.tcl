@@ -23,10 +23,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 source $rc_script
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 source [file join [file dirname [info script]] fences.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -116,42 +113,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# An SRAM's read data is captured by registers in the channel below it,
-# where its A_DOUT pins are, since the macro blocks Metal1 to Metal4 and a
-# register in the channel above is reached only round the column. The
-# placement puts some there, next to the read bus logic that they feed, so
-# these registers and the buffers before them move below their SRAM, and
-# the read bus, which has the whole cycle, takes the way round instead.
-set moved 0
-foreach sram [$block getInsts] {
-  if {![[$sram getMaster] isBlock]} continue
-  set top [[$sram getBBox] yMax]
-  set row [expr {[[$sram getBBox] yMin] - round(($macro_halo + $row_height) * $dbu)}]
-  foreach pin [$sram getITerms] {
-    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set chain {}
-    set net [$pin getNet]
-    while {$net ne "NULL"} {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
-      if {[llength $loads] != 1} break
-      set load [lindex $loads 0]
-      lappend chain $load
-      if {[[$load getMaster] findMTerm CLK] ne "NULL"} break
-      set net [[lindex [lmap iterm [$load getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-    }
-    set register [lindex $chain end]
-    if {![llength $chain] || [[$register getMaster] findMTerm CLK] eq "NULL"} continue
-    if {[lindex [center $register] 1] < $top} continue
-    foreach inst $chain {
-      $inst setLocation $x $row
-    }
-    incr moved
-  }
-}
-puts "read-data registers moved below their SRAM: $moved"
-detailed_placement
 
 # SRAM clock pins leave the net, to join the built tree earlier than the registers
 set sram_clock_pins {}
@@ -287,8 +248,12 @@ dict for {net -} $write_leaves {
 # at the slow corner. The first buffer stands beside its feed's driver, so
 # that the feed, and the registers below it, see only one more pin. It drives
 # the wire to the second, which stands at the SRAM's clock pin.
+# An SRAM clocked early costs only the arbiter loop, which has about 3 ns to
+# spare, while one clocked late takes from the read path. A branch may
+# therefore arrive up to 0.3 ns early and 0.1 ns late.
 set sram_clock_lead 0.5
-set sram_lead_tolerance 0.1
+set sram_early_limit 0.3
+set sram_late_limit 0.1
 set branch_cell sg13g2_buf_16
 set sram_clock_cell sg13g2_buf_4
 set ::clock_tree_built 1
@@ -341,18 +306,24 @@ proc branch_estimate {length} {
   expr {$fixed + $per_mm * $length / $dbu / 1000.0}
 }
 
-# Each branch takes the free candidate whose estimated arrival comes nearest
-# the target, the shortest branch first among those within half the tolerance.
+# Each branch takes the shortest free feed whose estimated arrival lies well
+# inside the window, or else the one that comes nearest it.
+proc window_miss {offset margin} {
+  global sram_early_limit sram_late_limit
+  expr {max(0.0, -$offset - $sram_early_limit + $margin, $offset - $sram_late_limit + $margin)}
+}
+
 proc choose_feed {branch used} {
-  global candidates target sram_lead_tolerance excess
+  global candidates target excess
   lassign $branch sram buffer place
   set best ""
   foreach candidate $candidates {
     lassign $candidate net driver arrival
     if {[dict exists $used $net]} continue
     set length [distance $place [center $driver]]
-    set miss [expr {abs($arrival + [branch_estimate $length] + [dict get $excess $sram] - $target)}]
-    set cost [expr {$miss > $sram_lead_tolerance / 2 ? 1e9 * $miss : $length}]
+    set offset [expr {$arrival + [branch_estimate $length] + [dict get $excess $sram] - $target}]
+    set miss [window_miss $offset 0.05]
+    set cost [expr {$miss > 0 ? 1e9 * $miss + $length : $length}]
     if {$best eq "" || $cost < [lindex $best 1]} {
       set best [list $candidate $cost]
     }
@@ -387,7 +358,7 @@ foreach branch $branches {
   dict set excess [lindex $branch 0] 0.0
   connect_feed $branch [choose_feed $branch $used]
 }
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set misses {}
   set lengths {}
@@ -398,7 +369,7 @@ for {set round 0} {$round < 8} {incr round} {
     set feed_arrival [pin_arrival [get_pins [$buffer getName]/A] slow]
     lappend lengths [expr {double([distance $place [center $buffer]]) / $dbu / 1000.0}]
     lappend delays [expr {$arrival - $feed_arrival}]
-    if {abs($arrival - $target) > $sram_lead_tolerance} {
+    if {[window_miss [expr {$arrival - $target}] 0.0] > 0} {
       lappend misses $branch
       puts "round $round: [$sram getName] clock at [format %.3f $arrival] ns, feed [[[$buffer findITerm A] getNet] getName] at [format %.3f $feed_arrival] ns"
     }
@@ -429,7 +400,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 if {[llength $misses]} {
-  error "[llength $misses] SRAM clock branches miss [format %.3f $target] ns by over $sram_lead_tolerance ns"
+  error "[llength $misses] SRAM clock branches miss [format %.3f $target] ns by over -$sram_early_limit/+$sram_late_limit ns"
 }
 foreach branch $branches {
   lassign $branch sram buffer place driver

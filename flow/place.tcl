@@ -18,10 +18,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 source $rc_script
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 source [file join [file dirname [info script]] fences.tcl]
 
@@ -162,6 +159,49 @@ foreach {fence modules} $fences {
 
 global_placement -timing_driven -density $place_density
 
+# An SRAM's read data is captured by registers in the channel below it, where
+# its A_DOUT pins are. The macro blocks Metal1 to Metal4, so a register that the
+# placer puts in the channel above, next to the read bus logic that it feeds,
+# is reached only round the column. These registers move below their SRAM
+# before the chains are stitched and stay there through the second placement.
+# The read bus, which has the whole cycle, takes the way round instead.
+set read_registers {}
+set moved 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set top [[$sram getBBox] yMax]
+  set row [expr {[[$sram getBBox] yMin] - round(($macro_halo + $row_height) * $dbu)}]
+  foreach pin [$sram getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    # through the buffers that timing-driven placement may have put after the pin
+    set chain {}
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      lappend chain $load
+      if {[[$load getMaster] findMTerm CLK] ne "NULL"} break
+      set net [[lindex [lmap iterm [$load getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    set register [lindex $chain end]
+    if {![llength $chain] || [[$register getMaster] findMTerm CLK] eq "NULL"} {
+      error "[$sram getName]/[[$pin getMTerm] getName] does not reach one register alone"
+    }
+    lappend read_registers {*}$chain
+    if {[[$register getBBox] yMin] < $top} continue
+    set box [$pin getBBox]
+    foreach inst $chain {
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $row
+    }
+    incr moved
+  }
+}
+foreach register $read_registers {
+  $register setPlacementStatus LOCKED
+}
+puts "read-data registers moved below their SRAM: $moved"
+
 # scan chains by location
 # the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -293,6 +333,9 @@ close $record
 buffer_ports -buffer_cell $port_buffer_cell
 sort_fences
 global_placement -timing_driven -incremental -density $place_density
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 write_db $build/place_global.odb
 
 # slew, capacitance and fanout (IHP's limit of 8) on the placed wires

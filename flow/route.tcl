@@ -29,12 +29,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 source $rc_script
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] .. tools route_hooks.tcl]
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -44,33 +42,6 @@ file mkdir $reports
 set sram_hold_margin 0.1
 set hold_margin 0.05
 set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
-
-# A global route, stopped when it overflows. Over the adjusted capacity the
-# router may still use the tracks that the adjustment holds back for detailed
-# routing, and it says so (GRT-9010). Without -allow_congestion it stops with
-# an error where real tracks run out. Returns the tracks and gcell edges over
-# the adjusted capacity.
-proc checked_global_route {args} {
-  utl::teeStringBegin
-  set failed [catch {global_route {*}$args} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    error "the global route overflows: $message"
-  }
-  set over {}
-  foreach line [split $log \n] {
-    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $line -> edges tracks]} {
-      set over [list $tracks $edges]
-    } elseif {[regexp {GRT-9010\]} $line]} {
-      error "unread global route summary: $line"
-    }
-  }
-  # the router names no edge when none is over the adjusted capacity
-  if {![llength $over]} {
-    set over {0 0}
-  }
-  return $over
-}
 
 proc write_timing_summary {file stage} {
   set summary [open $file a]
@@ -128,9 +99,9 @@ if {$step eq "global"} {
   global_route -end_incremental
 
   # the repaired routes once more, on a copy of the design
-  set routable [check_routability -report_file $reports/route_crowded.rpt]
+  set routable [routes_clean $reports/route_crowded.rpt]
   set summary [open $summary_file a]
-  puts $summary "repaired design routes clean by check_routability: [expr {$routable ? "yes" : "no"}]"
+  puts $summary "repaired design routes clean: [expr {$routable ? "yes" : "no"}]"
   close $summary
   if {!$routable} {
     error "the repaired design does not route clean, see $reports/route_crowded.rpt"
@@ -169,10 +140,8 @@ if {$step eq "detail"} {
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  repair_routed_timing -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-    -route_args [list -output_drc $reports/route_drc.rpt]
+  repair_on_routes $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -slew_margin $limit_margin -cap_margin $limit_margin] [list -output_drc $reports/route_drc.rpt]
   write_db $build/route_detail.odb
 }
 
@@ -190,7 +159,7 @@ if {$step eq "final"} {
   add_global_connection -net VSS -pin_pattern {^VSS!$}
   global_connect
 
-  # checks: placement, router rules, antennas, opens and unrouted nets
+  # checks: placement, router rules, antennas, opens, unrouted nets and supply pins
   check_placement -verbose
   utl::teeStringBegin
   detailed_route -check_only -output_drc $reports/route_final_drc.rpt
@@ -199,7 +168,15 @@ if {$step eq "final"} {
     error "the router's check printed no count of violations"
   }
   set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-  set faults [check_wiring]
+  set faults [wiring_faults]
+  set unpowered 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unpowered
+      }
+    }
+  }
   set unrouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -213,6 +190,7 @@ if {$step eq "final"} {
   puts $summary "antenna violations $antennas"
   puts $summary "wiring faults $faults"
   puts $summary "unrouted nets [llength $unrouted]"
+  puts $summary "unconnected supply pins $unpowered"
   close $summary
   foreach name [lrange $unrouted 0 19] {
     puts "unrouted: $name"
@@ -240,7 +218,7 @@ if {$step eq "final"} {
   report_clock_tree $reports/route_clock.txt "extracted parasitics"
   puts [read [set handle [open $summary_file]]][close $handle]
 
-  if {$violations || $antennas || $faults || [llength $unrouted]} {
+  if {$violations || $antennas || $faults || [llength $unrouted] || $unpowered} {
     error "the routed design fails its checks, see $summary_file"
   }
 }

@@ -71,6 +71,7 @@ set fenced_registers {east {u_coef.lane1_taps u_coef.lane2_taps}}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set gap_metal2_adjustment 0.15
 
 # pictures
 set map_resolution 2.5
