@@ -4,7 +4,7 @@ CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 
-.PHONY: cases test check-slack check-cts-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases test signoff check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -28,6 +28,9 @@ check-slack: $(B)/placed.def
 check-cts-slack: $(B)/cts.def
 	python3 flow/check_slack.py --summary $(B)/reports/cts_summary.txt --pending $(PENDING) --stage cts
 
+check-route-slack: $(B)/final.def
+	python3 flow/check_slack.py --summary $(B)/reports/route_summary.txt --pending $(PENDING) --stage route
+
 # the slack check must fail on the placed summary with an empty pending list
 check-slack-fault: $(B)/placed.def
 	@mkdir -p $(B)/check
@@ -36,19 +39,34 @@ check-slack-fault: $(B)/placed.def
 	python3 flow/check_slack.py --summary $(B)/check/negative_summary.txt --pending $(B)/check/empty_pending --stage place > $(B)/check/slack_fault.log 2>&1; test $$? -eq 1
 	grep -q 'place_setup_slack is not pending' $(B)/check/slack_fault.log
 
-# CI: function checks on the RTL, the flow at full size through the clock
-# tree, early sign-off of the placed design, and the project's own checks
+# CI: function checks on the RTL, the flow at full size through routing, the
+# equivalence proof, early sign-off of the placed design, and our own checks
 test: cases
 	$(MAKE) noise-test
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(MAKE) check-slack check-slack-fault
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
-	$(MAKE) scan-sim scan-sim-fault
 	$(MAKE) cts
 	$(MAKE) check-cts-slack
+	$(MAKE) final
+	$(MAKE) check-route-slack
+	$(MAKE) equiv equiv-fault
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
+	$(MAKE) scan-sim scan-sim-fault SCAN_DB=$(B)/final.odb
 	$(MAKE) fourstate
+
+# The whole sign-off from a clean build, with our own checks of the routed
+# design: scan shift, four-state simulation, clock arrivals, floorplan and
+# feed points, and equivalence. It runs outside CI.
+signoff: cases
+	$(MAKE) final
+	$(MAKE) scan-sim SCAN_DB=$(B)/final.odb
+	$(MAKE) fourstate
+	$(MAKE) clock-report
+	$(MAKE) check-floorplan check-feed-points
+	$(MAKE) equiv
+	signoff run $(CONFIG)
 
 # IR-drop feed points of the sign-off configuration, from the power grid
 FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50

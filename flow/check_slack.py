@@ -11,8 +11,10 @@ import argparse
 import re
 import sys
 
-SUMMARY_LINE = re.compile(r"^(\S+)(?: (slow|fast))? (setup|hold) wns (\S+) tns (\S+)$")
-OTHER_LINE = re.compile(r"^(flow (setup|hold)|congested gcells|\S+ global route setup) ")
+SUMMARY_LINE = re.compile(r"^(\S+)(?: (?:global|extracted))?(?: (slow|fast))? (setup|hold) wns (\S+) tns (\S+)$")
+OTHER_LINE = re.compile(r"^(flow (setup|hold)|congested gcells|\S+ global route setup|router violations|antenna violations"
+                        r"|wiring faults|unrouted nets|unconnected supply pins|global route over adjusted capacity"
+                        r"|repaired design routes clean:) ")
 
 
 def read_pending(path):

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/che/synth.v"
-def = "build/che/placed.def"
+def = "build/che/final.def"
+gds = "build/che/final.gds"
 
 [[mode]]
 name = "func"
