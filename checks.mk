@@ -29,15 +29,20 @@ check-cts-slack: $(B)/cts.def
 	python3 flow/check_slack.py --summary $(B)/reports/cts_summary.txt --pending $(PENDING) --stage cts
 
 check-route-slack: $(B)/final.def
-	python3 flow/check_slack.py --summary $(B)/reports/route_summary.txt --pending $(PENDING) --stage route
+	python3 flow/check_slack.py --summary $(B)/reports/route_summary.txt --pending $(PENDING) --stage route \
+	  --overflow $(B)/reports/route_global_summary.txt
 
-# the slack check must fail on the placed summary with an empty pending list
+# the slack check must fail on a negative slack, and on an overflow, with an empty pending list
 check-slack-fault: $(B)/placed.def
 	@mkdir -p $(B)/check
 	printf '# no rows\n' > $(B)/check/empty_pending
 	printf 'func setup wns -0.500 tns -1.000\n' > $(B)/check/negative_summary.txt
 	python3 flow/check_slack.py --summary $(B)/check/negative_summary.txt --pending $(B)/check/empty_pending --stage place > $(B)/check/slack_fault.log 2>&1; test $$? -eq 1
 	grep -q 'place_setup_slack is not pending' $(B)/check/slack_fault.log
+	printf 'global route over adjusted capacity tracks 12 edges 7\n' > $(B)/check/overflow_summary.txt
+	python3 flow/check_slack.py --summary $(B)/reports/place_summary.txt --pending $(B)/check/empty_pending --stage place \
+	  --overflow $(B)/check/overflow_summary.txt > $(B)/check/overflow_fault.log 2>&1; test $$? -eq 1
+	grep -q 'route_overflow is not pending' $(B)/check/overflow_fault.log
 
 # CI: function checks on the RTL, the flow at full size through routing, the
 # equivalence proof, early sign-off of the placed design, and our own checks

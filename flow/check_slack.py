@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Hold a stage's timing summary to the pending list.
+"""Hold a stage's timing summary, and the global route's overflow, to the pending list.
 
 Negative setup slack in a mode, and after the clock tree negative hold slack
 at any corner, passes only when signoff/pending lists the stage's own key (for
 example place_setup_slack or cts_hold_slack), and such a row must go once the
-slack is met. A missing file or a line that can't be read fails.
+slack is met. With --overflow, tracks over the global router's adjusted
+capacity pass only while route_overflow is pending, in the same way. A missing
+file or a line that can't be read fails.
 """
 
 import argparse
@@ -46,18 +48,32 @@ def read_summary(path, modes):
     return slacks
 
 
+OVERFLOW_LINE = re.compile(r"^global route over adjusted capacity tracks (\d+) edges (\d+)$")
+
+
+def read_overflow(path):
+    with open(path) as handle:
+        for line in handle:
+            match = OVERFLOW_LINE.match(line.strip())
+            if match:
+                return int(match.group(1)), int(match.group(2))
+    raise ValueError("%s: no line on the global route's overflow" % path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--modes", default="func")
+    parser.add_argument("--overflow", help="summary of the global route")
     args = parser.parse_args()
 
     modes = args.modes.split(",")
     try:
         pending = read_pending(args.pending)
         slacks = read_summary(args.summary, modes)
+        overflow = read_overflow(args.overflow) if args.overflow else None
     except (OSError, ValueError) as error:
         print("check_slack: FAIL: %s" % error)
         return 1
@@ -86,6 +102,21 @@ def main():
                 failed = True
             else:
                 print("check_slack: %s %s WNS %.3f ns after %s" % (mode, kind, slack, args.stage))
+    if overflow is not None:
+        tracks, edges = overflow
+        key = "route_overflow"
+        if tracks and key not in pending:
+            print("check_slack: FAIL: global route over adjusted capacity by %d tracks on %d gcell edges, "
+                  "and %s is not pending" % (tracks, edges, key))
+            failed = True
+        elif tracks:
+            print("check_slack: global route over adjusted capacity by %d tracks on %d gcell edges, pending: %s"
+                  % (tracks, edges, pending[key]))
+        elif key in pending:
+            print("check_slack: FAIL: the global route has no overflow, so %s must leave the pending list" % key)
+            failed = True
+        else:
+            print("check_slack: global route within its adjusted capacity")
     return 1 if failed else 0
 
 
