@@ -190,15 +190,25 @@ puts "write-request registers [dict size $write_registers] on [dict size $write_
 # Surplus sinks of such a leaf move to the nearest leaf of the same root
 # with room, which the balanced tree reaches at about the same time. The
 # write-request registers themselves stay.
+# A leaf drives registers alone. One that also drives a clock gate or a
+# buffer sits higher in the tree and would clock a moved register early.
 set leaves {}
 foreach port {clk reg_clk} {
   foreach entry [clock_buffers $port] {
     set net [lindex $entry 1]
+    set registers 0
+    set others 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm CLK] ne "NULL"} {
-        lappend leaves [list $net [lindex $entry 0] [clock_root $net]]
-        break
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+        incr registers
+      } else {
+        incr others
       }
+    }
+    if {$registers && !$others} {
+      lappend leaves [list $net [lindex $entry 0] [clock_root $net]]
     }
   }
 }
