@@ -62,9 +62,38 @@ Each store therefore runs few wires along its column: the 32-bit write bus and
 mask controls (widened to A_DIN and A_BM beside each macro), one read row and
 one write row address, the bank enables, and one 64-bit read bus. A gap of
 150 um holds about 310 vertical tracks on each of Metal2 and Metal4 at the
-0.48 um pitch, against about 140 store wires on each side of the gap. The
-global route of r03 still overflows slightly in the gaps at the bank-2 and
-bank-3 rows (median 1.12x), which is the next thing to judge at routing.
+0.48 um pitch, against about 140 store wires on each side of the gap.
+
+Each SRAM's read data is captured by 64 registers with no reset in the
+channel below it, where its A_DOUT pins are. A register in the channel above
+could only be reached round the column, so these registers are moved below
+their SRAM after the first global placement and held there while the rest of
+the design is placed around them. The bank read bus, which has the whole
+cycle, takes the way round instead.
+
+Routing
+=======
+
+Signals are routed on Metal2 to Metal5. The global router holds back a share
+of each layer for the detailed router: 0.65 of Metal2 and 0.5 of Metal3, where
+the cells' pins are reached, and 0.15 of Metal4 and Metal5. The gaps beside
+the macros hold no cells, so Metal2 there is only held back by 0.15, like
+Metal4. This is set as a 0.15 adjustment of the whole layer and a further cut
+of 0.588 over every area where cells stand, which brings those areas back to
+0.65. With it, and with the read-data registers below their SRAM, the global
+route after the tree went from 7,695 tracks over the adjusted capacity on
+4,228 gcell edges (r05) to about 2,100 (r06), and the gaps are almost clear.
+
+What is left lies mostly in the bottom channel under column H1, in the
+horizontal direction. The coefficient table's two 120-bit selections reach
+every one of its 17 rows, which the fence spreads along the whole channel,
+so each section of the channel carries about 240 selection wires beside the
+bank-0 wiring. The router still finds free tracks on every such edge, and
+the detailed route has no violations. A 260 um bottom channel (r07) cleared
+the bottom channel but moved as much overflow into channels 1 and 3, which it
+made 7.5 um lower. Routability-driven placement (r08) made placement slack
+and congestion worse. The overflow therefore stands in the pending list with
+its figure.
 
 Pins
 ====
@@ -82,10 +111,13 @@ Clocks
 ======
 
 clk drives every register of the estimator and all fifteen macros. The
-macros' clock pins are scheduled about 0.5 ns before the mean register
-arrival. That gives the A_DOUT flops more of the 6.4 to 6.7 ns clock-to-output
-of the macro at the slow corner, and the address pins more hold margin. The
-arbiter loop, which has about 3 ns of slack, pays for it. reg_clk drives only
+macros' clock pins are scheduled 0.4 to 0.8 ns before the mean register
+arrival at the slow corner, aiming at 0.5 ns. That gives the A_DOUT flops more
+of the 6.4 to 6.7 ns clock-to-output of the macro, and the address pins more
+hold margin. The arbiter loop, which has about 3 ns of slack, pays for it, so
+a macro may be clocked earlier than aimed but hardly later. Each macro has a
+branch of two buffers from a part of the tree whose arrival fits, and the
+clock-tree stage fails if a branch ends outside the window. reg_clk drives only
 the register-port flops beside the south edge. IHP limits fanout to 8 on
 clocks too, so leaves carry at most 8 sinks, and the leaves beside the
 write-request gates at most 6, which leaves room for revision B's flops.

@@ -4,7 +4,7 @@ che interface
 
 This page gives everything that is seen at the ports and registers of
 ``che``, fully enough to verify the block from its pins. The function behind
-it is in the specification (``doc/specification.rst``).
+it is in the specification.
 
 Ports
 =====

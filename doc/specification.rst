@@ -9,8 +9,8 @@ equalizer. It is one flat IHP SG13G2 block clocked at 125 MHz, with fifteen
 RM_IHPSG13_1P_512x64_c2_bm_bist macros.
 
 Transmitter 1 is the site without the sign code and transmitter 2 the site
-with it. The ports and registers are listed in the interface description
-(``doc/interface.rst``). This document gives the function, the timing of
+with it. The ports and registers are listed in the interface description.
+This document gives the function, the timing of
 every output and memory access, and the physical plan.
 
 Carrier stream
@@ -471,6 +471,17 @@ ends on a synchronizer's first stage. In shift mode ``scan_en`` and
 (sg13g2_slgcp_1 behind ``che_clock_gate``) serve the coefficient table and
 the configuration registers, and each lane's interpolator pipeline, which
 idles between symbols. ``scan_en`` opens every gate.
+
+RTL freeze
+==========
+
+The RTL of revision A is frozen at commit fe84d40. From there on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names it. The outline was fixed from that RTL's synthesis: 117,220
+cells with 1.606 mm2 of cell area, and 2.252 mm2 of macros. At 57.00%
+starting utilization and an aspect of 2:1 this gives a core of 3,676.32 x
+1,840.86 um and a die of 3,695.52 x 1,863.54 um (6.887 mm2). The floorplan
+document derives the columns and channels inside it.
 
 Revision B
 ==========
