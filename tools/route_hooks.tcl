@@ -33,8 +33,8 @@ proc routes_clean {report_file} {
 }
 
 # setup, hold and limit repair on the detailed routes, rerouted and extracted each round
-proc repair_on_routes {hold_margin extract_args design_args route_args} {
-  repair_routed_timing -hold_margin $hold_margin \
+proc repair_on_routes {setup_margin hold_margin extract_args design_args route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extract_args \
     -design_args $design_args \
     -route_args $route_args
@@ -44,3 +44,4 @@ proc repair_on_routes {hold_margin extract_args design_args route_args} {
 proc wiring_faults {} {
   check_wiring
 }
+
