@@ -134,13 +134,18 @@ if {$step eq "detail"} {
   # capacitance at the slow corner, which put a few long nets over their load
   # and slew limits. The repair keeps a margin on load, and a slew limit of
   # 1.5 ns against the library's 2.5 ns, since sign-off read 2.52 ns at the
-  # far end of a bank address line where this timer read 1.71 ns.
+  # far end of a bank address line where this timer read 1.71 ns. The same
+  # 12% took 0.44 ns from the coefficient read-back path (r06), whose long
+  # nets had 1.2 ns slews on small drivers, and 0.53 ns from a selection
+  # path into the east fence. The repair therefore aims for 0.6 ns of setup
+  # slack and slews under 1.0 ns.
   set limit_margin 15
-  set_max_transition 1.5 [current_design]
+  set setup_margin 0.6
+  set_max_transition 1.0 [current_design]
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  repair_on_routes $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+  repair_on_routes $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
     [list -slew_margin $limit_margin -cap_margin $limit_margin] [list -output_drc $reports/route_drc.rpt]
   write_db $build/route_detail.odb
 }
