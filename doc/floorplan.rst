@@ -82,7 +82,7 @@ Metal4. This is set as a 0.15 adjustment of the whole layer and a further cut
 of 0.588 over every area where cells stand, which brings those areas back to
 0.65. With it, and with the read-data registers below their SRAM, the global
 route after the tree went from 7,695 tracks over the adjusted capacity on
-4,228 gcell edges (r05) to about 2,100 (r06), and the gaps are almost clear.
+4,228 gcell edges (r05) to 1,871 on 1,545 (r06), and the gaps are almost clear.
 
 What is left lies mostly in the bottom channel under column H1, in the
 horizontal direction. The coefficient table's two 120-bit selections reach
