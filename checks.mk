@@ -4,7 +4,7 @@ CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 
-.PHONY: cases test signoff check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases test signoff formal check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -71,7 +71,19 @@ signoff: cases
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-feed-points
 	$(MAKE) equiv
+	$(MAKE) formal
 	signoff run $(CONFIG)
+
+# Proofs of the interpolator's window selection, with the tasks that must
+# fail. two_entries fails on the open write-buffer case (pending).
+FORMAL_DIR = $(abspath build/formal)
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window prove
+	cd tb/formal && sby -f tap_pipeline.sby -d $(FORMAL_DIR)/tap_pipeline prove
+	cd tb/formal && ! sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_no_reset no_reset
+	cd tb/formal && ! sby -f tap_pipeline.sby -d $(FORMAL_DIR)/tap_pipeline_wrong_stage wrong_stage
 
 # IR-drop feed points of the sign-off configuration, from the power grid
 FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50

@@ -370,6 +370,14 @@ cycle without a read. The buffer never holds more than one entry. A write
 that would find it full is dropped and sets STATUS.overflow, which no input
 can reach.
 
+Note that this argument, and the one below, assume writes of one symbol.
+Carrier 0s in consecutive cycles, each abandoning the symbol before, give
+raw-pilot writes in consecutive cycles, and the pilot store's buffer then
+reaches two entries (16K SP3_2, indices 0, 0, 0, 2, 4, 6, 8192, 0). With
+8200, 0, 126, 0, 8192, 0 after pair 6 a read of word 1 meets a buffered write
+of word 1. Both were found by a formal model of the pilot store, and the rule
+for writes across an abandon is open in this revision.
+
 No read meets a buffered write to the same word. The store reads word w + 1
 while the writes in flight are to words w and w - 1, and word 0 is read near
 the end of a symbol, thousands of cycles after its pilots were written. After

@@ -54,41 +54,97 @@ Other checks of our own
   of the mean (design review S6). With ``--no-dither`` it fails, as it must.
 * The four-state run (``make fourstate``) simulates the RTL from unknown state
   and fails if any control output is unknown once the resets have acted.
+* The scan shift run (``make scan-sim``) loads and unloads all 16 chains of
+  the routed netlist with the kit's cell models. Its fault target breaks one
+  chain and must see it fail.
+* The equivalence check (``make equiv``) proves the routed netlist equal to
+  the RTL in two steps: the RTL against the synthesized netlist, then that
+  against the routed one with registers paired by name. Its fault target
+  turns one adder gate of the routed netlist into an OR and must get a
+  counterexample.
+* The slack check holds the flow's slack after placement, the tree and
+  routing, and the global route's overflow, to the pending list, and fails on
+  a negative slack or an overflow that is not listed, as its fault target
+  shows. The floorplan check holds the placed design to the outline,
+  utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers, and fails on a turned macro.
+
+CI runs all of these but ``make signoff``, with the sign-off command's lock,
+design, bench, coverage and mutant checks, the flow at full size through
+routing and its early run on the placed design, in about 14 minutes. The
+design is one level, so flat timing across a hierarchy does not arise.
 
 Mutants and coverage
 ====================
 
-The mutant check of the sign-off command runs in CI. On the RTL of commit
-bdfe091 it caught 27 of 30 mutants over all modules and 19 of 20 in control
-logic (90% and 95%), and the runs reach 100% of the lines and 99% of the
-branches. Of the four survivors, three cannot be shown by any stimulus that
-the specification allows, as argued here:
+The mutant check of the sign-off command runs in CI. On the RTL of this commit
+it caught 26 of 30 mutants over all modules and 19 of 20 in control logic (87%
+and 95%, against bars of 85% and 70%). The runs reach 100% of the lines (1,184)
+and 99% of the branches (394 of 398), so the coverage check needs no exclusion.
+The four branches not reached are the first arm of ``count_next`` in
+``che_pilot_extract``, the test-mode arm of ``che_reset_sync``, and the two arms
+of ``che_store`` in which a buffered write stays in place.
+
+Five mutants survive. Three of them cannot be shown by any stimulus that the
+specification allows, as argued here:
 
 * A lost reset of ``u_pex.u_trigger.virtual_weight``. Its bits only reach an
   output during a symbol tail, and after ``rst_n`` a tail follows only a
   complete symbol, by which time the delay line has been refilled from a
   register that is reset.
-* ``second_valid & (~drain | push)`` stuck at 0 in ``che_store``. It only acts
-  while the write buffer holds two entries, which the specification's
-  no-overflow argument shows never happens.
+* A lost reset of ``u_pex.u_trigger.pair_offset0``. The register is loaded from
+  a reset register on every clk edge, so it differs only until the first edge
+  after the reset, and no interpolator register loads at that edge. The
+  sign-off command's own proof of this mutant has a time limit and left it
+  undecided on this commit.
 * The upper bound of the coefficient-table address range stuck at 1 in
   ``che_regs``. Addresses 0x210 to 0x3FF then take the coefficient path, which
   reads 0 and writes nothing, as the register path does. The only change is one
   clk cycle of acknowledge delay, inside the interface's bound.
 
-The fourth came with the restructured interpolator and is still open:
-``~select_fill[w]`` stuck at 1 in ``u_lane2.u_fi.pick_same``. It ORs the old
-window entry into an operand in a cycle in which that window is being filled
-by the first pilot of a symbol. By our reading no pair with estimates is
-computed from a window in its fill cycle, since a symbol's first trigger comes
-A pairs after its carrier 0 and the tail of the symbol before uses the other
-window. That reading has not been confirmed by a probe, so the survivor stays
-listed until a test shows it or a proof rules it out.
+The fourth, ``~select_fill[w]`` stuck at 1 in ``u_lane2.u_fi.pick_same``, is
+proved to change no output by the two proofs in ``tb/formal``. The sign-off
+command still lists it, because its own proof takes the interpolator's inputs
+as free. The mutant ORs the old window entry into an operand only in a cycle in
+which the first pilot of a symbol fills the chosen window. ``fill_window``
+wires the pilot extractor, lane 2 and the combiner as in ``che``. The carrier
+bus, every register value and the reset are free in every cycle after a reset
+in the first, which allows more than the register port can do. PDR proves in
+about 25 s that no pair with estimates meets a fill of its own window, that the
+operand selects with the stuck term equal the real ones in every cycle of such
+a pair (for both carriers and both windows), and that the combiner keeps a lane
+estimate only four cycles after such a pair, one cycle after its last stage.
+``tap_pipeline`` models the clock gate as a latch and replaces the tap sums by
+their three register stages. PDR proves in about 6 minutes that in the cycle
+the combiner keeps, the last stage holds exactly the operands registered for the
+pair and the taps of the cycle after. ``che_tap_sum`` has the same three stages,
+loaded on every edge of the gated clock, so the estimates the combiner keeps
+are the same with and without the mutant. Each proof has a task that must fail,
+and both do: ``fill_window`` without the first-cycle reset fails at once, and
+``tap_pipeline`` held against the wrong stage fails in frame 11. In the ten
+bench runs, 103 window fills were counted, 72 of them in a cycle with a pair
+with estimates of the other window and none with a pair of its own. The proofs
+run from ``tb/formal`` with SymbiYosys, for example
+``sby -f fill_window.sby -d ../../build/formal/fill_window prove``.
+
+The fifth, ``~drain | push`` stuck at 0 in ``second_valid`` of ``che_store``,
+stays open. It acts only while a write buffer holds two entries, and the
+specification's no-overflow argument holds that this never happens. It does
+happen. Carrier 0s in consecutive cycles, each abandoning the symbol before,
+give raw-pilot writes in consecutive cycles, and a carrier 0 after an abandon
+by a nonzero index reads word 1. At 16K SP3_2 with CTRL.run = 1 and
+``car_symbol`` 0 throughout, the indices 0, 0, 0, 2, 4, 6, 8192, 0 bring the
+pilot store's buffer to two entries, as the task ``two_entries`` of
+``fill_window`` shows. With 8200, 0, 126, 0, 8192, 0 after pair 6 instead, a
+read of word 1 meets a buffered write of word 1, which the assertion in
+``che_store`` reports. Neither stream is in a bench run yet.
 
 Not covered yet
 ===============
 
-Revision B (the model ignores ``car_impulse``), scan shift and test mode, the
+Revision B (the model ignores ``car_impulse``), capture in test mode, the
 shift-mode reset length, a STATUS clear in the same cycle as an event and a
 register write in the cycle of a carrier 0 (the clock crossing fixes no cycle
-for either), and gate-level runs.
+for either). The sign-off command's gate-level runs of the bench pass on the
+synthesized and the routed netlist (r06), and scan shift is covered by the
+scan shift run above, with the reset held off.
