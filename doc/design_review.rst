@@ -68,8 +68,8 @@ First round
    * - R10
      - No wire crosses a macro column vertically, so a 60 um gap took about 280 bank wires against about 250 tracks.
      - high
-     - Gaps of at least 150 um and narrow store buses (32-bit write bus, shared row addresses, one 64-bit read bus).
-     - global route congestion map per gap, recorded in runs/
+     - Gaps of at least 150 um and narrow store buses (32-bit write bus, shared row addresses, one 64-bit read bus), with Metal2 in the gaps held back only as much as Metal4.
+     - global route per gap, recorded in runs/ (r05, r06); the gaps are nearly clear after the tree, and the overflow left lies in the bottom channel (pending)
 
 
 Second pass
