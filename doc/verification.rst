@@ -77,15 +77,17 @@ design is one level, so flat timing across a hierarchy does not arise.
 Mutants and coverage
 ====================
 
-The mutant check of the sign-off command runs in CI. On the RTL of this commit
-it caught 26 of 30 mutants over all modules and 19 of 20 in control logic (87%
-and 95%, against bars of 85% and 70%). The runs reach 100% of the lines (1,184)
+The mutant check of the sign-off command runs in CI. On the frozen RTL it
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic (90%
+and 95%, against bars of 85% and 70%) in the whole run r06 and in CI, and 26 of
+30 in one other run, because the command's own proof of mutant 13 has a time
+limit and left it undecided there. The runs reach 100% of the lines (1,184)
 and 99% of the branches (394 of 398), so the coverage check needs no exclusion.
 The four branches not reached are the first arm of ``count_next`` in
 ``che_pilot_extract``, the test-mode arm of ``che_reset_sync``, and the two arms
 of ``che_store`` in which a buffered write stays in place.
 
-Five mutants survive. Three of them cannot be shown by any stimulus that the
+Across these runs five mutants survived. Three of them cannot be shown by any stimulus that the
 specification allows, as argued here:
 
 * A lost reset of ``u_pex.u_trigger.virtual_weight``. Its bits only reach an

@@ -6,7 +6,11 @@ One row per run that decided something. Times in ns at the slow corner
 (1.08 V, 125 C) in the functional mode, with 5% derates and the
 specification's uncertainty. Hold before the clock tree is with ideal clocks, and after it at the fast
 corner.
-Overflow counts the global router's gcell edges over capacity. Area is the
+Overflow counts the global router's gcell edges over capacity: congested
+gcells at placement, and after the tree edges over the adjusted capacity.
+From r05 on, WNS and hold are sign-off's where a whole run stands behind
+them (marked s), else the flow's on extracted wires. DRC counts the sign-off
+deck's violations, or the router's where no deck ran (marked r). Area is the
 standard-cell area without macros.
 
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
@@ -16,7 +20,14 @@ r01    cc3f34d   synthesis   (-1.48)    -         -         -           -     1.
 r02    cc3f34d   placement   -2.127     -73.8     -0.414    16,463      -     1.868         r02_first_placement.rst
 r03    583cb37   placement   +0.233     0.0       +0.001    2,080       -     1.975         r03_fenced_placement.rst
 r04    a8ce10e   clock tree  +0.060     0.0       +0.049    3,333       -     2.028         r04_clock_tree.rst
+r05    cf912c6   sign-off    +0.020 s   0.0       +0.064 s  4,228       0     2.057         r05_first_route.rst
+r06    69d99f7   sign-off    +0.241 s   0.0       +0.003 s  1,545       0     2.047         r06_gap_routing.rst
+r07    3bfccd6   route       +0.347     0.0       +0.085    1,678       0 r   2.066         r07_bottom_channel.rst
+r08    3bfccd6   placement   -0.064     -0.187    +0.007    2,666       -     1.977         r08_routability_placement.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
+
+r07 and r08 were trials on the settings of 3bfccd6 with one change each
+(a 260 um bottom channel, routability-driven placement) and were not kept.
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.
