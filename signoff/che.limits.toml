@@ -94,7 +94,8 @@ min = 1.999
 figure = "bench_latency_cycles"
 max = 16
 
-# the outline stays within 7 mm2
+# the outline fixed at RTL freeze: 3,695.52 x 1,863.54 um, a 2:1 rectangle
+# at 57% starting utilization, within 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6887000
