@@ -328,9 +328,8 @@ cycle in which the first carrier of word w is in the input register (stage 1).
   is taken into a word-0 register from the read bus in cycle c + 2.
 * At the first carrier of the last word there is no read, since the symbol has
   no further word.
-* A carrier 0 that abandons a symbol issues no read. The restarted symbol
-  uses no read data, and a write of the abandoned symbol to word 1 may still
-  be in the write buffer.
+* A carrier 0 that abandons a symbol issues no read, since the restarted
+  symbol uses no read data (see writes across an abandon below).
 * At the first carrier of word w (stage 1) a current-word register per store
   takes word w from the read bus, or from the word-0 register at carrier 0.
 
@@ -370,21 +369,39 @@ cycle without a read. The buffer never holds more than one entry. A write
 that would find it full is dropped and sets STATUS.overflow, which no input
 can reach.
 
-Note that this argument, and the one below, assume writes of one symbol.
-Carrier 0s in consecutive cycles, each abandoning the symbol before, give
-raw-pilot writes in consecutive cycles, and the pilot store's buffer then
-reaches two entries (16K SP3_2, indices 0, 0, 0, 2, 4, 6, 8192, 0). With
-8200, 0, 126, 0, 8192, 0 after pair 6 a read of word 1 meets a buffered write
-of word 1. Both were found by a formal model of the pilot store, and the rule
-for writes across an abandon is open in this revision.
+Writes across an abandon. The argument above covers the writes of one symbol.
+Carrier 0s in consecutive cycles, each abandoning the symbol before, would
+give raw-pilot writes in consecutive cycles and bring the pilot store's buffer
+to two entries (16K SP3_2, indices 0, 0, 0, 2, 4, 6, 8192, 0). The pilot store
+therefore drops the last writes before a break. When a symbol is abandoned in
+cycle t_ab (the breaking pair is on the ``car_`` pins), every pilot-store
+write of an earlier pair that would reach the arbiter in cycle t_ab + 2 or
+later is dropped, raw pilot and P alike. These are the writes of the last four
+pairs before the break, which belong to the abandoned symbol or to the symbol
+that ended just before it. A write that reaches the arbiter by t_ab + 1 is
+carried out. The first write of the next symbol comes from its carrier 0 and
+reaches the arbiter in cycle t_ab + 6 at the earliest, so the pilot store
+sees no write in cycles t_ab + 2 to t_ab + 5 and its buffer drains before
+the new symbol writes. The next symbol restarts, so no output reads a word
+written before the break, and the rule shows at no port.
+
+The history stores carry out every write, because a restarted symbol writes
+no history in its first Dy symbols. The pilot store and the history store of
+lane 2 are proved to hold at most one buffered write for every pattern,
+register setting and carrier stream, abandons included, by the formal task
+``buffer_bound`` of the verification plan. Lane 1's store gets the same
+requests as lane 2's.
 
 No read meets a buffered write to the same word. The store reads word w + 1
 while the writes in flight are to words w and w - 1, and word 0 is read near
-the end of a symbol, thousands of cycles after its pilots were written. After
-an abandoned symbol the new symbol restarts, and its first Dy symbols use no
-read data, and the abandoning carrier 0 issues no read. The store therefore
-has no bypass from the buffer to the read bus, and an assertion in ``che_store`` checks that no read meets a buffered
-write of the same word.
+the end of a symbol, thousands of cycles after its pilots were written. The
+carrier 0 that abandons a symbol issues no read, since its read would follow
+the old symbol's read by one cycle. A carrier 0 after an abandon by another
+index reads word 1 as after reset, and by then the dropped writes can no
+longer reach the store. The task ``buffer_bound`` proves this for the pilot
+store and lane 2's store too. The store therefore has no bypass from the
+buffer to the read bus, and an assertion in ``che_store`` checks in every
+simulation that no read meets a buffered write of the same word.
 
 Coefficients and commit
 =======================

@@ -198,6 +198,8 @@ class CheModel:
         self.raw = [None] * size
         self.hist = [[None] * size, [None] * size]
         self.power = [None] * size
+        # pilot-store writes of the last cycles, which an abandon may still drop
+        self.recent = []
         self.events = []
         self.reset()
 
@@ -429,16 +431,33 @@ class CheModel:
 
     def _abandon(self, c, symbol):
         symbol.abandoned = True
+        self._drop_writes(c)
         first = max(0, symbol.next_pair - symbol.pattern.advance)
         for i, pair in enumerate(range(first, symbol.next_pair)):
             self.sched[c + i].append(Trigger(symbol, pair, True))
         self.log("symbol %d abandoned after %d pairs" % (symbol.seq, symbol.next_pair))
+
+    def _drop_writes(self, c):
+        """Pilot-store writes due at the arbiter in cycle c + 2 or later are dropped.
+
+        A pair accepted in cycle a writes the pilot store in cycle a + 6, so the
+        pairs of cycles c - 4 to c - 1 lose their writes. The entries go back to
+        what the memory held before them, newest first.
+        """
+        for cycle, p, raw, power in reversed(self.recent):
+            if cycle >= c - 4:
+                self.raw[p] = raw
+                self.power[p] = power
+                self.log("pilot-store write of pilot %d from cycle %d dropped" % (p, cycle))
+        self.recent = []
 
     # pilots
 
     def _pilot(self, symbol, k, p, x_re, x_im):
         dy = symbol.pattern.dy
         n = symbol.n
+        self.recent = [entry for entry in self.recent if entry[0] >= self.cycle - 4]
+        self.recent.append((self.cycle, p, self.raw[p], self.power[p]))
         s = self.w[k] ^ self._vbit(n)
         r = (self._remove_sign(x_re, s), self._remove_sign(x_im, s))
         if n >= dy:
