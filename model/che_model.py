@@ -441,13 +441,14 @@ class CheModel:
         """Pilot-store writes due at the arbiter in cycle c + 2 or later are dropped.
 
         A pair accepted in cycle a writes the pilot store in cycle a + 6, so the
-        pairs of cycles c - 4 to c - 1 lose their writes. The entries go back to
-        what the memory held before them, newest first.
+        pairs of cycles c - 4 to c - 1 lose their writes. The raw entries go back
+        to what the memory held before them, newest first. P keeps its new value
+        here, because an earlier symbol's tail takes its weights from the
+        pipeline and not from the store, and the next run reads neither.
         """
-        for cycle, p, raw, power in reversed(self.recent):
+        for cycle, p, raw in reversed(self.recent):
             if cycle >= c - 4:
                 self.raw[p] = raw
-                self.power[p] = power
                 self.log("pilot-store write of pilot %d from cycle %d dropped" % (p, cycle))
         self.recent = []
 
@@ -457,7 +458,7 @@ class CheModel:
         dy = symbol.pattern.dy
         n = symbol.n
         self.recent = [entry for entry in self.recent if entry[0] >= self.cycle - 4]
-        self.recent.append((self.cycle, p, self.raw[p], self.power[p]))
+        self.recent.append((self.cycle, p, self.raw[p]))
         s = self.w[k] ^ self._vbit(n)
         r = (self._remove_sign(x_re, s), self._remove_sign(x_im, s))
         if n >= dy:

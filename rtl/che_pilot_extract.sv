@@ -529,7 +529,7 @@ module che_pilot_extract #(
       stage3_start <= stage2_start;
       stage3_restart <= stage2_restart;
       stage3_run <= stage2_run;
-      stage3_pilot <= stage2_pilot;
+      stage3_pilot <= stage2_pilot & ~stage1_abandon;
       stage3_set <= stage2_set;
       stage3_blend <= stage2_blend;
       stage3_chain <= stage2_chain;
@@ -583,7 +583,7 @@ module che_pilot_extract #(
       stage4_restart <= stage3_restart;
       stage4_run <= stage3_run;
       stage4_tag <= pilot_tag;
-      stage4_pilot <= stage3_pilot;
+      stage4_pilot <= stage3_pilot & ~stage1_abandon;
       stage4_set <= stage3_set;
       stage4_blend <= stage3_blend;
       stage4_chain <= stage3_chain;
@@ -642,7 +642,7 @@ module che_pilot_extract #(
       stage5_restart <= stage4_restart;
       stage5_run <= stage4_run;
       stage5_tag <= stage4_tag;
-      stage5_pilot <= stage4_pilot;
+      stage5_pilot <= stage4_pilot & ~stage1_abandon;
       stage5_set <= stage4_set;
       stage5_blend <= stage4_blend;
       stage5_chain <= stage4_chain;
@@ -685,6 +685,8 @@ module che_pilot_extract #(
     end
   end
 
+  // An abandon drops the pilot-store writes of the pairs still in stages 2 to 5, so that the
+  // writes of a broken run never crowd the next symbol's in the write buffer.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage6_request <= 1'b0;
@@ -694,7 +696,7 @@ module che_pilot_extract #(
       stage6_power <= 1'b0;
       stage6_tag <= 1'b0;
     end else begin
-      stage6_request <= stage5_pilot;
+      stage6_request <= stage5_pilot & ~stage1_abandon;
       stage6_word <= stage5_word;
       stage6_half <= stage5_half;
       stage6_data <= {power_new, stage5_raw_im, stage5_raw_re};

@@ -265,11 +265,9 @@ module fill_window #(
     assume (!scan_en);
   end
 
-  // write buffer depth at 16K SP3_2 with CTRL.run set (task two_entries, which fails)
-`ifdef TWO_ENTRIES
+  // write buffer bound for every pattern and abandon stream (task buffer_bound)
+`ifdef BUFFER_BOUND
   always_comb begin
-    assume (pattern == 5'b10000);
-    assume (run);
     if (!first) begin
       assert (!u_pex.u_store.second_valid);
       assert (!u_lane2.u_store.second_valid);
@@ -280,11 +278,13 @@ module fill_window #(
   // no pair with estimates in a fill cycle of its own window
   wire [1:0] chosen = {u_lane2.u_fi.real_tag, ~u_lane2.u_fi.real_tag};
 
+`ifndef BUFFER_BOUND
   always_comb begin
     if (!first) begin
       assert (!(u_lane2.u_fi.real_pair & (|(chosen & u_lane2.u_fi.select_fill))));
     end
   end
+`endif
 
   // operand selects with ~select_fill[w] stuck at 1, for every carrier and window
   logic [1:0][1:0] stuck_same;
@@ -299,11 +299,13 @@ module fill_window #(
   end
 
 `ifndef NO_RESET
+`ifndef BUFFER_BOUND
   always_comb begin
     if (!first & u_lane2.u_fi.real_pair) begin
       assert (stuck_same == u_lane2.u_fi.pick_same);
     end
   end
+`endif
 `endif
 
   // lane estimates kept only four cycles after a pair with estimates, one after real7
@@ -321,12 +323,14 @@ module fill_window #(
   end
 
 `ifndef NO_RESET
+`ifndef BUFFER_BOUND
   always_comb begin
     if (!first) begin
       assert (!u_comb.keep0 | (real_delay[4] & real7_before));
       assert (!u_comb.keep1 | u_comb.keep0);
     end
   end
+`endif
 `endif
 
 endmodule
