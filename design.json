@@ -62,7 +62,8 @@
    "+test=reset_clk",
    "+test=reset_reg",
    "+test=reset_both",
-   "+test=corners"
+   "+test=corners",
+   "+test=abandon"
   ]
  },
  "spec": "doc/specification.rst",

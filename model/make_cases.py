@@ -714,6 +714,30 @@ class Case:
             data = tuple(int(v) for v in rng.integers(-2048, 2048, 4))
             self.cycle((index, int(rng.integers(0, 256)), int(rng.integers(0, 2)), data))
 
+    def step_pairs(self, tokens):
+        """One pair a cycle with the listed indices; every index 0 starts a symbol."""
+        settings, _ = options(token for token in tokens if "=" in token)
+        held = settings.get("number")
+        rng = self.rng
+        symbol = None
+        for token in tokens:
+            if "=" in token:
+                continue
+            index = int(token, 0)
+            if not 0 <= index < 16384:
+                raise CaseError("carrier index %d outside the bus" % index)
+            if index == 0:
+                number = self.next_symbol_number() if held is None else int(held, 0) % 256
+                symbol = self.make_symbol(number)
+            if symbol is not None and index % 2 == 0 and index <= symbol["pattern"].last:
+                pair = self.pair_of(symbol, index // 2)
+            else:
+                data = tuple(int(v) for v in rng.integers(-2048, 2048, 4))
+                number = symbol["number"] if symbol is not None else self.number
+                pair = (index, number, 0, data)
+            self.cycle(pair)
+        self.open_symbol = None
+
     def step_reset(self, tokens):
         kind = KIND_CODES[tokens[0]]
         if not kind & 1:
@@ -756,7 +780,8 @@ class Case:
     # A case file holds one command a line; # starts a comment.
     #   seed N, channel KEY=VALUE..., number L, jump D, impulse 0|1|random
     #   symbols COUNT [gap=P gaplen=L long=P between=N|rand measure=1 mark=NAME:SYMBOL:PAIR|end]
-    #   partial PAIRS [mark=NAME:PAIR], break skip|repeat [more=K], junk COUNT
+    #   partial PAIRS [mark=NAME:PAIR], break skip|repeat [more=K], junk COUNT,
+    #   pairs INDEX... [number=L] (one pair a cycle, each index 0 a new symbol, numbered L if given)
     #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME],
     #   step tx=1|2 gain=G delay=D (a still path added to one transmitter's channel)
     # Host commands run at a quiet point of the stream unless written @NAME (after mark NAME,
@@ -841,6 +866,8 @@ class Case:
             self.step_partial(args)
         elif command == "break":
             self.step_break(args)
+        elif command == "pairs":
+            self.step_pairs(args)
         elif command == "junk":
             self.step_junk(args)
         elif command == "idle":
