@@ -4,7 +4,7 @@ CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 
-.PHONY: cases test signoff formal check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases test signoff formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -49,6 +49,7 @@ check-slack-fault: $(B)/placed.def
 test: cases
 	$(MAKE) noise-test
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) formal-quick
 	$(MAKE) place
 	$(MAKE) check-slack check-slack-fault
 	$(MAKE) cts
@@ -74,16 +75,28 @@ signoff: cases
 	$(MAKE) formal
 	signoff run $(CONFIG)
 
-# Proofs of the interpolator's window selection, with the tasks that must
-# fail. two_entries fails on the open write-buffer case (pending).
+# Proofs of the interpolator's window selection, of the write buffer's bound
+# and of two trigger registers that need no reset, each with a task that must
+# fail. The quick ones also run in CI.
 FORMAL_DIR = $(abspath build/formal)
 
-formal:
+formal-quick:
+	@rm -rf $(FORMAL_DIR)/fill_window_buffer_bound $(FORMAL_DIR)/fill_window_keep_writes
+	@mkdir -p $(FORMAL_DIR)/keep_writes
+	patch -s -o $(FORMAL_DIR)/keep_writes/che_pilot_extract.sv rtl/che_pilot_extract.sv tb/formal/faults/keep_abandoned_writes.patch
+	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_buffer_bound buffer_bound
+	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_keep_writes keep_writes; test $$? -eq 2
+
+formal: formal-quick
 	@mkdir -p $(FORMAL_DIR)
 	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window prove
 	cd tb/formal && sby -f tap_pipeline.sby -d $(FORMAL_DIR)/tap_pipeline prove
 	cd tb/formal && ! sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_no_reset no_reset
 	cd tb/formal && ! sby -f tap_pipeline.sby -d $(FORMAL_DIR)/tap_pipeline_wrong_stage wrong_stage
+	cd tb/formal && sby -f lost_reset.sby -d $(FORMAL_DIR)/lost_reset_offset offset
+	cd tb/formal && sby -f lost_reset.sby -d $(FORMAL_DIR)/lost_reset_weight weight
+	cd tb/formal && sby -f lost_reset.sby -d $(FORMAL_DIR)/lost_reset_offset_stuck offset_stuck; test $$? -eq 2
+	cd tb/formal && sby -f lost_reset.sby -d $(FORMAL_DIR)/lost_reset_weight_unguarded weight_unguarded; test $$? -eq 2
 
 # IR-drop feed points of the sign-off configuration, from the power grid
 FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50

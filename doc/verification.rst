@@ -39,9 +39,23 @@ reset_reg       ``reg_rst_n`` in each cycle of a transfer, with and without traf
 reset_both      both resets together, in mid-traffic and in each cycle of a transfer
 corners         the specification's corner readings: jump flags, the dither at b = 0,
                 COMMIT above row 16, nested abandons that queue several flushes
+abandon         writes across an abandon: carrier 0s and breaks by other indices in
+                consecutive cycles with pilots in flight, breaks right after a symbol's
+                last pair, at 16K SP3_2, 8K SP3_4 and 8K SP4_2, each followed by symbols
+                up to weights
 ==============  ==========================================================================
 
-All ten runs take about 11 s in Verilator through the sign-off command's bench
+The abandon run gives its pairs index by index in consecutive cycles (the
+``pairs`` command of the case files), and opens with the two streams at 16K
+SP3_2, CTRL.run = 1 and ``car_symbol`` 0 that break the write buffer's
+no-overflow argument when the pilot store carries out every write. The indices
+0, 0, 0, 2, 4, 6, 8192, 0 bring its buffer to two entries, which no port shows.
+With 8200, 0, 126, 0, 8192, 0 after pair 6 a read of word 1 meets a buffered
+write of word 1, and on RTL without the rule for writes across an abandon the
+run stops there with the store's assertion
+``che_store: read of word 1 meets a buffered write`` (at 395,004 ns).
+
+All eleven runs take about 15 s in Verilator through the sign-off command's bench
 check. The workload prints ``FIGURE carriers_per_cycle 1.9999``,
 ``FIGURE latency_cycles 10`` (L0, at Dx = 3) and
 ``FIGURE latency_worst_cycles 17`` (the symbol tail at SP3_2).
@@ -85,24 +99,44 @@ limit and left it undecided there. The runs reach 100% of the lines (1,184)
 and 99% of the branches (394 of 398), so the coverage check needs no exclusion.
 The four branches not reached are the first arm of ``count_next`` in
 ``che_pilot_extract``, the test-mode arm of ``che_reset_sync``, and the two arms
-of ``che_store`` in which a buffered write stays in place.
+of ``che_store`` in which a buffered write stays in place. With the rule for
+writes across an abandon and the abandon run, the check caught 27 of 30 and 19
+of 20 again, with the same survivors, and the coverage stayed the same.
 
-Across these runs five mutants survived. Three of them cannot be shown by any stimulus that the
-specification allows, as argued here:
+Across these runs five mutants survived, and none of them changes an output.
 
-* A lost reset of ``u_pex.u_trigger.virtual_weight``. Its bits only reach an
-  output during a symbol tail, and after ``rst_n`` a tail follows only a
-  complete symbol, by which time the delay line has been refilled from a
-  register that is reset.
-* A lost reset of ``u_pex.u_trigger.pair_offset0``. The register is loaded from
-  a reset register on every clk edge, so it differs only until the first edge
-  after the reset, and no interpolator register loads at that edge. The
-  sign-off command's own proof of this mutant has a time limit and left it
-  undecided on this commit.
-* The upper bound of the coefficient-table address range stuck at 1 in
-  ``che_regs``. Addresses 0x210 to 0x3FF then take the coefficient path, which
-  reads 0 and writes nothing, as the register path does. The only change is one
-  clk cycle of acknowledge delay, inside the interface's bound.
+The lost resets of ``u_pex.u_trigger.pair_offset0`` and
+``u_pex.u_trigger.virtual_weight`` are proved harmless by ``lost_reset`` in
+``tb/formal``. The sign-off command's own proof has a time limit, which leaves
+the second undecided and the first in some runs. ``lost_reset`` takes the
+design of ``fill_window`` and rebuilds each register beside it as a flop
+without reset on the same input, which is what the mutant makes of it.
+``pair_offset0`` reaches nothing but the operand selects of the two
+interpolators, whose operand registers are held at zero while the reset is
+asserted. A second interpolator takes lane 2's inputs with the rebuilt register
+as offset 0, and PDR proves that all its operand selects equal the lane's in
+every cycle outside the reset. Lane 1's selects are the same function of the
+same signals. ``virtual_weight`` is read only at its last stage, together with
+``virtual_bearing[5]``, and PDR proves that the rebuilt line equals the real
+one in every cycle in which that bit is set. Each proof takes about 2 s. Both
+tasks that must fail do so: ``offset_stuck``, with offset 0 of the second
+interpolator stuck at 0, fails in step 3, and ``weight_unguarded``, which
+compares the two lines in every cycle after the first, fails in step 1, right
+after the reset. The proofs release the reset on a clock edge, as the
+synchronizer does. A reset pulse with no clock edge in it, which only test mode
+can give, is not covered.
+
+The upper bound of the coefficient-table address range stuck at 1 in
+``che_regs`` cannot be told apart by any stimulus that the interface allows.
+Addresses 0x210 to 0x3FF then take the coefficient path, where they hit no
+staging tap, COMMIT or table entry, so a read returns 0 and a write changes
+nothing, as for an unused tap of the table such as 0x10F. The interface
+description says under Register map: "Unlisted addresses read 0 and ignore
+writes, and are acknowledged like any other." The coefficient path acknowledges
+one clk cycle later than the register path, and under Register port the
+interface bounds only the time: "With both clocks running and no reset,
+``reg_ack`` rises within 8 reg_clk cycles of ``reg_req``". The regs run reads and
+writes all 1,024 addresses and meets that bound with and without the mutant.
 
 The fourth, ``~select_fill[w]`` stuck at 1 in ``u_lane2.u_fi.pick_same``, is
 proved to change no output by the two proofs in ``tb/formal``. The sign-off
@@ -130,16 +164,18 @@ run from ``tb/formal`` with SymbiYosys, for example
 ``sby -f fill_window.sby -d ../../build/formal/fill_window prove``.
 
 The fifth, ``~drain | push`` stuck at 0 in ``second_valid`` of ``che_store``,
-stays open. It acts only while a write buffer holds two entries, and the
-specification's no-overflow argument holds that this never happens. It does
-happen. Carrier 0s in consecutive cycles, each abandoning the symbol before,
-give raw-pilot writes in consecutive cycles, and a carrier 0 after an abandon
-by a nonzero index reads word 1. At 16K SP3_2 with CTRL.run = 1 and
-``car_symbol`` 0 throughout, the indices 0, 0, 0, 2, 4, 6, 8192, 0 bring the
-pilot store's buffer to two entries, as the task ``two_entries`` of
-``fill_window`` shows. With 8200, 0, 126, 0, 8192, 0 after pair 6 instead, a
-read of word 1 meets a buffered write of word 1, which the assertion in
-``che_store`` reports. Neither stream is in a bench run yet.
+acts only while a write buffer holds two entries. The task ``buffer_bound`` of
+``fill_window`` proves that neither the pilot store nor lane 2's store ever
+holds two, for every pattern, register setting and carrier stream, abandons
+included (specification, Write schedule and bank arbiter). Lane 1's store gets
+the same requests as lane 2's, so this mutant changes no output either. PDR
+proves the bound in about 2 s. The task ``keep_writes`` runs the same check on
+the pilot extractor without the rule (a patch in ``tb/formal/faults``) and must
+fail, and it does in step 10 with two entries in the pilot store's buffer.
+Both tasks run in CI (``make formal-quick``). That no read meets a buffered
+write of the same word is not proved. PDR did not finish within 30 minutes on
+it, and a bounded run of 40 cycles from reset found no counterexample, so it
+rests on the assertion in ``che_store``, which every bench run checks.
 
 Not covered yet
 ===============
