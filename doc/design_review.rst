@@ -114,3 +114,70 @@ Second pass
      - A b-bit dither from a 16-bit register that the model also implements, added before the shift.
      - model test of the P update (steady and noisy input, with and without dither); bench run workload (weights against the model)
 
+
+
+Writes across an abandon
+========================
+
+A formal model of the pilot store showed that back-to-back abandons bring its
+write buffer to two entries. The rule that followed (the pilot store drops the
+writes of the last pairs before a break) was reviewed against the requirements
+and the specification by a reviewer who had no part in it. The reviewer
+traced the cases cycle by cycle and searched every stream near both ends of a
+symbol for all 32 patterns and all pattern changes, and found no stream that
+breaks the bound or lets a read meet a buffered write. The findings were in
+the text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - "Symbol in progress" was not defined between a last pair and the next carrier 0, so a nonzero index right after a last pair could be read as an abandon (zeroed tail, dropped writes, restart) or as a dropped pair.
+     - medium
+     - A symbol is in progress from its accepted carrier 0 to its accepted last pair. A pair with another index outside that is dropped and abandons nothing.
+     - bench run abandon (breaks right after a last pair); bench run corners
+   * - W2
+     - The rule relied on a proof that did not exist yet, and the verification plan still called the two-entry case open.
+     - medium
+     - Formal task ``buffer_bound`` (bound of one entry, pilot store and lane 2) with the task ``keep_writes`` that must fail on the pilot extractor without the rule; both streams in a bench run.
+     - ``make formal-quick`` in CI; bench run abandon
+   * - W3
+     - The no-overflow argument covered one symbol. At Dx = 3 writes come two cycles apart across a plain symbol boundary, and across a break three reads can come in a row.
+     - low
+     - The bound across boundaries rests on the proof, and the text says so.
+     - ``buffer_bound``
+   * - W4
+     - "The last four pairs" disagreed with the cycle rule when ``car_valid`` has gaps, and STATUS.overflow was not defined for a dropped write.
+     - low
+     - The rule is given in pins cycles only (pairs of t_ab - 4 to t_ab - 1), and a dropped write sets no status.
+     - bench run abandon (gaps before breaks)
+   * - W5
+     - Across an abandon a history store can read a word in the cycle in which the abandoned symbol's write to it arrives, which a loose reading of "meets a buffered write" forbids.
+     - low
+     - A buffered write is an entry held at the start of the cycle, which is what the assertion in ``che_store`` checks. The same-cycle case is stated as harmless.
+     - assertion in ``che_store`` in every bench run
+   * - W6
+     - A reset in mid-stream left writes in flight and buffered writes unspecified.
+     - low
+     - ``rst_n`` discards them. The first symbol after it restarts, so no output reads the words concerned.
+     - bench runs reset_clk and reset_both
+   * - W7
+     - Whether the last-word read after a word-0 read is still issued after a break was not stated, and the reason for the abandoning carrier 0's missing read left out the collision with it.
+     - low
+     - The last-word read is always issued. Both reasons for the missing read are given.
+     - bench run abandon (break after a word-0 read)
+   * - W8
+     - In revision B the one-bit symbol tag aliases when more than two symbols are in flight, which happens only with abandons.
+     - low
+     - A write of an abandoned symbol may be gated by either flag, since the symbol after the break restarts and never reads it.
+     - revision B bench (abandons with flags)
+   * - W9
+     - The cycle at which a restart sets the dither was not given against the last P updates of the symbol before, dropped ones included.
+     - low
+     - The dither is set when the restarting carrier 0 reaches cycle 5, so earlier updates step the old value.
+     - bench run restart (a restart by a pattern change at the carrier 0 right after a symbol in the blend phase)

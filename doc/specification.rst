@@ -32,8 +32,10 @@ pair, except in the single case of the output-slot rule below.
 An unexpected index breaks the symbol in progress. The symbol is abandoned in
 that cycle and STATUS.order is set. If the unexpected index is 0 the pair is
 accepted and starts a new symbol. Otherwise the pair, and every later pair up
-to the next index 0, is dropped with no output. Pairs dropped while no symbol
-is in progress (after reset, or after an abandoned symbol) do not set
+to the next index 0, is dropped with no output. A symbol is in progress
+from its accepted carrier 0 to its accepted last pair. A pair with another
+index while no symbol is in progress (after reset, after a symbol's last pair
+or after an abandon) is dropped, abandons nothing and does not set
 STATUS.order.
 
 Pilots
@@ -194,7 +196,9 @@ the restart.
 
 The raw pilot r_cur is written for every pilot of a running symbol. The
 restart also sets the dither register to 0xACE1 and the symbol-level sequence
-to n = 0.
+to n = 0. The dither is set when the restarting carrier 0 reaches cycle 5, so
+the P updates of earlier pairs, dropped ones included, step the old value and
+the new run's first blend uses 0xACE1.
 
 Output timing
 =============
@@ -374,34 +378,44 @@ Carrier 0s in consecutive cycles, each abandoning the symbol before, would
 give raw-pilot writes in consecutive cycles and bring the pilot store's buffer
 to two entries (16K SP3_2, indices 0, 0, 0, 2, 4, 6, 8192, 0). The pilot store
 therefore drops the last writes before a break. When a symbol is abandoned in
-cycle t_ab (the breaking pair is on the ``car_`` pins), every pilot-store
-write of an earlier pair that would reach the arbiter in cycle t_ab + 2 or
-later is dropped, raw pilot and P alike. These are the writes of the last four
-pairs before the break, which belong to the abandoned symbol or to the symbol
-that ended just before it. A write that reaches the arbiter by t_ab + 1 is
-carried out. The first write of the next symbol comes from its carrier 0 and
-reaches the arbiter in cycle t_ab + 6 at the earliest, so the pilot store
-sees no write in cycles t_ab + 2 to t_ab + 5 and its buffer drains before
-the new symbol writes. The next symbol restarts, so no output reads a word
-written before the break, and the rule shows at no port.
+cycle t_ab (the breaking pair is on the ``car_`` pins), the pilot-store writes
+of the pairs on the pins in cycles t_ab - 4 to t_ab - 1 are dropped, raw pilot
+and P alike. These writes would reach the arbiter in t_ab + 2 or later. They
+belong to the abandoned symbol or to earlier ones, and with gaps in
+``car_valid`` there are fewer than four. A write that reaches the arbiter by
+t_ab + 1 is carried out. A dropped write does not set STATUS.overflow. The
+first write of the next symbol comes from its carrier 0 and reaches the
+arbiter in t_ab + 6 at the earliest, so the pilot store sees no write in
+cycles t_ab + 2 to t_ab + 5 and its buffer drains before the new symbol
+writes. The next symbol restarts, so no output reads a word written before the
+break, and the rule shows at no port. The tail of a symbol that ended before
+the break takes its estimates and weights from the pipeline, not from the
+stores.
 
 The history stores carry out every write, because a restarted symbol writes
-no history in its first Dy symbols. The pilot store and the history store of
-lane 2 are proved to hold at most one buffered write for every pattern,
-register setting and carrier stream, abandons included, by the formal task
-``buffer_bound`` of the verification plan. Lane 1's store gets the same
-requests as lane 2's.
+no history in its first Dy symbols. Across symbol boundaries the writes of
+one store can come two cycles apart (Dx = 3, the last pilot of one symbol and
+pilot 1 of the next), and reads can come three in a row across a break. The
+bound of one buffered write is therefore not argued stream by stream here. It
+is proved for the pilot store and the history store of lane 2, for every
+pattern, register setting and carrier stream, abandons included, by the
+formal task ``buffer_bound`` (verification plan, Mutants and coverage). Lane
+1's store gets the same requests as lane 2's.
 
-No read meets a buffered write to the same word. The store reads word w + 1
+No read meets a buffered write to the same word, where a buffered write is an
+entry held in the buffer at the start of the cycle. The store reads word w + 1
 while the writes in flight are to words w and w - 1, and word 0 is read near
 the end of a symbol, thousands of cycles after its pilots were written. The
-carrier 0 that abandons a symbol issues no read, since its read would follow
-the old symbol's read by one cycle. A carrier 0 after an abandon by another
-index reads word 1 as after reset, and by then the dropped writes can no
-longer reach the store. The task ``buffer_bound`` proves this for the pilot
-store and lane 2's store too. The store therefore has no bypass from the
-buffer to the read bus, and an assertion in ``che_store`` checks in every
-simulation that no read meets a buffered write of the same word.
+carrier 0 that abandons a symbol issues no read, for two reasons. Its read
+would land in the cycle of the last-word read when the break follows a word-0
+read, and it would meet a write of the abandoned symbol to word 1 still in
+the buffer. The last-word read that follows a word-0 read is issued whatever
+comes in the next cycle. Across an abandon a history store can read a word in
+the same cycle in which the abandoned symbol's write to that word arrives. The
+read returns the old word, which the restarted symbol never uses. The store
+therefore has no bypass from the buffer to the read bus, and an assertion in
+``che_store`` checks in every simulation that no read meets a buffered write
+of the same word.
 
 Coefficients and commit
 =======================
@@ -450,7 +464,10 @@ Both resets are active low and asserted asynchronously. Each is synchronized
 in its own domain by two flops, and in test mode (``test_mode`` = 1) it is
 taken straight from its pin.
 
-* ``rst_n`` clears the clk domain, including the registers. It also has a
+* ``rst_n`` clears the clk domain, including the registers. It discards
+  every write in flight and every buffered write, and a macro access cut by
+  its assertion can leave the addressed word undefined. The first symbol
+  after the reset restarts, so no output reads such a word. It also has a
   synchronizer in the reg_clk domain, asserted asynchronously, that clears the
   acknowledge synchronizer. ``reg_ack`` itself is only ever changed on a
   reg_clk edge. A reset of the clk domain therefore drops the transfer in
