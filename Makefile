@@ -181,5 +181,6 @@ clean:
 	rm -rf $(B)
 
 include checks.mk
+include eco/eco.mk
 include tools/scan.mk
 include tools/equiv.mk

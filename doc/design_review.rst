@@ -181,3 +181,56 @@ the text.
      - low
      - The dither is set when the restarting carrier 0 reaches cycle 5, so earlier updates step the old value.
      - bench run restart (a restart by a pattern change at the carrier 0 right after a symbol in the blend phase)
+
+
+Revision B
+==========
+
+Before its patch was written, the revision B design (flags, write gates, restart) was reviewed against the
+requirements and the specification by a reviewer who had no part in it, working the cases cycle by cycle on
+paper: flags in steady state and in each start-up phase at Dy = 2 and 4, consecutive flags, flags at a symbol
+boundary in both orders, abandons, run = 0 symbols, jumps, ``rst_n`` and the one-carrier case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The rules disagreed on what a symbol outputs when one pilot of its pair was flagged. In the one-carrier case (H1 = 400, a flagged pilot of 1200, then a clean one) symbol l + Dy read as 500 by one rule and 400 by the other.
+     - high
+     - Every output is computed as in revision A and only the writes are suppressed, so symbol l + Dy outputs 500 once and H1 stays 400. The example is in the specification.
+     - revision B bench: the one-carrier case with its figures
+   * - B2
+     - A restart after a flag in the start-up phases also took the symbol-level sign sequence back to its start while the transmitters' runs on. With PN_SEED = 0x0001 and a flag at n = 2 (Dy = 2) the next symbol's pilots were all negated and transmitter 1's channel ended up in lane 2.
+     - high
+     - A flag makes the next carrier 0 a warm restart: only the phase count starts again. The sign sequence and the dither run on.
+     - revision B bench: a flag in each start-up phase at Dy = 2 and 4
+   * - B3
+     - Whether the dither steps on a P update that is computed but suppressed was not stated, and it changes every later P and weight.
+     - medium
+     - It steps. No gate is needed.
+     - revision B bench: flagged symbols in the blend phase
+   * - B4
+     - The case generator set ``car_impulse`` at random on half the symbols, so revision B would almost never leave the start-up phases and the bench would check little.
+     - medium
+     - The revision A cases run with the flag low, and revision B gets directed cases and a workload with rare flags.
+     - revision B bench runs
+   * - B5
+     - The one-bit symbol tag can pick the wrong flag for a write of a symbol abandoned within a few cycles.
+     - low
+     - Stated as allowed, since the symbol after a break restarts and never reads such a write (as W8).
+     - revision B bench: abandons with flags
+   * - B6
+     - The interface did not say what a flag does at the ports.
+     - low
+     - The interface description gives it: estimates only, and zero estimates and weights after a flag in the start-up phases, with no STATUS bit.
+     - revision B bench
+   * - B7
+     - Holding f(l), f(l + 1) and the flags of up to four symbols back at Dy = 4 needs six independent bits, not two flops.
+     - low
+     - Six flops, loaded at carrier 0, and the suppression folded into the loads of the existing per-tag enables, so no gate is added at the arbiters.
+     - revision B sign-off (frozen, electrical); ECO instance count

@@ -46,7 +46,11 @@ port is 0. Before scan insertion ``scan_out`` is driven low.
 Carrier bus
 ===========
 
-``car_impulse`` is read by revision B only, at carrier 0. The sideband and
+``car_impulse`` is read by revision B only, with each accepted carrier 0, and
+must be constant over the symbol. A flagged symbol shows at the ports only
+through its estimates. From the symbol after a flag in the start-up
+phases (n < 3 Dy) the estimates and weights are zero again until the phases
+have run once more, as after a restart, with no STATUS bit. The sideband and
 data are sampled on every rising clk edge with ``car_valid`` high. The rules
 for accepted, dropped and abandoned pairs, and the cycle in which each output
 pair appears, are in the specification under Carrier stream and Output

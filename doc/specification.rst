@@ -528,26 +528,63 @@ document derives the columns and channels inside it.
 Revision B
 ==========
 
-Revision B reads ``car_impulse``, sampled at carrier 0 and constant over a
-symbol. A flagged symbol's pilots still feed that symbol's output, but its
-history writes and P updates are suppressed. Its raw pilots are still
-written, so that the next pair of each carrier has an r_prev.
+Revision B reads ``car_impulse`` with every accepted carrier 0 (abandoning
+ones too), and the front end holds it constant over a symbol. A flagged
+symbol's pilots still feed that symbol's output, but its history writes and P
+updates are suppressed. Its raw pilots are still written, so that the next
+pair of each carrier has an r_prev.
 
 * A pair whose r_prev or r_cur comes from a flagged symbol updates neither H
   nor P. The H and P writes of symbol l are therefore suppressed when symbol
-  l or symbol l - Dy was flagged. Otherwise the impulse would reach the
-  histories one pilot later through D1 and D2.
-* A flagged symbol with n < 3 Dy restarts the estimator at the following
-  carrier 0, since suppressed first estimates or first noise powers would
-  otherwise leave memory unwritten since the restart.
+  l or the symbol Dy carrier 0s before it was flagged. Otherwise the impulse
+  would reach the histories one pilot later through D1 and D2.
+* Every output is computed as in revision A, and only the memory writes
+  change. The estimate of a pilot of symbol l + Dy, clean after a flagged l,
+  therefore still blends the D of its own pair, so the impulse reaches that
+  symbol's output once, and never the histories. The dither steps at every P
+  update that is computed, written or not.
+* A flagged symbol with n < 3 Dy makes the following carrier 0 a warm
+  restart: the symbol count n of the phases starts again from 0, so that no
+  output depends on an H or P that a suppressed write left unwritten. A warm
+  restart changes nothing else. The symbol-level sequence and the dither run
+  on, PN_SEED is not read again, and STATUS is not changed. A full restart
+  would take the sign sequence back to its start while the transmitters' runs
+  on, and would swap the two channels.
+
+Example, one carrier at Dy = 2 in steady state with BOOST = 2048 (D1 is the
+mean of the two pilots) and a = 2: with
+H1 = 400 and H2 = 0, a flagged symbol l brings pilots 400 (r_prev) and 1200
+(r_cur), so D1 = 800 and the blend gives 500, which symbol l outputs while H1
+stays 400. Symbol l + 2 brings 1200 and 400, outputs 500 again and keeps H1 at
+400, and symbol l + 4 with 400 and 400 outputs 400. Revision A would write
+500, then 575, then 531.
 
 The history write of a pilot (cycle 4) and its P write (cycle 6) can serve
-different symbols at a symbol boundary, so each write gate picks its flags by
-the symbol tag that travels with the write. Revision B keeps the flags of the
-symbols in flight and the Dy before them in a few flops loaded at carrier 0,
-and gates the history write requests of both lanes and the pilot store's P
-field enable. Macros, pins and the clock tree stay as in revision A, and at
-most 200 instances are added or moved. Revision A places each write-request
-term as its own gate beside its arbiter, reserves placement room there, and
-builds the clock leaves beside those gates with six sinks or fewer, so that
-the new flops can join them within IHP's fanout limit of 8.
+different symbols at a symbol boundary, so each write picks its suppression
+by the symbol tag that travels with it. Revision B keeps these flops in
+``u_pex``, all loaded at carrier 0:
+
+================================  ====================================================
+flops                             value
+================================  ====================================================
+``impulse_history[3:0]``          the flags of the last four symbols, shifted in from
+                                  ``car_impulse``
+``impulse_suppress[1:0]``         per symbol tag, the new symbol's flag or the flag Dy
+                                  symbols back, written into the new symbol's tag
+================================  ====================================================
+
+The suppression is folded into the loads of the existing per-tag enables. A
+history enable (``history_run``) is loaded with run and not suppressed, and
+the pilot store's P field enable (``stage6_power``) is cleared when the
+pair's tag is suppressed. The write requests, the arbiters and the
+``write_valid`` gates stay as in revision A, so the arbiter loop gets no new
+gate. With more than two symbols in flight, which only back-to-back abandons
+give, a write of an abandoned symbol may be gated by either tag's flag. The
+symbol after the break restarts and never reads it. The warm restart is one
+term in the phase count's reset, from ``impulse_history[0]`` and the previous
+symbol's phase.
+
+Macros, pins and the clock tree stay as in revision A, and at most 200
+instances are added or moved. The six new flops join clock leaves that
+revision A built with six sinks or fewer, within IHP's fanout limit of 8, and
+existing scan chains.
