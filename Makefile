@@ -170,11 +170,15 @@ $(B)/placed.png $(B)/final.png: $(B)/%.png: $(B)/%.def flow/picture.tcl $(SETTIN
 	$(call run_logged,PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_$*)
 	test -s $@
 
-# congestion map of the global route after placement
-congestion: $(B)/congestion.png
+# congestion maps of the global route after placement and after the tree
+congestion: $(B)/congestion.png $(B)/route_congestion.png
 
 $(B)/congestion.png: $(B)/placed.odb flow/congestion.tcl $(SETTINGS)
-	$(call run_logged,$(PNR) flow/congestion.tcl,congestion)
+	$(call run_logged,CONGESTION_STAGE=place $(PNR) flow/congestion.tcl,congestion)
+	test -s $@
+
+$(B)/route_congestion.png: $(B)/route_global.odb flow/congestion.tcl $(SETTINGS)
+	$(call run_logged,CONGESTION_STAGE=route $(PNR) flow/congestion.tcl,route_congestion)
 	test -s $@
 
 clean:

@@ -85,15 +85,22 @@ route after the tree went from 7,695 tracks over the adjusted capacity on
 4,228 gcell edges (r05) to 1,871 on 1,545 (r06), and the gaps are almost clear.
 
 What is left lies mostly in the bottom channel under column H1, in the
-horizontal direction. The coefficient table's two 120-bit selections reach
-every one of its 17 rows, which the fence spreads along the whole channel,
-so each section of the channel carries about 240 selection wires beside the
-bank-0 wiring. The router still finds free tracks on every such edge, and
-the detailed route has no violations. A 260 um bottom channel (r07) cleared
-the bottom channel but moved as much overflow into channels 1 and 3, which it
-made 7.5 um lower. Routability-driven placement (r08) made placement slack
-and congestion worse. The overflow therefore stands in the pending list with
-its figure.
+horizontal direction. Up to 680 global routes cross the channel there,
+against about 730 tracks of adjusted capacity, and the overflowing edges lie
+at the TopMetal1 stripes. The largest share is the register read-back of the
+coefficient table, not its selections. The read-back decodes row and tap
+into 170 select lines, and each reaches one gate in every group of like bits,
+which the placer spreads along the channel (r09). The router still finds
+free tracks on every such edge, and the detailed route has no violations. A
+260 um bottom channel (r07) cleared the bottom channel but moved as much
+overflow into channels 1 and 3, which it made 7.5 um lower.
+Routability-driven placement (r08) made placement slack and congestion worse.
+A fence for the table at the east end of the bottom channel needs 1,868 um of
+it at 60% fill and carries as many routes per cut, and holding the table's
+registers in a grid by tap moved the crossing to the row outputs (r09, r10).
+Without the table's rows in the read-back the overflow falls to 243 tracks,
+11 of them in the bottom channel, so its cure lies in the RTL. The overflow
+therefore stands in the pending list with its figure.
 
 Pins
 ====

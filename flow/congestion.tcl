@@ -1,11 +1,18 @@
-# che congestion map of the global route after placement
+# che congestion map of a global route: after placement, or after the tree (CONGESTION_STAGE)
 
 source [file join [file dirname [info script]] settings.tcl]
+
+set stage $::env(CONGESTION_STAGE)
+set stages [dict create place {placed.odb place_congestion.rpt congestion.png} route {route_global.odb route_congestion.rpt route_congestion.png}]
+if {![dict exists $stages $stage]} {
+  error "CONGESTION_STAGE is '$stage', not one of [dict keys $stages]"
+}
+lassign [dict get $stages $stage] database report_name picture
 
 foreach lef $lef_files {
   read_lef $lef
 }
-read_db $build/placed.odb
+read_db $build/$database
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,7 +65,7 @@ foreach inst [$block getInsts] {
 
 # Each gcell over capacity is red for horizontal and blue for vertical wires,
 # from dim at capacity to full at twice the capacity.
-set report [open $build/reports/place_congestion.rpt]
+set report [open $build/reports/$report_name]
 set direction ""
 set ratio 1.0
 while {[gets $report line] >= 0} {
@@ -109,7 +116,7 @@ for {set y [expr {$height - 1}]} {$y >= 0} {incr y -1} {
   }
   append rows [binary format c 0][binary format c* $bytes]
 }
-set image [open $build/congestion.png wb]
+set image [open $build/$picture wb]
 puts -nonewline $image "\x89PNG\r\n\x1a\n"
 puts -nonewline $image [png_chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
 puts -nonewline $image [png_chunk IDAT [zlib compress $rows 6]]

@@ -64,7 +64,7 @@ at 6 threads), unless a row names another run.
 | `make signoff` | the flow to GDS, the scan shift, four-state, clock, floorplan, feed-point and equivalence checks, then the whole sign-off run (about 90 minutes, 31 GB) |
 | `make place`, `make cts` | the flow up to placement or the clock trees |
 | `make equiv`, `make scan-sim`, `make clock-report` | single checks of the routed design |
-| `make picture congestion` | the placed and routed pictures and the congestion map |
+| `make picture congestion` | the placed and routed pictures, and the congestion maps of the global route after placement and after the clock trees |
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, Python 3 with NumPy, OpenROAD and KLayout, and the synthesis,
