@@ -185,6 +185,7 @@ clean:
 	rm -rf $(B)
 
 include checks.mk
+include views.mk
 include eco/eco.mk
 include tools/scan.mk
 include tools/equiv.mk

@@ -61,6 +61,7 @@ test: cases
 	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
 	$(MAKE) scan-sim scan-sim-fault SCAN_DB=$(B)/final.odb
 	$(MAKE) fourstate
+	$(MAKE) views check-views check-views-fault
 
 # The whole sign-off from a clean build, with our own checks of the routed
 # design: scan shift, four-state simulation, clock arrivals, floorplan and
@@ -73,6 +74,7 @@ signoff: cases
 	$(MAKE) check-floorplan check-feed-points
 	$(MAKE) equiv
 	$(MAKE) formal
+	$(MAKE) views check-views
 	signoff run $(CONFIG)
 
 # Proofs of the interpolator's window selection, of the write buffer's bound

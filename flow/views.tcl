@@ -1,0 +1,105 @@
+# che hand-off views of the routed design, one step a session (VIEW_STEP)
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set step $::env(VIEW_STEP)
+set views $::env(VIEWS_DIR)
+if {$step ni {layout corner mode}} {
+  error "VIEW_STEP is '$step', not one of layout, corner or mode"
+}
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+
+# abstract and netlists
+if {$step eq "layout"} {
+  read_db $build/final.odb
+
+  # Each layer in use is blocked over the whole block. The grid ends on
+  # TopMetal1, so TopMetal2 stays free for the chip.
+  write_abstract_lef -bloat_occupied_layers $views/che.lef
+
+  set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  write_verilog -remove_cells $fill_cells $views/che.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/che.pg.v
+}
+
+# parasitics and timing model of one corner
+if {$step eq "corner"} {
+  set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $build/views/${sram_cell}_slow_1p08V_125C.lib] \
+    typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $build/views/${sram_cell}_typ_1p20V_25C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $build/views/${sram_cell}_fast_1p32V_m55C.lib]]
+  set corner $::env(VIEW_CORNER)
+  if {![dict exists $corner_libs $corner]} {
+    error "VIEW_CORNER is '$corner', not one of [dict keys $corner_libs]"
+  }
+
+  # The database holds the via resistance of the platform's RC script, a
+  # tenth of the technology LEF's. Sign-off extracts with the LEF's values,
+  # so they are noted here and put back once the database is read.
+  set cut_ohms {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set cut_ohms [$layer getName] [$layer getResistance]
+    }
+  }
+
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_db $build/final.odb
+  dict for {name ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+
+  # IHP's extraction rules are nominal only. As at sign-off, the capacitance
+  # is taken 12% higher for max RC at the slow corner and 12% lower for min
+  # RC at the fast one, and the SPEF's capacitance unit carries the factor.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set nominal $views/che_${corner}_nominal.spef
+  write_spef $nominal
+  set factor [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set spef $views/che_$corner.spef
+  set source [open $nominal]
+  set target [open $spef w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      puts $target "*C_UNIT $factor PF"
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  file delete $nominal
+  if {!$scaled} {
+    file delete $spef
+    error "no line '*C_UNIT 1 PF' in the written SPEF"
+  }
+  read_spef $spef
+
+  # the functional mode without the input drivers, which the chip brings
+  set ::clock_tree_built 1
+  read_sdc $views/model/che_func.sdc
+  write_timing_model -library_name che_$corner -cell_name che $views/che_$corner.lib
+}
+
+# One mode's constraints, flattened, with each port budget's reference
+# register chosen on the slow corner's clock tree. The file needs no helper
+# procedures from sign-off.
+if {$step eq "mode"} {
+  set mode $::env(VIEW_MODE)
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_db $build/final.odb
+  read_spef $views/che_slow.spef
+  set ::clock_tree_built 1
+  read_sdc [file join constraints che_$mode.sdc]
+  write_sdc $views/che_$mode.sdc
+}
