@@ -5,8 +5,8 @@ Integration notes
 ``che`` is a flat hard block for the chip's top. It is handed over as GDS,
 LEF, Liberty for the slow, typical and fast corners, the routed netlist, SPEF
 and the SDC of each mode, for revision A and for revision B, together with
-the ECO script that turns A into B. ``make handoff`` builds the views from a
-clean checkout.
+the ECO script that turns A into B. ``make views`` builds the views from the
+routed database.
 
 Clocks and modes
 ================
@@ -67,3 +67,71 @@ With ``car_valid`` steady, every estimate leaves a fixed A + 9 cycles after
 its carrier pair, with A = ceil(N Dx / 4). The equalizer's data buffer can
 therefore hold every carrier for the same time for a given pattern. The delay
 changes with the pattern, and a pattern change always restarts the estimator.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the routed block into ``handoff/``
+of the build folder (``make views BUILD_DIR=build/che_b`` for revision B). They
+are built from the routed database in about a minute and are never committed.
+
+=====================  ========================================================
+file                   contents
+=====================  ========================================================
+``che.gds``            the final layout
+``che.lef``            abstract: signal pins on Metal2 and Metal3, VDD and VSS
+                       on the TopMetal1 stripes, Metal1 to TopMetal1 blocked
+                       over the whole outline, TopMetal2 free for the chip
+``che.v``              routed netlist without supply pins, fill cells left out
+``che.pg.v``           the same netlist with VDD and VSS
+``che_CORNER.lib``     timing model of the functional mode
+``che_CORNER.spef``    extracted parasitics
+``che_MODE.sdc``       constraints of the functional and the shift mode
+=====================  ========================================================
+
+=======  =============  =============  ====================
+corner   cells          SRAM           parasitics
+=======  =============  =============  ====================
+slow     1.08 V, 125 C  1.08 V, 125 C  max RC, C x 1.12
+typ      1.20 V, 25 C   1.20 V, 25 C   nominal
+fast     1.32 V, -40 C  1.32 V, -55 C  min RC, C x 0.88
+=======  =============  =============  ====================
+
+The parasitics are extracted as sign-off extracts them, with the kit's nominal
+rules and the via resistance of the technology LEF. The kit has no max or min
+rule set, so the capacitance is scaled by 12% and the SPEF carries the factor
+in its capacitance unit (``*C_UNIT 1.12 PF``).
+
+Each timing model is written in a layout session of its own with only its
+corner loaded, because with several corners loaded the fast model gets the
+slow clock-to-output. The models come from a copy of the functional
+constraints without ``set_driving_cell`` (``handoff/model/``), since a driver
+would be counted into every arc. ``scan_en`` and ``test_mode`` are held at 0
+and have no arcs, and ``car_impulse`` has none in revision A.
+
+The setup and hold arcs already carry the 5% on-chip-variation derates, but
+the clock-to-output arcs do not. Time the block with the same 5% cell and net
+derates at the top.
+
+``make check-views`` reads every view back against the ports of ``che.v``:
+names, directions and widths, the clock of every arc in the models, supply
+pins on TopMetal1 and nothing on TopMetal2. ``make check-views-fault`` shows
+that it fails on a model with a pin removed and on one with an arc from the
+wrong clock.
+
+Each model was timed in a wrapper with sign-off's port conditions and 5%
+derates, and its port slacks were compared with sign-off's at every corner
+(revision A, commit d095b44's layout, which the RTL change after it does not
+touch at the ports). A positive difference means the model is pessimistic.
+
+=======  ================  ================  ======================
+corner   input setup       input hold        clock-to-output, late
+=======  ================  ================  ======================
+slow     -35 to +68 ps     -28 to +37 ps     -4 to +39 ps
+typ      -29 to +43 ps     -21 to +32 ps     +1 to +26 ps
+fast     -26 to +28 ps     -14 to +26 ps     +2 to +18 ps
+=======  ================  ================  ======================
+
+Note that ``scan_in`` hold at the fast corner is the block's narrowest port
+check. Sign-off read 3 ps there and the model -9 ps, with a minimum input
+delay of 0 ns.
