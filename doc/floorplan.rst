@@ -99,8 +99,11 @@ A fence for the table at the east end of the bottom channel needs 1,868 um of
 it at 60% fill and carries as many routes per cut, and holding the table's
 registers in a grid by tap moved the crossing to the row outputs (r09, r10).
 Without the table's rows in the read-back the overflow falls to 243 tracks,
-11 of them in the bottom channel, so its cure lies in the RTL. The overflow
-therefore stands in the pending list with its figure.
+11 of them in the bottom channel. A read-back in two steps, with the row held
+beside the table (r11), cleared the channel on a slightly larger die but not
+on the frozen outline, where the placer filled the channel as before and the
+reset of lane 1's interpolator lost its slack. The overflow therefore stands
+in the pending list with its figure.
 
 Pins
 ====

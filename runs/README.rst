@@ -26,6 +26,7 @@ r07    3bfccd6   route       +0.347     0.0       +0.085    1,678       0 r   2.
 r08    3bfccd6   placement   -0.064     -0.187    +0.007    2,666       -     1.977         r08_routability_placement.rst
 r09    bbefa87   glob route  -1.238     -1.238    +0.051    2,595       -     2.053         r09_coefficient_fence.rst
 r10    bbefa87   placement   -2.956     -143.7    -         11,256      -     1.970         r09_coefficient_fence.rst
+r11    aaba680   route       -0.178     -0.827    +0.055    1,453       0 r   -             r11_readback.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -34,6 +35,8 @@ r09 and r10 were trials on the settings of bbefa87 (the coefficient table in
 a fence at the east end of the bottom channel, then with its registers in a
 grid) and were not kept. r09 stopped at the global route after the tree,
 whose routes its timing is read on.
+r11 read the coefficient table back in two steps (an RTL trial on aaba680
+with the outline fixed) and was not kept.
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.
