@@ -16,14 +16,13 @@ was read without a register of its own. The bench passed, regs included.
 On a die sized from its own synthesized area (6,896,589 um2, over the
 frozen outline) the change took the global route after the tree from 2,879
 to 1,171 tracks over the adjusted capacity and the bottom channel under H1
-from 1,130 to 67 tracks after repair. On the frozen outline it did not. The
-first global route after the tree exceeded the adjusted capacity by 1,930
-tracks on 1,453 edges, the bottom channel under H1 stayed red on the
-congestion map (``r11_route_congestion.png``), and after the global route's
-repair the overflow rose to 4,639 tracks on 2,583 edges. The repair strung
-about fifty buffers on the reset of lane 1's interpolator, which missed its
-recovery check by 2.337 ns at global route and by 0.178 ns on the extracted
-detailed routes:
+from 1,130 to 67 tracks after repair. On the frozen outline the first global
+route after the tree exceeded the adjusted capacity by 1,930 tracks on 1,453
+edges, against 4,569 on 3,532 for the same commit without the change, but
+after the global route's repair both stood near 4,650 tracks. The repair
+strung about fifty buffers on the reset of lane 1's interpolator, which
+missed its recovery check by 2.337 ns at global route and by 0.178 ns on the
+extracted detailed routes:
 
 ::
 
@@ -34,15 +33,15 @@ detailed routes:
   func extracted fast hold wns 0.055 tns 0.000
 
 =============================================  ================  ================
-figure, frozen outline, 6 threads              r06 (69d99f7)     r11
+figure, frozen outline, 6 threads              without (aaba680)  r11
 =============================================  ================  ================
-global route over adjusted capacity            1,871 / 1,545     1,930 / 1,453
+global route over adjusted capacity            4,569 / 3,532     1,930 / 1,453
 (tracks / edges), after the tree
-the same after the global route's repair       2,132 / -         4,639 / 2,583
-setup WNS, slow, global routes (ns)            -0.069            -2.337
-setup WNS, slow, extracted routes (ns)         +0.608            -0.178
-hold WNS, fast, extracted routes (ns)          +0.066            +0.055
-synthesized cells                              117,220           117,058
+the same after the global route's repair       4,670 / 3,735     4,639 / 2,583
+setup WNS, slow, global routes (ns)            +0.141            -2.337
+setup WNS, slow, extracted routes (ns)         +0.635            -0.178
+hold WNS, fast, extracted routes (ns)          +0.082            +0.055
+synthesized cells                              117,973           117,058
 router DRC after detailed routing              0                 0
 =============================================  ================  ================
 
@@ -50,4 +49,5 @@ The change was not kept, and the RTL stays as it was. The two-step
 read-back moves the row registers and their gate into the channel, which the
 placer fills as densely as before on the frozen outline, and the extra
 buffering of the reset then took the slack. Not checked: a second placement
-seed, and sign-off on the r11 layout.
+seed, sign-off on the r11 layout, and its congestion map, whose database the
+next build replaced.
