@@ -100,9 +100,9 @@ it at 60% fill and carries as many routes per cut, and holding the table's
 registers in a grid by tap moved the crossing to the row outputs (r09, r10).
 Without the table's rows in the read-back the overflow falls to 243 tracks,
 11 of them in the bottom channel. A read-back in two steps, with the row held
-beside the table (r11), cleared the channel on a slightly larger die but not
-on the frozen outline, where the placer filled the channel as before and the
-reset of lane 1's interpolator lost its slack. The overflow therefore stands
+beside the table (r11), cut the first global route's overflow on the frozen
+outline from 4,569 to 1,930 tracks, but the global route's repair brought it
+back to 4,639 and the reset of lane 1's interpolator lost its slack. The overflow therefore stands
 in the pending list with its figure.
 
 Pins

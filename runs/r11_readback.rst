@@ -45,9 +45,8 @@ synthesized cells                              117,973           117,058
 router DRC after detailed routing              0                 0
 =============================================  ================  ================
 
-The change was not kept, and the RTL stays as it was. The two-step
-read-back moves the row registers and their gate into the channel, which the
-placer fills as densely as before on the frozen outline, and the extra
-buffering of the reset then took the slack. Not checked: a second placement
-seed, sign-off on the r11 layout, and its congestion map, whose database the
-next build replaced.
+The change was not kept, and the RTL stays as it was. It cuts the first
+global route's overflow at the cause, but the repair of the reset on the
+same routes brings the overflow back and costs the slack. Not checked: a
+second placement seed, sign-off on the r11 layout, and its congestion map,
+whose database the next build replaced.
