@@ -10,7 +10,8 @@ UTILIZATION_PCT = 57.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
-DIE_AREA_MAX_UM2 = 7.0e6
+DIE_AREA_MAX_UM2 = 6.887e6
+CORE_UM = (3676.32, 1840.86)
 COLUMN_GAP_MIN_UM = 150.0
 MACROS_PER_STORE = 5
 STORES = ("u_pex", "u_lane1", "u_lane2")
@@ -240,8 +241,8 @@ def main():
         misses.append("core %.1f x %.1f um is not %.0f:1" % (core_width, core_height, ASPECT))
     if die_area > DIE_AREA_MAX_UM2:
         misses.append("die area %.0f um2 over %.0f" % (die_area, DIE_AREA_MAX_UM2))
-    if abs(float(settings.get("core_utilization", 0)) * 100 - UTILIZATION_PCT) > 1e-6:
-        misses.append("settings: core_utilization %s" % settings.get("core_utilization"))
+    if abs(core_width - CORE_UM[0]) > 1e-3 or abs(core_height - CORE_UM[1]) > 1e-3:
+        misses.append("core %.2f x %.2f um is not the frozen %.2f x %.2f" % (core_width, core_height, CORE_UM[0], CORE_UM[1]))
     checks.report("outline", misses, "utilization %.2f%% of a %.1f x %.1f um core from %d cells (%.0f um2) and macros (%.0f um2), die %.0f um2"
                   % (utilization, core_width, core_height, cell_count, cell_area, macro_area, die_area))
 

@@ -31,12 +31,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core holds cells and macros at the planned utilization, 2:1, in whole rows and sites.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+# The outline was fixed at RTL freeze, so the core keeps its rows and sites
+# whatever the synthesized area of a later netlist.
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -171,7 +169,7 @@ foreach line [list \
 }
 close $report
 if {$die_area > $die_area_max} {
-  puts "WARNING: die area [format %.0f $die_area] um2 is over the outline of [format %.0f $die_area_max] um2"
+  error "die area [format %.0f $die_area] um2 is over the outline of [format %.0f $die_area_max] um2"
 }
 
 write_db $build/floorplan.odb

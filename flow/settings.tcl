@@ -14,13 +14,13 @@ set slow_libs [list \
 set rc_script $platform/setRC.tcl
 set func_sdc constraints/che_func.sdc
 
-# floorplan: outline from the synthesized area
+# floorplan: the outline fixed at RTL freeze (57% of the frozen RTL's area, 2:1)
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set core_utilization 0.57
-set core_aspect 2.0
-set die_area_max 7.0e6
+set core_rows 487
+set core_sites 7659
+set die_area_max 6.887e6
 set core_margin_x 9.6
 set core_margin_y 11.34
 
