@@ -3,8 +3,9 @@
 CASES_DIR := build/cases
 CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
+CONFIG_B ?= signoff/che_b.toml
 
-.PHONY: cases test signoff formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases cases-b test signoff formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -17,6 +18,23 @@ $(CASES_DIR)/cases.done: $(CASES_DIR)/cases.inputs
 	@touch $@
 
 cases: $(CASES_DIR)/cases.done
+
+# Revision B runs its own cases and those of revision A with the impulse flag low. A case of
+# its own replaces revision A's of the same name.
+CASES_B_DIR := build/cases_b
+CASE_B_OWN := $(sort $(wildcard tests/cases/revb/*.case))
+CASE_B_FILES := $(CASE_B_OWN) $(filter-out $(addprefix tests/cases/,$(notdir $(CASE_B_OWN))),$(CASE_FILES))
+
+$(CASES_B_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_B_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CASES_B_DIR)/cases.done: $(CASES_B_DIR)/cases.inputs
+	python3 model/make_cases.py --revision B -o $(CASES_B_DIR) -j 3 $(CASE_B_FILES)
+	@touch $@
+
+cases-b: $(CASES_B_DIR)/cases.done
 
 noise-test:
 	python3 tests/test_noise_average.py
@@ -50,6 +68,8 @@ test: cases
 	$(MAKE) noise-test
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) formal-quick
+	$(MAKE) revb-rtl cases-b
+	signoff run $(CONFIG_B) --only design,bench
 	$(MAKE) place
 	$(MAKE) check-slack check-slack-fault
 	$(MAKE) cts

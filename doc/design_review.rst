@@ -92,12 +92,12 @@ Second pass
      - Revision B let a flagged symbol's impulse into the histories one pilot later through the pair with the next clean symbol.
      - high
      - The raw pilot is still written, and H and P writes are suppressed when either pilot of the pair was flagged.
-     - revision B bench: a flagged symbol followed Dy symbols later by a clean one on the same carriers (not built yet)
+     - revision B bench run impulse: a flagged symbol followed Dy symbols later by a clean one on the same carriers
    * - S3
      - In revision B a flag during start-up left H or P unwritten since the restart while estimates and weights were released.
      - high
      - A flagged symbol before 3 Dy restarts the estimator at the following carrier 0.
-     - revision B bench: a flag in each start-up symbol at Dy = 2 and 4 (not built yet)
+     - revision B bench run impulse: a flag in each start-up phase at Dy = 2 and 4
    * - S4
      - With symbols back to back, word 0 read at the last word's first carrier reached the A_DOUT flops after carrier 0 of the next symbol needed it.
      - high

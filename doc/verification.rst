@@ -177,10 +177,87 @@ write of the same word is not proved. PDR did not finish within 30 minutes on
 it, and a bounded run of 40 cycles from reset found no counterexample, so it
 rests on the assertion in ``che_store``, which every bench run checks.
 
+Revision B
+==========
+
+Revision B's RTL is the frozen tree with the patch in ``eco/``, built by ``make revb-rtl``
+into ``build/che_b/rtl``. The reference model takes the revision as a switch
+(``make_cases.py --revision B``). In revision B it reads ``car_impulse`` with every accepted
+carrier 0, keeps the flags of the last four, and holds back the H and P writes of a symbol
+when it or the symbol Dy carrier 0s before it was flagged. The symbol's own outputs still use
+the values it computed, and the dither steps on every computed P update. A flagged symbol
+before 3 Dy makes the next carrier 0 a warm restart. The model then starts the phase count
+and its memory epoch again, but the symbol-level sequence and the dither run on, so the
+generation of a case stops if any output would read an H or P left unwritten since a restart
+or a warm restart. Revision A's eleven cases give the same traces as before, and the
+revision B model with the flag low gives revision A's outputs on all of them.
+
+``make cases-b`` writes revision B's traces into ``build/cases_b``. These come from the cases
+in ``tests/cases/revb/`` and from revision A's cases with the flag low, where a case of the
+same name replaces revision A's. A case raises the flag on chosen symbols (``flag_at=``), and
+``expect`` checks a figure of the model's output while the traces are written. The testbench
+is the same and reads the folder given by ``+cases=build/cases_b``. The sign-off
+configuration is ``signoff/che_b.toml``, and CI runs its design and bench checks.
+
+========  =================================================================================
+run       what it covers
+========  =================================================================================
+workload  revision A's workload with symbol 6 flagged, the first symbol of the blend
+          phase, so that symbols 6 and 8 write no H or P and nothing restarts
+impulse   16K SP3_2 back to back in steady state, one flagged symbol and two in a row, so
+          that both kinds of boundary have the last pilots of one symbol and the first of
+          the next in flight in both lanes and the pilot store (R6, S2); SP4_4 in steady
+          state with the flag four carrier 0s back; the one-carrier example of the
+          specification with its figures (B1); a flag in each start-up phase, at the last
+          noise-set symbol and at the first blend symbols, at Dy = 2 and 4 (S3, B2, B3);
+          flagged symbols abandoned, flagged carrier 0s in consecutive cycles with three
+          symbols in flight, and a flagged carrier 0 that abandons (W8, B5); a jump, a
+          pattern change, CTRL.run low and ``rst_n`` after a flag (B6)
+others    the other ten runs of revision A, with the flag low
+========  =================================================================================
+
+The one-carrier example runs at 8K SP8_2 with BOOST = 2048, a = 2, unit taps and every
+pilot at 400, so H1 = 400 and H2 = 0. Symbol 108 is flagged and its pilots are 1200.
+Carrier 800 gives est_tx1 = 500 in symbols 108 and 110 and 400 in symbol 112, and est_tx2 =
+100, 100 and 0. Generated for revision A, the case stops at
+``carrier 800 of symbol 110 gives tx1_re 575, expected 500``. The revision B bench fails on
+revision A's RTL in the workload and impulse runs (``mismatch at clk cycle 49331: est_re0
+expected ff6b got ff74``), and a model that takes the warm restart as a full restart fails
+the impulse run with flipped signs, which is review row B2's fault.
+
+The workload prints ``FIGURE carriers_per_cycle 1.9999``, ``FIGURE latency_cycles 10`` and
+``FIGURE latency_worst_cycles 17``, as in revision A. The twelve runs take 21 s of simulation
+in the sign-off command's bench check, and the impulse run takes 7.7 s of it.
+
+==================================  =====================  ==========
+figure, revision B                  measured               bar
+==================================  =====================  ==========
+lines                               100% (1,192 of 1,192)  90%
+branches                            99.3% (400 of 403)     90%
+mutants over all modules            26 of 30 (86.7%)       85%
+mutants in control logic            19 of 20 (95%)         70%
+==================================  =====================  ==========
+
+The three branches not reached are the test-mode arm of ``che_reset_sync`` and the two arms
+of ``che_store`` in which a buffered write stays in place. The saturation arm of the phase
+count, which revision A's runs miss, is reached by the impulse run. The draw of mutants is
+revision A's, and the same five survive for the reasons given above. The proofs behind those
+reasons (``fill_window`` with the task ``buffer_bound``, and ``lost_reset``) passed on
+revision B's RTL with ``car_impulse`` free in every cycle, in a copy of ``tb/formal`` that no
+make target builds yet. Mutant 8 falls in lane 1's store in this draw.
+
+No drawn mutant lies in the revision B logic, so its lines were mutated by hand. The impulse
+run catches 15 of 17, and the workload 9 of those 15. The ones caught include a single flag
+for both symbols in flight, writes left ungated, a warm restart that is always, never, or
+fully taken, and a dither that steps only on written updates. The two lost resets, of
+``impulse_history`` and ``impulse_suppress``, change no output. A stale flag gates only
+symbols with n < Dy, which have no pairs, and every read of ``impulse_suppress`` is for a tag
+that was loaded at that symbol's own carrier 0.
+
 Not covered yet
 ===============
 
-Revision B (the model ignores ``car_impulse``), capture in test mode, the
+Revision B's gate-level runs, capture in test mode, the
 shift-mode reset length, a STATUS clear in the same cycle as an event and a
 register write in the cycle of a carrier 0 (the clock crossing fixes no cycle
 for either). The sign-off command's gate-level runs of the bench pass on the

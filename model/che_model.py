@@ -1,6 +1,6 @@
 """Cycle-level reference model of che at its clk-domain ports."""
 
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 
 DX_BY_CODE = (3, 4, 6, 8, 12, 16, 24, 32)
 PIPELINE = 9
@@ -45,6 +45,13 @@ FIELD_MASKS = {
     NSHIFT: 0x000F,
     PN_SEED: 0xFFFF,
 }
+
+
+REVISIONS = ("A", "B")
+
+# what a carrier 0 would start: restart and warm restart, phase count n, position index in
+# the symbol-level sequence, and the latched settings
+Start = namedtuple("Start", "restart warm n index run pattern jump")
 
 
 class ModelError(Exception):
@@ -137,15 +144,21 @@ class Pattern:
 
 
 class Symbol:
-    def __init__(self, seq, pattern, run, number, n, epoch, impulse, start_cycle):
+    def __init__(self, seq, pattern, run, number, n, epoch, impulse, start_cycle, index=None,
+                 suppress=False):
         self.seq = seq
         self.pattern = pattern
         self.run = run
         self.number = number
         self.n = n
+        self.index = n if index is None else index
         self.epoch = epoch
         self.impulse = impulse
+        self.suppress = suppress
         self.start_cycle = start_cycle
+        # H and P that this symbol computed but did not write, which its own outputs still use
+        self.held_history = ({}, {})
+        self.held_power = {}
         self.code = 1 if (number // pattern.dy) % 2 == 0 else -1
         self.next_pair = 0
         self.ended = False
@@ -185,10 +198,13 @@ class Output:
 
 
 class CheModel:
-    def __init__(self, taps=10):
+    def __init__(self, taps=10, revision="A"):
         if taps % 2 or not 4 <= taps <= 12:
             raise ValueError("the interpolator length must be even, 4 to 12")
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
         self.taps = taps
+        self.revision = revision
         self.w = carrier_sequence()
         self.cycle = 0
         self.seq = 0
@@ -228,6 +244,8 @@ class CheModel:
         self.dither = 0xACE1
         self.vseed = 0
         self.vseq = []
+        # impulse flags of the last four accepted carrier 0s, newest first
+        self.flags = [0, 0, 0, 0]
         self.log("reset")
 
     def log(self, text):
@@ -313,7 +331,7 @@ class CheModel:
     # symbol start
 
     def peek_start(self, number):
-        """What a carrier 0 with this symbol number would start now: (restart, n, run, pattern)."""
+        """What a carrier 0 with this symbol number would start now."""
         pattern = self.pattern()
         run = bool(self.regs[CTRL] & 1)
         prev = self.previous
@@ -328,14 +346,19 @@ class CheModel:
         if self.current is not None and not restart:
             # index 0 inside a symbol abandons it first
             restart = True
-        n = 0 if restart else prev.n + 1
-        return restart, n, run, pattern, jump
+        # Revision B: a flagged symbol still in its start-up phases starts the phase count
+        # again, while the symbol-level sequence and the dither run on.
+        warm = (not restart and self.revision == "B" and prev.impulse
+                and prev.n < 3 * prev.pattern.dy)
+        n = 0 if restart or warm else prev.n + 1
+        index = 0 if restart else prev.index + 1
+        return Start(restart, warm, n, index, run, pattern, jump)
 
-    def symbol_sign(self, restart, n):
-        """v_n of the run that a symbol started now belongs to."""
-        if restart:
-            return symbol_sequence(self.regs[PN_SEED], n + 1)[n]
-        return self._vbit(n)
+    def symbol_sign(self, start):
+        """v of the symbol that a carrier 0 would start now (start from peek_start)."""
+        if start.restart:
+            return symbol_sequence(self.regs[PN_SEED], 1)[0]
+        return self._vbit(start.index)
 
     def _vbit(self, n):
         if len(self.vseq) <= n:
@@ -389,19 +412,32 @@ class CheModel:
             self._start(c, number, impulse, data)
 
     def _start(self, c, number, impulse, data):
-        restart, n, run, pattern, jump = self.peek_start(number)
-        if jump:
+        start = self.peek_start(number)
+        pattern = start.pattern
+        if start.jump:
             self.status |= JUMP
-        if restart:
+        if start.restart:
             self.epoch += 1
             self.dither = 0xACE1
             self.vseed = self.regs[PN_SEED]
             self.vseq = symbol_sequence(self.vseed, 64)
+        elif start.warm:
+            self.epoch += 1
+        suppress = False
+        if self.revision == "B":
+            suppress = bool(impulse or self.flags[pattern.dy - 1])
+            self.flags = [impulse] + self.flags[:3]
         self.seq += 1
-        symbol = Symbol(self.seq, pattern, run, number, n, self.epoch, impulse, c)
-        self.log("symbol %d starts: %s, number %d, n %d, run %d%s%s"
-                 % (symbol.seq, pattern.name, number, n, run,
-                    ", restart" if restart else "", ", jump" if jump else ""))
+        symbol = Symbol(self.seq, pattern, start.run, number, start.n, self.epoch, impulse, c,
+                        start.index, suppress)
+        notes = ""
+        if self.revision == "B":
+            notes = "%s%s%s" % (", warm restart" if start.warm else "",
+                                ", flagged" if impulse else "",
+                                ", writes suppressed" if suppress else "")
+        self.log("symbol %d starts: %s, number %d, n %d, run %d%s%s%s"
+                 % (symbol.seq, pattern.name, number, start.n, start.run,
+                    ", restart" if start.restart else "", ", jump" if start.jump else "", notes))
         self.previous = symbol
         self.current = symbol
         self.flying.append(symbol)
@@ -459,7 +495,7 @@ class CheModel:
         n = symbol.n
         self.recent = [entry for entry in self.recent if entry[0] >= self.cycle - 4]
         self.recent.append((self.cycle, p, self.raw[p]))
-        s = self.w[k] ^ self._vbit(n)
+        s = self.w[k] ^ self._vbit(symbol.index)
         r = (self._remove_sign(x_re, s), self._remove_sign(x_im, s))
         if n >= dy:
             entry = self.raw[p]
@@ -494,7 +530,7 @@ class CheModel:
         for lane in (0, 1):
             d = (estimates[0][lane], estimates[1][lane])
             if n < 2 * dy:
-                self.hist[lane][p] = (d, symbol.epoch, symbol.seq)
+                self._write_history(symbol, lane, p, d)
                 continue
             entry = self.hist[lane][p]
             if entry is None or entry[1] != symbol.epoch:
@@ -502,21 +538,33 @@ class CheModel:
             h = entry[0]
             e = (d[0] - h[0], d[1] - h[1])
             errors.extend(e)
-            self.hist[lane][p] = ((h[0] + (e[0] >> blend_a), h[1] + (e[1] >> blend_a)),
-                                  symbol.epoch, symbol.seq)
+            self._write_history(symbol, lane, p,
+                                (h[0] + (e[0] >> blend_a), h[1] + (e[1] >> blend_a)))
         if n < 2 * dy:
             return
         energy = sum(sat(e, 12) ** 2 for e in errors)
         q = min(255, energy >> self.regs[NSHIFT])
         if n < 3 * dy:
-            self.power[p] = (q, symbol.epoch, symbol.seq)
+            self._write_power(symbol, p, q)
             return
         entry = self.power[p]
         if entry is None or entry[1] != symbol.epoch:
             raise ModelError("noise power of pilot %d blended before it was set" % p)
         old = entry[0]
         blended, self.dither = noise_blend(old, q, blend_b, self.dither)
-        self.power[p] = (blended, symbol.epoch, symbol.seq)
+        self._write_power(symbol, p, blended)
+
+    def _write_history(self, symbol, lane, p, value):
+        if symbol.suppress:
+            symbol.held_history[lane][p] = value
+        else:
+            self.hist[lane][p] = (value, symbol.epoch, symbol.seq)
+
+    def _write_power(self, symbol, p, value):
+        if symbol.suppress:
+            symbol.held_power[p] = value
+        else:
+            self.power[p] = (value, symbol.epoch, symbol.seq)
 
     # outputs
 
@@ -558,23 +606,32 @@ class CheModel:
         result = []
         for lane in (0, 1):
             store = self.hist[lane]
+            held = symbol.held_history[lane]
             acc_re = 0
             acc_im = 0
             for t in range(taps):
                 p = min(max(first + t, 0), pattern.p_last)
-                entry = store[p]
-                if entry is None or entry[1] != symbol.epoch or entry[2] > symbol.seq:
-                    raise ModelError("window of carrier %d in symbol %d reads a history entry of "
-                                     "another run or a later symbol" % (k, symbol.seq))
-                acc_re += coefs[t] * entry[0][0]
-                acc_im += coefs[t] * entry[0][1]
+                if held and p in held:
+                    value = held[p]
+                else:
+                    entry = store[p]
+                    if entry is None or entry[1] != symbol.epoch or entry[2] > symbol.seq:
+                        raise ModelError("window of carrier %d in symbol %d reads a history entry "
+                                         "of another run or a later symbol" % (k, symbol.seq))
+                    value = entry[0]
+                acc_re += coefs[t] * value[0]
+                acc_im += coefs[t] * value[1]
             result.append((sat((acc_re + 512) >> 10, 16), sat((acc_im + 512) >> 10, 16)))
         return result
 
     def _weight(self, symbol, k):
         dx = symbol.pattern.dx
         p = (k + (dx + 1) // 2 - 1) // dx
-        entry = self.power[p]
-        if entry is None or entry[1] != symbol.epoch or entry[2] > symbol.seq:
-            raise ModelError("weight of carrier %d reads a noise power of another run" % k)
-        return sum(1 for threshold in self.thresh if entry[0] < threshold)
+        if p in symbol.held_power:
+            power = symbol.held_power[p]
+        else:
+            entry = self.power[p]
+            if entry is None or entry[1] != symbol.epoch or entry[2] > symbol.seq:
+                raise ModelError("weight of carrier %d reads a noise power of another run" % k)
+            power = entry[0]
+        return sum(1 for threshold in self.thresh if power < threshold)

@@ -145,6 +145,37 @@ class Channel:
         return re.tolist(), im.tolist()
 
 
+class FlatChannel:
+    """Every pilot carries one sign-removed value, transmitter 2 is silent and there is no noise."""
+
+    def __init__(self, rng, level):
+        self.rng = rng
+        self.level = level
+
+    def symbol(self, pattern, number, signs):
+        count = pattern.last + 2
+        carriers = np.arange(count)
+        pilot = (carriers % pattern.dx == 0) & ((carriers // pattern.dx) % pattern.dy
+                                                 == number % pattern.dy)
+        pilot[pattern.last + 1:] = False
+        value = (self.rng.choice([-1, 1], count) + 1j * self.rng.choice([-1, 1], count)) * 300
+        flip = 1 - 2 * signs[:count]
+        value[pilot] = self.level * flip[pilot]
+        re = np.clip(np.round(value.real), -2048, 2047).astype(int)
+        im = np.clip(np.round(value.imag), -2048, 2047).astype(int)
+        return re.tolist(), im.tolist()
+
+
+def flag_list(settings, count):
+    """Ordinals of the flagged symbols of a command, or None when it names none."""
+    if "flag_at" not in settings:
+        return None
+    flagged = {int(item) for item in settings["flag_at"].split(",") if item}
+    if any(not 0 <= item < count for item in flagged):
+        raise CaseError("flag_at names a symbol outside the %d of the command" % count)
+    return flagged
+
+
 def coefficient_row(kind, phase, dx, taps, rng):
     if kind == "zero":
         return [0] * taps
@@ -182,11 +213,12 @@ class Window:
 
 
 class Case:
-    def __init__(self, path, taps):
+    def __init__(self, path, taps, revision="A"):
         self.path = path
         self.name = os.path.splitext(os.path.basename(path))[0]
         self.taps = taps
-        self.model = cm.CheModel(taps)
+        self.revision = revision
+        self.model = cm.CheModel(taps, revision)
         self.car = []
         self.host = []
         self.idle_run = 0
@@ -203,7 +235,10 @@ class Case:
         self.drain_waits = 0
         self.car_resets = 0
         self.stats = {"cycles": 0, "pairs": 0, "outputs": 0, "transfers": 0}
-        self.impulse_mode = "random"
+        # Revision A ignores the flag, so its cases draw it at random. Revision B keeps it low
+        # unless a case raises it, or hardly any symbol would leave the start-up phases.
+        self.impulse_mode = "random" if revision == "A" else "0"
+        self.expected = []
 
     # trace writing
 
@@ -237,6 +272,8 @@ class Case:
             spec = "-"
         else:
             self.stats["outputs"] += 1
+            if self.expected:
+                self.check_expected(out)
             if out.is_zero():
                 spec = "y %x %x" % (out.index, out.symbol)
             else:
@@ -256,6 +293,36 @@ class Case:
         if self.drain_waits and model.pending_commit is None:
             self.drain_waits -= 1
             self.car_line("c")
+
+    # figures that a case expects in the model's output
+
+    FIELDS = {"sum_re": 0, "sum_im": 1, "tx1_re": 4, "tx1_im": 5, "tx2_re": 8, "tx2_im": 9}
+
+    def expect(self, tokens):
+        number = int(tokens[0], 0) % 256
+        carrier = int(tokens[1], 0)
+        settings, _ = options(tokens[2:])
+        unknown = set(settings) - set(self.FIELDS) - {"weight"}
+        if unknown or not settings:
+            raise CaseError("expect needs fields of %s or weight" % sorted(self.FIELDS))
+        fields = {key: int(value, 0) for key, value in settings.items()}
+        self.expected.append((number, carrier, fields))
+
+    def check_expected(self, out):
+        for item in list(self.expected):
+            number, carrier, fields = item
+            if number != out.symbol or carrier // 2 * 2 != out.index:
+                continue
+            self.expected.remove(item)
+            slot = carrier % 2
+            for key, want in sorted(fields.items()):
+                if key == "weight":
+                    got = out.weight1 if slot else out.weight0
+                else:
+                    got = cm.sign_extend(out.values[self.FIELDS[key] + 2 * slot], 16)
+                if got != want:
+                    raise CaseError("carrier %d of symbol %d gives %s %d, expected %d"
+                                    % (carrier, number, key, got, want))
 
     def emit_marker(self):
         self.marker += 1
@@ -590,14 +657,17 @@ class Case:
         self.number = (self.number + 1) % 256
         return number
 
-    def make_symbol(self, number):
+    def make_symbol(self, number, flagged=None):
         """Carrier data of a new symbol, signed for the run the model will put it in."""
         model = self.model
-        restart, n, run, pattern, _ = model.peek_start(number)
-        vbit = model.symbol_sign(restart, n)
+        start = model.peek_start(number)
+        pattern = start.pattern
+        vbit = model.symbol_sign(start)
         signs = np.array(model.w + [0], dtype=int) ^ vbit
         re, im = self.channel.symbol(pattern, number, signs)
-        if self.impulse_mode == "random":
+        if flagged is not None:
+            impulse = int(flagged)
+        elif self.impulse_mode == "random":
             impulse = int(self.rng.integers(0, 2))
         else:
             impulse = int(self.impulse_mode)
@@ -621,8 +691,8 @@ class Case:
             return int(rng.geometric(1 / mean))
         return 0
 
-    def stream_symbol(self, settings, marks, count=None, measure=False):
-        symbol = self.make_symbol(self.next_symbol_number())
+    def stream_symbol(self, settings, marks, count=None, measure=False, flagged=None):
+        symbol = self.make_symbol(self.next_symbol_number(), flagged)
         pattern = symbol["pattern"]
         pairs = pattern.pairs if count is None else count
         if measure:
@@ -664,6 +734,7 @@ class Case:
             parsed.append((name, int(index), at if at == "end" else int(at)))
         between = settings.get("between", "0")
         measure = settings.get("measure", "0") == "1"
+        flagged = flag_list(settings, count)
         self.open_symbol = None
         for i in range(count):
             if i:
@@ -674,7 +745,8 @@ class Case:
                 for _ in range(idle):
                     self.cycle()
             mine = [(name, at) for name, index, at in parsed if index == i]
-            self.stream_symbol(settings, mine, measure=measure)
+            self.stream_symbol(settings, mine, measure=measure,
+                               flagged=(i in flagged) if flagged is not None else None)
 
     def step_partial(self, tokens):
         count = int(tokens[0])
@@ -683,7 +755,10 @@ class Case:
         for mark in marks:
             name, at = mark.split(":")
             parsed.append((name, at if at == "end" else int(at)))
-        self.open_symbol = self.stream_symbol(settings, parsed, count=count)
+        flagged = flag_list(settings, 1)
+        if flagged is not None:
+            flagged = 0 in flagged
+        self.open_symbol = self.stream_symbol(settings, parsed, count=count, flagged=flagged)
 
     def step_break(self, tokens):
         """An unexpected index after the open symbol's pairs (or a fresh partial symbol)."""
@@ -718,17 +793,20 @@ class Case:
         """One pair a cycle with the listed indices; every index 0 starts a symbol."""
         settings, _ = options(token for token in tokens if "=" in token)
         held = settings.get("number")
+        indices = [token for token in tokens if "=" not in token]
+        flagged = flag_list(settings, sum(1 for token in indices if int(token, 0) == 0))
         rng = self.rng
         symbol = None
-        for token in tokens:
-            if "=" in token:
-                continue
+        starts = 0
+        for token in indices:
             index = int(token, 0)
             if not 0 <= index < 16384:
                 raise CaseError("carrier index %d outside the bus" % index)
             if index == 0:
                 number = self.next_symbol_number() if held is None else int(held, 0) % 256
-                symbol = self.make_symbol(number)
+                impulse = None if flagged is None else starts in flagged
+                symbol = self.make_symbol(number, impulse)
+                starts += 1
             if symbol is not None and index % 2 == 0 and index <= symbol["pattern"].last:
                 pair = self.pair_of(symbol, index // 2)
             else:
@@ -779,9 +857,16 @@ class Case:
     #
     # A case file holds one command a line; # starts a comment.
     #   seed N, channel KEY=VALUE..., number L, jump D, impulse 0|1|random
-    #   symbols COUNT [gap=P gaplen=L long=P between=N|rand measure=1 mark=NAME:SYMBOL:PAIR|end]
-    #   partial PAIRS [mark=NAME:PAIR], break skip|repeat [more=K], junk COUNT,
-    #   pairs INDEX... [number=L] (one pair a cycle, each index 0 a new symbol, numbered L if given)
+    #   symbols COUNT [gap=P gaplen=L long=P between=N|rand measure=1 mark=NAME:SYMBOL:PAIR|end
+    #     flag_at=I,J...] (car_impulse high on symbols I, J of the command, counted from 0,
+    #     and low on the others)
+    #   partial PAIRS [mark=NAME:PAIR flag_at=0], break skip|repeat [more=K], junk COUNT,
+    #   pairs INDEX... [number=L flag_at=I,J...] (one pair a cycle, each index 0 a new symbol,
+    #     numbered L if given, with the flag at the I-th and J-th of them)
+    #   flat RE [IM] (every pilot carries this sign-removed value, with no noise, until the
+    #     next channel command)
+    #   expect NUMBER CARRIER FIELD=VALUE... (the next output of that carrier and symbol number;
+    #     fields sum_re, sum_im, tx1_re, tx1_im, tx2_re, tx2_im, weight)
     #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME],
     #   step tx=1|2 gain=G delay=D (a still path added to one transmitter's channel)
     # Host commands run at a quiet point of the stream unless written @NAME (after mark NAME,
@@ -839,6 +924,9 @@ class Case:
             self.host_segment(pending)
         while not self.model.idle_outputs():
             self.cycle()
+        for number, carrier, _ in self.expected:
+            raise CaseError("%s: no output of carrier %d in symbol %d came to check"
+                            % (self.path, carrier, number))
         marker = self.emit_marker()
         self.host.append("s %d" % marker)
         self.host.append("e")
@@ -851,6 +939,11 @@ class Case:
         elif command == "channel":
             self.channel_settings, _ = options(args)
             self.channel = Channel(self.rng, self.channel_settings)
+        elif command == "flat":
+            level = complex(int(args[0], 0), int(args[1], 0) if len(args) > 1 else 0)
+            self.channel = FlatChannel(self.rng, level)
+        elif command == "expect":
+            self.expect(args)
         elif command == "step":
             settings, _ = options(args)
             self.channel.step(int(settings["tx"]), float(settings["gain"]), float(settings["delay"]))
@@ -886,6 +979,9 @@ class Case:
     def write_files(self, out_dir):
         source = os.path.relpath(self.path, ROOT)
         header = "# generated by model/make_cases.py from %s, do not edit" % source
+        if self.revision != "A":
+            header = "# generated by model/make_cases.py for revision %s from %s, do not edit" % (
+                self.revision, source)
         self.flush_idle()
         with open(os.path.join(out_dir, self.name + ".car"), "w") as handle:
             handle.write(header + "\n")
@@ -899,8 +995,8 @@ class Case:
                 handle.write("%8d  %s\n" % (cycle, text))
 
 
-def generate(path, out_dir, taps):
-    case = Case(path, taps)
+def generate(path, out_dir, taps, revision):
+    case = Case(path, taps, revision)
     case.run()
     case.write_files(out_dir)
     stats = case.stats
@@ -913,6 +1009,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="case files (default: every tests/cases/*.case)")
     parser.add_argument("-o", "--out", default=os.path.join(ROOT, "build", "cases"))
     parser.add_argument("-n", "--taps", type=int, default=10, help="interpolator length N")
+    parser.add_argument("-r", "--revision", choices=cm.REVISIONS, default="A",
+                        help="design revision that the traces expect")
     parser.add_argument("-j", "--jobs", type=int, default=3)
     args = parser.parse_args()
     cases = args.cases
@@ -923,7 +1021,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failed = False
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(generate, path, args.out, args.taps) for path in cases]
+        futures = [pool.submit(generate, path, args.out, args.taps, args.revision)
+                   for path in cases]
         for future in futures:
             try:
                 print(future.result())
