@@ -66,6 +66,20 @@ $(B)/views/$(SRAM)_fast_1p32V_m55C.lib: $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m
 VIEWS := $(B)/views/$(SRAM)_slow_1p08V_125C.lib
 FAST_VIEWS := $(B)/views/$(SRAM)_fast_1p32V_m55C.lib
 
+# Sign-off extracts with the kit's nominal rules and takes 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast one. The routed
+# design is extracted with copies of the rules scaled so, resistance aside.
+RC_RULES := $(B)/views/rcx_max.rules $(B)/views/rcx_min.rules
+
+$(B)/views/rcx_max.rules: RC_SCALE = 1.12
+$(B)/views/rcx_min.rules: RC_SCALE = 0.88
+$(RC_RULES): $(PLATFORM_DIR)/rcx_patterns.rules
+	@mkdir -p $(@D)
+	awk -v scale=$(RC_SCALE) '/^Metal/ { resistance = /RESOVER/ } \
+	  NF == 4 && !resistance && $$1 ~ /^[0-9]/ { $$2 *= scale; $$3 *= scale } { print }' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
 # floorplan, scan swap, power grid and placement
 $(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
@@ -101,7 +115,7 @@ $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
 	@cat $(B)/reports/cts_summary.txt $(B)/reports/cts_clock.txt
 
 # routing: global route and its repair, detailed route, then fill, checks and the final views
-ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS)
+ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) $(RC_RULES)
 
 $(B)/route_global.inputs: $(B)/cts.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
@@ -118,7 +132,7 @@ $(B)/route_detail.odb: $(B)/route_detail.inputs
 $(B)/final.inputs: $(B)/route_detail.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.inputs
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final_slow.spef $(B)/final_fast.spef &: $(B)/final.inputs
 	$(call run_logged,ROUTE_STEP=final $(PNR) flow/route.tcl,route_final)
 	@cat $(B)/reports/route_summary.txt
 

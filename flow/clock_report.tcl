@@ -106,9 +106,9 @@ if {[ord::get_db_block] eq "NULL"} {
   set ::clock_tree_built 1
   read_sdc $func_sdc
   source $rc_script
-  if {[file exists $build/$stage.spef]} {
+  if {[file exists $build/${stage}_slow.spef]} {
     foreach corner {slow fast} {
-      read_spef -corner $corner $build/$stage.spef
+      read_spef -corner $corner $build/${stage}_$corner.spef
     }
     set parasitics "extracted parasitics"
   } else {

@@ -448,6 +448,14 @@ set hold_margin 0.05
 set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
 
+# Registers behind the data inputs and the scan entries keep port_hold_margin.
+# Their budgets count from the mean clock arrival, which a changed route or an
+# ECO moves while the register's own arrival stays.
+set port_hold_margin 0.1
+set port_registers [get_fanout -from [get_ports {car_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -endpoints_only -only_cells]
+set port_clock_inputs [get_pins -of_objects $port_registers -filter "name == CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin - $hold_margin}] $port_clock_inputs
+
 # Setup is repaired in functional mode, since shift runs at 40 ns, with a
 # margin for the routes to come. Hold is repaired with the test inputs free,
 # which covers the shift paths too.
@@ -501,6 +509,7 @@ write_def $build/cts.def
 # Reports in functional mode with the SDC's own hold uncertainty, setup
 # at the slow corner and hold at both
 unset_clock_uncertainty -hold $sram_clock_inputs
+unset_clock_uncertainty -hold $port_clock_inputs
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set reports $build/reports

@@ -31,6 +31,29 @@ unset_case_analysis [get_ports test_mode]
 source $rc_script
 source [file join [file dirname [info script]] routing_layers.tcl]
 
+# The RC script gives every via 2 ohms for the estimates, and extraction takes
+# the database's value. Sign-off extracts with the technology LEF's 20 ohms a
+# cut, so the cut layers get the LEF's values back.
+set tech [ord::get_db_tech]
+set cut_layer NULL
+set cuts 0
+set handle [open $tech_lef]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^LAYER (\S+)$} $line -> name]} {
+    set cut_layer [$tech findLayer $name]
+  } elseif {[regexp {^END } $line]} {
+    set cut_layer NULL
+  } elseif {$cut_layer ne "NULL" && [$cut_layer getType] eq "CUT" && [regexp {^RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+    $cut_layer setResistance $ohms
+    incr cuts
+  }
+}
+close $handle
+if {!$cuts} {
+  error "$tech_lef gives no cut layer a resistance"
+}
+
 source [file join [file dirname [info script]] fences.tcl]
 source [file join [file dirname [info script]] .. tools route_hooks.tcl]
 
@@ -38,10 +61,35 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# the same hold margin at the SRAMs' inputs as after the tree
+# the same hold margins at the SRAMs and the port registers as after the tree
 set sram_hold_margin 0.1
+set port_hold_margin 0.1
 set hold_margin 0.05
 set sram_clock_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name == A_CLK"]
+set port_registers [get_fanout -from [get_ports {car_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -endpoints_only -only_cells]
+set port_clock_inputs [get_pins -of_objects $port_registers -filter "name == CLK"]
+
+proc set_hold_margins {} {
+  global sram_clock_inputs port_clock_inputs sram_hold_margin port_hold_margin hold_margin
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
+  set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin - $hold_margin}] $port_clock_inputs
+}
+
+# Each corner's parasitics from its own extraction rules. The constraints are
+# read again on them, since the port budgets count from the mean clock arrival
+# that the routed clock wires move.
+proc read_corner_parasitics {prefix} {
+  global extraction_rules func_sdc
+  dict for {corner rules} $extraction_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef ${prefix}_$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  read_sdc $func_sdc
+  dict for {corner rules} $extraction_rules {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
 
 proc write_timing_summary {file stage} {
   set summary [open $file a]
@@ -54,8 +102,9 @@ proc write_timing_summary {file stage} {
 
 # functional mode with the SDC's own uncertainty, for the reports
 proc functional_view {} {
-  global sram_clock_inputs
+  global sram_clock_inputs port_clock_inputs
   unset_clock_uncertainty -hold $sram_clock_inputs
+  unset_clock_uncertainty -hold $port_clock_inputs
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -81,7 +130,7 @@ if {$step eq "global"} {
   # changes find the column gaps full and go round, so what is left is
   # repaired on the detailed routes.
   set limit_margin 20
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
+  set_hold_margins
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
@@ -130,22 +179,19 @@ if {$step eq "detail"} {
 
   # Setup, hold and the limits on the extracted routes, in functional mode.
   # Each round is routed and extracted again, and a round that ends worse is
-  # taken back. Sign-off reads the nominal extraction rules with 12% more
-  # capacitance at the slow corner, which put a few long nets over their load
-  # and slew limits. The repair keeps a margin on load, and a slew limit of
-  # 1.5 ns against the library's 2.5 ns, since sign-off read 2.52 ns at the
-  # far end of a bank address line where this timer read 1.71 ns. The same
-  # 12% took 0.44 ns from the coefficient read-back path (r06), whose long
-  # nets had 1.2 ns slews on small drivers, and 0.53 ns from a selection
-  # path into the east fence. The repair therefore aims for 0.6 ns of setup
-  # slack and slews under 1.0 ns.
+  # taken back. The repair extracts with the slow corner's rules, on which
+  # setup and the limits bind. Read so at the fast corner, the worst hold
+  # paths moved by 15 ps at most (r12). No end then reads more than 20 ps of
+  # setup slack above sign-off's, and ends deep in logic read up to 0.12 ns
+  # below it, because this extraction gives short nets 5 to 15% more
+  # capacitance. The 0.05 ns of setup margin is kept for the ECO.
+  read_corner_parasitics $build/route_detail_first
   set limit_margin 15
-  set setup_margin 0.6
-  set_max_transition 1.0 [current_design]
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_inputs
+  set setup_margin 0.05
+  set_hold_margins
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  repair_on_routes $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+  repair_on_routes $setup_margin $hold_margin [list -ext_model_file [dict get $extraction_rules slow]] \
     [list -slew_margin $limit_margin -cap_margin $limit_margin] [list -output_drc $reports/route_drc.rpt]
   write_db $build/route_detail.odb
 }
@@ -206,12 +252,8 @@ if {$step eq "final"} {
   write_def $build/final.def
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
 
-  # slack on the extracted wires, with the kit's nominal extraction rules
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/final.spef
-  }
+  # slack on the extracted wires, each corner as sign-off extracts it
+  read_corner_parasitics $build/final
   functional_view
   write_timing_summary $summary_file extracted
   report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew capacitance fanout} -digits 3 > $reports/route_setup.txt

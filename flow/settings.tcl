@@ -4,14 +4,16 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
 set lef_files [list \
-  $platform/lef/sg13g2_tech.lef \
+  $tech_lef \
   $platform/lef/sg13g2_stdcell.lef \
   $platform/lef/$sram_cell.lef]
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $build/views/${sram_cell}_slow_1p08V_125C.lib]
 set rc_script $platform/setRC.tcl
+set extraction_rules [dict create slow $build/views/rcx_max.rules fast $build/views/rcx_min.rules]
 set func_sdc constraints/che_func.sdc
 
 # floorplan: the outline fixed at RTL freeze (57% of the frozen RTL's area, 2:1)

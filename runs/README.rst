@@ -27,6 +27,7 @@ r08    3bfccd6   placement   -0.064     -0.187    +0.007    2,666       -     1.
 r09    bbefa87   glob route  -1.238     -1.238    +0.051    2,595       -     2.053         r09_coefficient_fence.rst
 r10    bbefa87   placement   -2.956     -143.7    -         11,256      -     1.970         r09_coefficient_fence.rst
 r11    aaba680   route       -0.178     -0.827    +0.055    1,453       0 r   -             r11_readback.rst
+r12    bbefa87   route       +0.393     0.0       +0.075    2,160       0 r   2.038         r12_timing_correlation.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
