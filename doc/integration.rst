@@ -8,6 +8,24 @@ and the SDC of each mode, for revision A and for revision B, together with
 the ECO script that turns A into B. ``make views`` builds the views from the
 routed database.
 
+Outline and pins
+================
+
+The die is 3,695.52 x 1,863.54 um (6.887 mm2), fixed at RTL freeze, with the
+core at (9.60, 11.34) to (3,685.92, 1,852.20) um. The 376 signal pins are on
+Metal2 on the south edge and on Metal3 on the west and east edges, the north
+edge has none, and the block uses no TopMetal2. The LEF abstract of ``make views`` has the exact shapes.
+
+=====  ====================================================  ======  ====
+edge   pins                                                  layer   bits
+=====  ====================================================  ======  ====
+west   ``car_*`` beside column P's middle channel            Metal3  72
+east   ``est_*``: transmitter 1 to the north, the sum and    Metal3  221
+       sideband in the middle, transmitter 2 to the south
+south  ``clk``, ``rst_n``, ``reg_*`` (``reg_clk`` and         Metal2  83
+       ``reg_rst_n`` among them), ``test_mode``, ``scan_*``
+=====  ====================================================  ======  ====
+
 Clocks and modes
 ================
 
@@ -43,12 +61,29 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released inside the
-block through synchronizers. Their minimum length and the behaviour of a reset
-of one domain alone are in the interface description. In test mode both
-resets are taken straight from their pins.
+block through two-flop synchronizers. Each must last at least three cycles of
+the slower of clk and reg_clk (60 ns in the functional mode, 120 ns in shift
+mode). ``rst_n`` clears the clk domain and drops a register transfer in
+flight, which the port serves once the domain is out of reset. ``reg_rst_n``
+clears only the register port's handshake, and the clk side finishes the
+transfer on its own. A reset of one domain alone leaves the other running.
+In test mode both resets are taken straight from their pins.
+
+Test
+====
+
+Scan uses sg13g2_sdfrbp flops in sixteen chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 hold the clk flops (802 each but chain 14 with
+793) and chain 15 the 81 reg_clk flops, so no chain crosses a clock. For shift,
+``test_mode`` and ``scan_en`` are 1, which opens every clock gate and takes the
+resets from their pins. The SRAMs' BIST pins are tied inactive and A_DLY to 1
+inside the wrapper, so the chip has no SRAM test access through this block.
 
 Power
 =====
+
+No metal fill is drawn in the block. Sign-off ran DRC without the density
+rules, so the chip's fill must cover the block's area.
 
 The block's supplies are VDD and VSS on vertical TopMetal1 stripes, 2.2 um
 wide, each net every 75.6 um. TopMetal2 belongs to the chip. Its straps are
