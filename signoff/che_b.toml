@@ -2,6 +2,11 @@
 include = ["signoff/che.limits.toml", "signoff/che.power.toml"]
 design = "eco/design_b.json"
 
+[files]
+synth = "build/che_b/synth.v"
+def = "build/che_b/final.def"
+gds = "build/che_b/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/che_func.sdc"]
@@ -52,3 +57,28 @@ from = ["reg_rst_n"]
 to = ["u_reset_reg.stage_first", "u_reset_reg.stage_last"]
 modes = ["func"]
 reason = "reg_clk-domain reset pin, synchronized in its own domain"
+
+# Revision B is an ECO on revision A's routed database. Ports, pins, the
+# outline, the macros, the clock tree and every cell of A stay where they are.
+[frozen]
+start = "build/che/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  # the six new flops, which join existing leaves of the clk tree
+  "u_pex.impulse_history*",
+  "u_pex.impulse_suppress*",
+  # logic of revision A that only fed the old next state of the changed registers,
+  # as build/che_b/reports/eco_changes.txt lists it
+  "_124408_", "_124530_", "_151332_", "_152049_", "_152050_", "_152051_", "_152053_", "_152054_",
+  "_152055_", "_190189_", "_190190_", "_190191_", "_190303_", "_190304_", "_190305_", "_190306_",
+  "_191292_", "_196701_", "_200876_", "_200877_", "_200878_", "_200879_", "_200881_", "_200882_",
+  "_200883_", "_200884_", "_200885_", "_200924_", "_200925_", "_200926_", "_200927_", "_200928_",
+  "_200929_", "_200930_", "_200931_", "_200932_", "rebuffer14299",
+]
+reason = "the six impulse flag flops are new sinks of the clk tree, and the cells of revision A that the rewired registers left without a load are removed, as the ECO report lists them"
+
+# the specification's bound on the ECO's instances
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 200
