@@ -95,22 +95,28 @@ cd $(1) || exit 1; start=$$(date +%s); eqcheck --config $(2).yaml > $(2).out 2>&
 	  grep -v 'search is at work' $(2).out | tail -n 6; echo "eqcheck $(2) exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-# reference, netlists and synthesis stages, one folder below the jobs' own
-equiv-inputs: $(EQUIV_ODB) $(B)/synth.v
-	$(if $(realpath $(B)),,$(error build folder $(B) does not exist))
-	test -s $(B)/stages/hints.lec
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in $(B)/logs
+# Reference, netlists and synthesis stages, one folder below the jobs' own:
+# $(1) the job folder, $(2) the build folder with synth.v and stages, $(3) the
+# RTL files and $(4) the layout's database.
+define equiv_inputs
+	$(if $(realpath $(2)),,$(error build folder $(2) does not exist))
+	test -s $(2)/stages/hints.lec
+	rm -rf $(1)
+	mkdir -p $(1)/in $(2)/logs
 	gatesyn ref --top che --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(B)/logs/equiv_ref.log 2>&1 \
-	  || { tail -n 30 $(B)/logs/equiv_ref.log; exit 1; }
-	grep -v -E '^(wire|memory|module|file|box) ' $(EQUIV_DIR)/in/ref.findings || true
-	cp -r $(B)/stages $(EQUIV_DIR)/in/stages
-	printf '%s\n' "$$EQUIV_NETLIST_TCL" > $(EQUIV_DIR)/netlist.tcl
-	$(call run_logged,EQUIV_SOURCE=$(abspath $(B)/synth.v) EQUIV_LEFS="$(LEF_FILES)" EQUIV_TARGET=$(EQUIV_DIR)/in/synth.v \
-	  $(PNR) $(EQUIV_DIR)/netlist.tcl,equiv_synth_netlist)
-	$(call run_logged,EQUIV_SOURCE=$(abspath $(EQUIV_ODB)) EQUIV_TARGET=$(EQUIV_DIR)/in/net.v \
-	  $(PNR) $(EQUIV_DIR)/netlist.tcl,equiv_layout_netlist)
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(2)/logs/equiv_ref.log 2>&1 \
+	  || { tail -n 30 $(2)/logs/equiv_ref.log; exit 1; }
+	grep -v -E '^(wire|memory|module|file|box) ' $(1)/in/ref.findings || true
+	cp -r $(2)/stages $(1)/in/stages
+	printf '%s\n' "$$EQUIV_NETLIST_TCL" > $(1)/netlist.tcl
+	EQUIV_SOURCE=$(abspath $(2)/synth.v) EQUIV_LEFS="$(LEF_FILES)" EQUIV_TARGET=$(1)/in/synth.v \
+	  $(PNR) $(1)/netlist.tcl > $(2)/logs/equiv_synth_netlist.log 2>&1 || { tail -n 30 $(2)/logs/equiv_synth_netlist.log; exit 1; }
+	EQUIV_SOURCE=$(abspath $(4)) EQUIV_TARGET=$(1)/in/net.v \
+	  $(PNR) $(1)/netlist.tcl > $(2)/logs/equiv_layout_netlist.log 2>&1 || { tail -n 30 $(2)/logs/equiv_layout_netlist.log; exit 1; }
+endef
+
+equiv-inputs: $(EQUIV_ODB) $(B)/synth.v
+	$(call equiv_inputs,$(EQUIV_DIR),$(B),$(RTL_FILES),$(EQUIV_ODB))
 
 # Only exit 0 is a pass. A real difference can also end as 2, no answer.
 equiv: equiv-inputs
@@ -119,27 +125,98 @@ equiv: equiv-inputs
 	$(call equiv_layout_job,$(EQUIV_DIR))
 	$(call equiv_run,$(EQUIV_DIR),layout); exit $$status
 
-# One AND gate of the interpolator's final adder becomes an OR in a copy of the
-# layout's netlist. The layout job must find the difference, exit 1 with a
+# The first AND gate that reads a bit of the interpolator's final adder
+# becomes an OR in a copy of the layout's netlist, whichever bit synthesis
+# left on an AND. The layout job must find the difference, exit 1 with a
 # counterexample, and not crash or run out of time.
-EQUIV_FAULT_NET ?= u_lane1.u_fi.u_sum_re0.sum_row[15]
+EQUIV_FAULT_NET ?= u_lane1.u_fi.u_sum_re0.sum_row[
 EQUIV_FAULT_FROM ?= and2
 EQUIV_FAULT_TO ?= or2
 
-equiv-fault: equiv-inputs
-	rm -rf $(EQUIV_FAULT_DIR)
-	mkdir -p $(EQUIV_FAULT_DIR)/in
-	cp $(EQUIV_DIR)/in/synth.v $(EQUIV_FAULT_DIR)/in/
-	awk -v net='\\$(EQUIV_FAULT_NET) ' -v from='sg13g2_$(EQUIV_FAULT_FROM)_' -v to='sg13g2_$(EQUIV_FAULT_TO)_' ' \
+# $(1) the fault's folder, $(2) the job folder whose layout netlist is copied
+define equiv_fault
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2)/in/synth.v $(1)/in/
+	awk -v net='\\$(EQUIV_FAULT_NET)' -v from='sg13g2_$(EQUIV_FAULT_FROM)_' -v to='sg13g2_$(EQUIV_FAULT_TO)_' ' \
 	  index($$0, " " from) == 1 { gate = ""; open = 1 } \
 	  open { gate = gate $$0; if ($$0 !~ /;$$/) { gate = gate "\n"; next } open = 0; \
 	    if (!done && index(gate, net)) { sub(from, to, gate); done = 1; print "changed: " gate > "/dev/stderr" } \
 	    print gate; next } \
 	  { print } \
 	  END { if (!done) { print "no " from " gate reads " net > "/dev/stderr"; exit 1 } }' \
-	  $(EQUIV_DIR)/in/net.v > $(EQUIV_FAULT_DIR)/in/net.v
-	$(call equiv_layout_job,$(EQUIV_FAULT_DIR))
-	$(call equiv_run,$(EQUIV_FAULT_DIR),layout); test $$status -eq 1
-	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_FAULT_DIR)/layout.json
-	grep -q 'diagnosis: points that differ' $(EQUIV_FAULT_DIR)/layout.out
-	test -s $(EQUIV_FAULT_DIR)/layout.vcd
+	  $(2)/in/net.v > $(1)/in/net.v
+	$(call equiv_layout_job,$(1))
+	$(call equiv_run,$(1),layout); test $$status -eq 1
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(1)/layout.json
+	grep -q 'diagnosis: points that differ' $(1)/layout.out
+	test -s $(1)/layout.vcd
+endef
+
+equiv-fault: equiv-inputs
+	$(call equiv_fault,$(EQUIV_FAULT_DIR),$(EQUIV_DIR))
+
+# Revision B
+
+ECO_EQUIV_DIR = $(realpath $(REVB_DIR))/equiv
+ECO_EQUIV_FAULT_DIR = $(realpath $(REVB_DIR))/equiv_fault
+ECO_CHANGES_DIR = $(realpath $(REVB_DIR))/changes
+
+.PHONY: eco-equiv eco-equiv-inputs eco-equiv-fault
+
+# The registers that revision B changes: its netlist against revision A's,
+# which holds B's new registers unread, every register paired by name. A run
+# lists only the points that differ under its first, quick search, so the
+# points found are held equal in both netlists (data pin tied to the output,
+# clear pin off) and the job runs again, until it passes. The pass proves that
+# no other point differs. The sweep of search: points would list them all in
+# one run, but its report holds the whole list in some runs only.
+# Each line of the list reads REGISTER data or REGISTER clear.
+ECO_CHANGE_ROUNDS ?= 6
+
+$(ECO_DIR)/differences.txt: $(ECO_DIR)/phantoms.v $(REVB_DIR)/synth.v flow/eco_cones.py
+	rm -rf $(ECO_CHANGES_DIR)
+	mkdir -p $(ECO_CHANGES_DIR)/in
+	$(call equiv_job,$(ECO_CHANGES_DIR),changes)
+	printf '%s\n' \
+	  "input_paths: ['in/start.v', 'in/target.v']" \
+	  "registers: paired" \
+	  "max_reported_differences: 1000" >> $(ECO_CHANGES_DIR)/changes.yaml
+	: > $(ECO_CHANGES_DIR)/found.txt
+	for round in $$(seq $(ECO_CHANGE_ROUNDS)); do \
+	  python3 flow/eco_cones.py mask --netlist $(ECO_DIR)/phantoms.v --points $(ECO_CHANGES_DIR)/found.txt \
+	    --output $(ECO_CHANGES_DIR)/in/start.v || exit 1; \
+	  python3 flow/eco_cones.py mask --netlist $(REVB_DIR)/synth.v --points $(ECO_CHANGES_DIR)/found.txt \
+	    --output $(ECO_CHANGES_DIR)/in/target.v || exit 1; \
+	  (cd $(ECO_CHANGES_DIR) && eqcheck --config changes.yaml > changes_$$round.out 2>&1); status=$$?; \
+	  cp $(ECO_CHANGES_DIR)/changes.json $(ECO_CHANGES_DIR)/changes_$$round.json; \
+	  echo "round $$round: eqcheck exit $$status"; \
+	  if [ $$status -eq 0 ]; then cp $(ECO_CHANGES_DIR)/found.txt $@; exit 0; fi; \
+	  [ $$status -eq 1 ] || { tail -n 6 $(ECO_CHANGES_DIR)/changes_$$round.out; exit 1; }; \
+	  python3 -c 'import json, sys; \
+	    points = [entry["golden"].rsplit(":", 1) for entry in json.load(open(sys.argv[1]))["diagnosis"]["failing"]]; \
+	    points or sys.exit("a difference without a listed point"); \
+	    [kind in ("data", "clear") or sys.exit("unread point %s:%s" % (name, kind)) for name, kind in points]; \
+	    open(sys.argv[2], "a").write("".join("%s %s\n" % (name, kind) for name, kind in points)); \
+	    print("%d points differ" % len(points))' $(ECO_CHANGES_DIR)/changes.json $(ECO_CHANGES_DIR)/found.txt || exit 1; \
+	done; \
+	echo "still not equivalent after $(ECO_CHANGE_ROUNDS) rounds"; exit 1
+
+# the same two jobs as for revision A, on revision B's RTL, netlist and layout
+eco-equiv-inputs: $(REVB_DIR)/final.odb $(REVB_DIR)/synth.v
+	$(call equiv_inputs,$(ECO_EQUIV_DIR),$(REVB_DIR),$(REVB_RTL_FILES),$(REVB_DIR)/final.odb)
+
+eco-equiv: eco-equiv-inputs
+	$(call equiv_rtl_job,$(ECO_EQUIV_DIR))
+	$(call equiv_run,$(ECO_EQUIV_DIR),rtl); exit $$status
+	$(call equiv_layout_job,$(ECO_EQUIV_DIR))
+	$(call equiv_run,$(ECO_EQUIV_DIR),layout); exit $$status
+
+# A NOR gate of the ECO's own logic, behind the new suppression flag, becomes
+# a NAND in a copy of revision B's layout netlist, and the layout job must
+# find it.
+eco-equiv-fault: EQUIV_FAULT_NET = u_pex.impulse_suppress[1]
+eco-equiv-fault: EQUIV_FAULT_FROM = nor2
+eco-equiv-fault: EQUIV_FAULT_TO = nand2
+eco-equiv-fault: eco-equiv-inputs
+	$(call equiv_fault,$(ECO_EQUIV_FAULT_DIR),$(ECO_EQUIV_DIR))
