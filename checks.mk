@@ -82,10 +82,14 @@ test: cases
 	$(MAKE) scan-sim scan-sim-fault SCAN_DB=$(B)/final.odb
 	$(MAKE) fourstate
 	$(MAKE) views check-views check-views-fault
+	$(MAKE) eco eco-plan-fault
+	$(MAKE) eco-equiv eco-equiv-fault
+	$(MAKE) eco-scan-sim eco-scan-sim-fault
 
-# The whole sign-off from a clean build, with our own checks of the routed
-# design: scan shift, four-state simulation, clock arrivals, floorplan and
-# feed points, and equivalence. It runs outside CI.
+# The whole sign-off of both revisions from a clean build, with our own checks
+# of the routed design: scan shift, four-state simulation, clock arrivals,
+# floorplan and feed points, equivalence, proofs and views. Revision B is the
+# ECO on revision A's database. It runs outside CI.
 signoff: cases
 	$(MAKE) final
 	$(MAKE) scan-sim SCAN_DB=$(B)/final.odb
@@ -96,6 +100,10 @@ signoff: cases
 	$(MAKE) formal
 	$(MAKE) views check-views
 	signoff run $(CONFIG)
+	$(MAKE) cases-b
+	$(MAKE) eco
+	$(MAKE) eco-equiv eco-scan-sim
+	signoff run $(CONFIG_B)
 
 # Proofs of the interpolator's window selection, of the write buffer's bound
 # and of two trigger registers that need no reset, each with a task that must
