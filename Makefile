@@ -199,7 +199,7 @@ clean:
 	rm -rf $(B)
 
 include checks.mk
-include views.mk
 include eco/eco.mk
+include views.mk
 include tools/scan.mk
 include tools/equiv.mk

@@ -85,6 +85,7 @@ test: cases
 	$(MAKE) eco eco-plan-fault
 	$(MAKE) eco-equiv eco-equiv-fault
 	$(MAKE) eco-scan-sim eco-scan-sim-fault
+	$(MAKE) views-b
 
 # The whole sign-off of both revisions from a clean build, with our own checks
 # of the routed design: scan shift, four-state simulation, clock arrivals,
@@ -102,7 +103,7 @@ signoff: cases
 	signoff run $(CONFIG)
 	$(MAKE) cases-b
 	$(MAKE) eco
-	$(MAKE) eco-equiv eco-scan-sim
+	$(MAKE) eco-equiv eco-scan-sim views-b
 	signoff run $(CONFIG_B)
 
 # Proofs of the interpolator's window selection, of the write buffer's bound

@@ -1,6 +1,10 @@
 # che: hand-off views of the routed block, included by the top Makefile
 
-VIEWS_DIR := $(B)/handoff
+# VIEW_SOURCE is the build folder whose routed design the views are written from
+# (revision B: make views-b).
+VIEW_SOURCE ?= $(B)
+VIEWS_DIR := $(VIEW_SOURCE)/handoff
+VIEW_LOG := views_$(notdir $(VIEW_SOURCE))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
@@ -8,21 +12,25 @@ VIEW_FILES := $(VIEWS_DIR)/che.gds $(VIEWS_DIR)/che.lef $(VIEWS_DIR)/che.v $(VIE
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/che_$(corner).lib $(VIEWS_DIR)/che_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/che_$(mode).sdc)
 
-.PHONY: views check-views check-views-fault
+.PHONY: views check-views check-views-fault views-b
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/corner_$(corner).inputs) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/mode_$(mode).inputs)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/che.gds: $(B)/final.gds
+# revision B's views, from the ECO's routed design
+views-b: $(REVB_DIR)/final.odb $(REVB_DIR)/final.gds
+	$(MAKE) views check-views VIEW_SOURCE=$(REVB_DIR)
+
+$(VIEWS_DIR)/che.gds: $(VIEW_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # abstract and netlists
-$(VIEWS_DIR)/layout.inputs: $(B)/final.odb flow/views.tcl $(SETTINGS) FORCE
+$(VIEWS_DIR)/layout.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(VIEWS_DIR)/che.lef $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che.pg.v &: $(VIEWS_DIR)/layout.inputs
-	$(call run_logged,VIEW_STEP=layout VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,views_layout)
+	$(call run_logged,VIEW_STEP=layout VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_layout)
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, because the model would count the driver into every arc.
@@ -44,18 +52,18 @@ MODEL_SDC := $(VIEWS_DIR)/model/che_func.sdc $(VIEWS_DIR)/model/che_common.sdc
 CORNER_LIBS := $(VIEWS) $(FAST_VIEWS) $(B)/views/$(SRAM)_typ_1p20V_25C.lib
 
 # parasitics and timing model, one session a corner
-$(VIEWS_DIR)/corner_%.inputs: $(B)/final.odb flow/views.tcl $(SETTINGS) $(MODEL_SDC) $(CORNER_LIBS) FORCE
+$(VIEWS_DIR)/corner_%.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS) $(MODEL_SDC) $(CORNER_LIBS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(VIEWS_DIR)/che_%.lib $(VIEWS_DIR)/che_%.spef: $(VIEWS_DIR)/corner_%.inputs
-	$(call run_logged,VIEW_STEP=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,views_$*)
+	$(call run_logged,VIEW_STEP=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
 
 # constraints of each mode, with the port budgets resolved on the routed tree
 $(VIEWS_DIR)/mode_%.inputs: $(VIEWS_DIR)/che_slow.spef flow/views.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(VIEWS_DIR)/che_%.sdc: $(VIEWS_DIR)/mode_%.inputs
-	$(call run_logged,VIEW_STEP=mode VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,views_$*)
+	$(call run_logged,VIEW_STEP=mode VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
 
 # every view read back against the ports of the netlist
 CHECK_VIEWS = python3 flow/check_views.py --netlist $(VIEWS_DIR)/che.v
@@ -68,16 +76,16 @@ check-views: $(VIEW_FILES)
 # The check must pass on the slow model, and fail once on a copy without the
 # pin est_valid and once on a copy whose car_valid arcs hang on reg_clk.
 check-views-fault: $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che_slow.lib
-	@mkdir -p $(B)/check
+	@mkdir -p $(VIEW_SOURCE)/check
 	$(CHECK_VIEWS) --liberty slow=$(VIEWS_DIR)/che_slow.lib
 	awk '/^    pin\("est_valid"\) \{/ { skip = 1 } !skip { print } skip && /^    \}/ { skip = 0 }' \
-	  $(VIEWS_DIR)/che_slow.lib > $(B)/check/che_slow_no_pin.lib
-	! grep -q 'pin("est_valid")' $(B)/check/che_slow_no_pin.lib
-	$(CHECK_VIEWS) --liberty slow=$(B)/check/che_slow_no_pin.lib > $(B)/check/views_no_pin.log 2>&1; test $$? -eq 1
-	cat $(B)/check/views_no_pin.log
-	grep -q 'liberty slow: est_valid is missing' $(B)/check/views_no_pin.log
+	  $(VIEWS_DIR)/che_slow.lib > $(VIEW_SOURCE)/check/che_slow_no_pin.lib
+	! grep -q 'pin("est_valid")' $(VIEW_SOURCE)/check/che_slow_no_pin.lib
+	$(CHECK_VIEWS) --liberty slow=$(VIEW_SOURCE)/check/che_slow_no_pin.lib > $(VIEW_SOURCE)/check/views_no_pin.log 2>&1; test $$? -eq 1
+	cat $(VIEW_SOURCE)/check/views_no_pin.log
+	grep -q 'liberty slow: est_valid is missing' $(VIEW_SOURCE)/check/views_no_pin.log
 	awk '/^    pin\("car_valid"\) \{/ { pin = 1 } pin && /related_pin : "clk"/ { sub(/"clk"/, "\"reg_clk\"") } \
-	  pin && /^    \}/ { pin = 0 } { print }' $(VIEWS_DIR)/che_slow.lib > $(B)/check/che_slow_wrong_clock.lib
-	$(CHECK_VIEWS) --liberty slow=$(B)/check/che_slow_wrong_clock.lib > $(B)/check/views_wrong_clock.log 2>&1; test $$? -eq 1
-	cat $(B)/check/views_wrong_clock.log
-	grep -q 'liberty slow: car_valid has a setup_rising arc from reg_clk' $(B)/check/views_wrong_clock.log
+	  pin && /^    \}/ { pin = 0 } { print }' $(VIEWS_DIR)/che_slow.lib > $(VIEW_SOURCE)/check/che_slow_wrong_clock.lib
+	$(CHECK_VIEWS) --liberty slow=$(VIEW_SOURCE)/check/che_slow_wrong_clock.lib > $(VIEW_SOURCE)/check/views_wrong_clock.log 2>&1; test $$? -eq 1
+	cat $(VIEW_SOURCE)/check/views_wrong_clock.log
+	grep -q 'liberty slow: car_valid has a setup_rising arc from reg_clk' $(VIEW_SOURCE)/check/views_wrong_clock.log

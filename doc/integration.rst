@@ -107,7 +107,7 @@ Views
 =====
 
 ``make views`` writes the hand-off views of the routed block into ``handoff/``
-of the build folder (``make views BUILD_DIR=build/che_b`` for revision B). They
+of the build folder (``make views-b`` for revision B). They
 are built from the routed database in about a minute and are never committed.
 
 =====================  ========================================================
@@ -170,3 +170,34 @@ fast     -26 to +28 ps     -14 to +26 ps     +2 to +18 ps
 Note that ``scan_in`` hold at the fast corner is the block's narrowest port
 check. Sign-off read 3 ps there and the model -9 ps, with a minimum input
 delay of 0 ns.
+
+Revision B
+==========
+
+Revision B is made from revision A's routed database, not from a new layout.
+``make eco`` applies ``eco/revb_rtl.patch`` to a copy of the RTL in
+``build/che_b/rtl`` and synthesizes it with the same script. The equivalence
+checker then lists the registers whose next state changed: the phase count
+(``current_count``, ``current_paired``, ``current_first``, ``current_set``,
+``current_blend``, ``current_estimate``, ``current_weight``), ``history_run``
+and ``stage6_power``, and the six new flops (``impulse_history[3:0]``,
+``impulse_suppress[1:0]``). Each changed register gets revision B's logic
+cone, built from revision A's own nets wherever they already carry the
+function, and the cells of A that lose their last load are removed. On the
+netlist-freeze database 101 cells are added and 37 removed, and no cell of A
+is moved or resized.
+
+The new flops are scan flops in chain 2, which grows from 802 to 808 flops,
+and they hang on existing clk leaves, which stay within the fanout limit of
+8. ``car_impulse`` gets a port buffer and a repeater. The design is then
+routed incrementally, filled, and written to ``build/che_b`` (``final.def``,
+``final.v``, ``final.gds``, the SPEF of each corner and ``scan_chains.txt``).
+``make views-b`` writes revision B's views into ``build/che_b/handoff`` and
+reads them back, as ``make views`` does for revision A. ``car_impulse`` has
+timing arcs there.
+
+Revision B freezes the ports, pin shapes and order, the outline, the macros,
+the clock tree and the place of every cell of A. Sign-off checks this against
+``build/che/final.def``, so revision A must be rebuilt exactly (same commit,
+same thread count) before the ECO is run. The arbiter loops keep their slack
+within 21 ps and no register stage is added.

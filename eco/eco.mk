@@ -1,6 +1,7 @@
 # Revision B: the RTL patch applied to a copy of the frozen tree, and the ECO
 # that takes revision A's routed database to revision B
 
+REVA_DIR := build/che
 REVB_DIR := build/che_b
 REVB_RTL_FILES = $(patsubst rtl/%,$(REVB_DIR)/rtl/%,$(RTL_FILES))
 ECO_DIR := $(REVB_DIR)/eco
@@ -35,7 +36,7 @@ $(REVB_DIR)/synth.v: $(REVB_DIR)/synth.inputs
 	$(call eco_logged,$(SYNTH) tools/synth.tcl $(REVB_DIR) $(REVB_RTL_FILES),synth)
 
 # connectivity of revision A's routed database and of revision B's netlist
-$(ECO_DIR)/start.txt: $(B)/final.odb flow/eco_dump.tcl $(SETTINGS)
+$(ECO_DIR)/start.txt: $(REVA_DIR)/final.odb flow/eco_dump.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	$(call eco_logged,DUMP_SOURCE=$< DUMP_FILE=$@ $(PNR) flow/eco_dump.tcl,eco_dump_start)
 
@@ -45,9 +46,9 @@ $(ECO_DIR)/target.txt: $(REVB_DIR)/synth.v flow/eco_dump.tcl $(SETTINGS)
 
 # Revision A's netlist with revision B's new registers, unread, so that the
 # equivalence check can pair every register by name and list what changed.
-$(ECO_DIR)/phantoms.v: $(B)/synth.v $(ECO_DIR)/start.txt $(ECO_DIR)/target.txt flow/eco_cones.py
+$(ECO_DIR)/phantoms.v: $(REVA_DIR)/synth.v $(ECO_DIR)/start.txt $(ECO_DIR)/target.txt flow/eco_cones.py
 	python3 flow/eco_cones.py phantoms --start $(ECO_DIR)/start.txt --target $(ECO_DIR)/target.txt \
-	  --liberty $(STDCELL_SLOW_LIB) --netlist $(B)/synth.v --output $@
+	  --liberty $(STDCELL_SLOW_LIB) --netlist $(REVA_DIR)/synth.v --output $@
 
 # the cones of the changed registers as edits of revision A
 eco-plan: $(ECO_DIR)/edits.tcl
@@ -58,14 +59,16 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/start.txt $(ECO_DIR)/target.txt $(ECO_DIR)/diff
 	@tail -n +2 $(REVB_DIR)/logs/eco_plan.log | head -n 3
 
 # edits, placement, clock and scan, repair, routing and fill on revision A's database
-ECO_INPUTS := $(B)/final.odb $(B)/final_slow.spef $(B)/final_fast.spef $(RC_RULES) $(B)/scan_chains.txt $(ECO_DIR)/edits.tcl flow/eco.tcl \
-	flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS)
+ECO_INPUTS := $(REVA_DIR)/final.odb $(REVA_DIR)/final_slow.spef $(REVA_DIR)/final_fast.spef \
+	$(REVA_DIR)/views/rcx_max.rules $(REVA_DIR)/views/rcx_min.rules $(REVA_DIR)/scan_chains.txt $(ECO_DIR)/edits.tcl flow/eco.tcl \
+	flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) \
+	$(REVA_DIR)/views/$(SRAM)_slow_1p08V_125C.lib $(REVA_DIR)/views/$(SRAM)_fast_1p32V_m55C.lib
 
 $(REVB_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVB_DIR)/scan_chains.txt &: $(REVB_DIR)/eco.inputs
-	$(call eco_logged,ECO_BUILD_DIR=$(REVB_DIR) ECO_EDITS=$(ECO_DIR)/edits.tcl $(PNR) flow/eco.tcl,eco)
+	$(call eco_logged,BUILD_DIR=$(REVA_DIR) ECO_BUILD_DIR=$(REVB_DIR) ECO_EDITS=$(ECO_DIR)/edits.tcl $(PNR) flow/eco.tcl,eco)
 	@cat $(REVB_DIR)/reports/eco_summary.txt
 
 $(REVB_DIR)/gds.inputs: $(REVB_DIR)/final.def flow/gds.py $(LEF_FILES) $(GDS_FILES) $(PLATFORM_DIR)/sg13g2.map FORCE

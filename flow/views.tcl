@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set step $::env(VIEW_STEP)
 set views $::env(VIEWS_DIR)
+set source $::env(VIEW_SOURCE)
 if {$step ni {layout corner mode}} {
   error "VIEW_STEP is '$step', not one of layout, corner or mode"
 }
@@ -14,7 +15,7 @@ foreach lef $lef_files {
 
 # abstract and netlists
 if {$step eq "layout"} {
-  read_db $build/final.odb
+  read_db $source/final.odb
 
   # Each layer in use is blocked over the whole block. The grid ends on
   # TopMetal1, so TopMetal2 stays free for the chip.
@@ -49,7 +50,7 @@ if {$step eq "corner"} {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
-  read_db $build/final.odb
+  read_db $source/final.odb
   dict for {name ohms} $cut_ohms {
     [[ord::get_db_tech] findLayer $name] setResistance $ohms
   }
@@ -97,7 +98,7 @@ if {$step eq "mode"} {
   foreach lib $slow_libs {
     read_liberty $lib
   }
-  read_db $build/final.odb
+  read_db $source/final.odb
   read_spef $views/che_slow.spef
   set ::clock_tree_built 1
   read_sdc [file join constraints che_$mode.sdc]
