@@ -124,7 +124,8 @@ clk drives every register of the estimator and all fifteen macros. The
 macros' clock pins are scheduled 0.4 to 0.8 ns before the mean register
 arrival at the slow corner, aiming at 0.5 ns. That gives the A_DOUT flops more
 of the 6.4 to 6.7 ns clock-to-output of the macro, and the address pins more
-hold margin. The arbiter loop, which has about 3 ns of slack, pays for it, so
+hold margin. The arbiter loops, with 0.82 to 1.16 ns of slack at the slow corner on the
+routed design of e624d4f, pay for it, so
 a macro may be clocked earlier than aimed but hardly later. Each macro has a
 branch of two buffers from a part of the tree whose arrival fits, and the
 clock-tree stage fails if a branch ends outside the window. reg_clk drives only
