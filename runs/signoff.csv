@@ -2,16 +2,16 @@ name,figure,value
 che,bench_carriers_per_cycle,1.9999
 che,bench_latency_cycles,10
 che,bench_latency_worst_cycles,17
-che,cell_area_um2,2.04683e+06
+che,cell_area_um2,2.06434e+06
 che,core_area_um2,6.76759e+06
 che,die_area_um2,6.88675e+06
 che,excepted_endpoints,22348
 che,exceptions,8
-che,hold_slack_ns,0.002936
+che,hold_slack_ns,0.056228
 che,max_delays_ns,8
 che,period_ns,8
-che,power_mw,152.417
-che,setup_slack_ns,0.240835
-che,synth_cells,117220
+che,power_mw,154.474
+che,setup_slack_ns,0.196263
+che,synth_cells,117973
 che,timed_endpoints,75247
-che,wire_length_um,1.04812e+07
+che,wire_length_um,1.10944e+07
