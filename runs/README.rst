@@ -28,6 +28,7 @@ r09    bbefa87   glob route  -1.238     -1.238    +0.051    2,595       -     2.
 r10    bbefa87   placement   -2.956     -143.7    -         11,256      -     1.970         r09_coefficient_fence.rst
 r11    aaba680   route       -0.178     -0.827    +0.055    1,453       0 r   -             r11_readback.rst
 r12    bbefa87   route       +0.393     0.0       +0.075    2,160       0 r   2.038         r12_timing_correlation.rst
+r13    e624d4f   sign-off    +0.196 s   0.0       +0.056 s  2,975       0     2.064         r13_netlist_freeze.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
