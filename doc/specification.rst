@@ -525,6 +525,17 @@ starting utilization and an aspect of 2:1 this gives a core of 3,676.32 x
 1,840.86 um and a die of 3,695.52 x 1,863.54 um (6.887 mm2). The floorplan
 document derives the columns and channels inside it.
 
+Netlist freeze
+==============
+
+The netlist of revision A is frozen at commit e624d4f. Its routed database,
+as ``make final`` builds it at that commit with 6 threads, is the start of
+revision B's ECO, and later commits leave the inputs of revision A's flow
+alone. Its whole sign-off run gives SIGNOFF PASS (run r13). Before the
+freeze, the RTL changed once after RTL freeze: the pilot store drops the
+writes of pairs in flight at an abandon (see writes across an abandon). The
+outline stayed as fixed at RTL freeze.
+
 Revision B
 ==========
 
