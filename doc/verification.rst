@@ -84,8 +84,10 @@ Other checks of our own
   layers, and fails on a turned macro.
 
 CI runs all of these but ``make signoff``, with the sign-off command's lock,
-design, bench, coverage and mutant checks, the flow at full size through
-routing and its early run on the placed design, in about 14 minutes. The
+design, bench, coverage and mutant checks, the quick proofs, revision B's
+bench, the flow at full size through routing and its early run on the placed
+design, the views, and revision B's ECO with its proofs, scan shift and views,
+in about 21 minutes on a clean clone. The
 design is one level, so flat timing across a hierarchy does not arise.
 
 Mutants and coverage
