@@ -132,11 +132,17 @@ formal: formal-quick
 # IR-drop feed points of the sign-off configuration, from the power grid
 FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50
 
+# Revision B has the same grid and takes its power from its own workload run.
+FEED_POINTS_B = $(FEED_POINTS) --workload "test=workload,cases=cases_b"
+
 feed-points: $(B)/placed.def
 	$(FEED_POINTS) -o signoff/che.power.toml
+	$(FEED_POINTS_B) -o signoff/che_b.power.toml
 
 # the committed feed points must be those of the current grid
 check-feed-points: $(B)/placed.def
 	@mkdir -p $(B)/check
 	$(FEED_POINTS) -o $(B)/check/che.power.toml
 	cmp $(B)/check/che.power.toml signoff/che.power.toml
+	$(FEED_POINTS_B) -o $(B)/check/che_b.power.toml
+	cmp $(B)/check/che_b.power.toml signoff/che_b.power.toml

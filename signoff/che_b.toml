@@ -1,5 +1,5 @@
 # Revision B: the frozen tree with the impulse-flag patch, which reads car_impulse
-include = ["signoff/che.limits.toml", "signoff/che.power.toml"]
+include = ["signoff/che.limits.toml", "signoff/che_b.power.toml"]
 design = "eco/design_b.json"
 
 [files]
