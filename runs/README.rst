@@ -29,6 +29,7 @@ r10    bbefa87   placement   -2.956     -143.7    -         11,256      -     1.
 r11    aaba680   route       -0.178     -0.827    +0.055    1,453       0 r   -             r11_readback.rst
 r12    bbefa87   route       +0.393     0.0       +0.075    2,160       0 r   2.038         r12_timing_correlation.rst
 r13    e624d4f   sign-off    +0.196 s   0.0       +0.056 s  2,975       0     2.064         r13_netlist_freeze.rst
+r14    e624d4f   ECO, B      +0.195 s   0.0       +0.056 s  -           0     2.065         r14_revision_b_eco.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each

@@ -15,3 +15,19 @@ che,setup_slack_ns,0.196263
 che,synth_cells,117973
 che,timed_endpoints,75247
 che,wire_length_um,1.10944e+07
+che_b,bench_carriers_per_cycle,1.9999
+che_b,bench_latency_cycles,10
+che_b,bench_latency_worst_cycles,17
+che_b,cell_area_um2,2.06528e+06
+che_b,core_area_um2,6.76759e+06
+che_b,die_area_um2,6.88675e+06
+che_b,eco_cells_changed,138
+che_b,excepted_endpoints,22360
+che_b,exceptions,8
+che_b,hold_slack_ns,0.056365
+che_b,max_delays_ns,8
+che_b,period_ns,8
+che_b,setup_slack_ns,0.195498
+che_b,synth_cells,117043
+che_b,timed_endpoints,75283
+che_b,wire_length_um,1.11077e+07

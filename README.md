@@ -4,53 +4,73 @@
 flat IHP SG13G2 block at 125 MHz that takes an FFT's carriers two per cycle,
 estimates the channel of both transmitters of a two-site network from the
 scattered pilots, and hands the equalizer their sum with a noise weight. It
-holds fifteen 512x64 SRAMs in three columns and 138,864 cells in the routed
-layout as sign-off counts them, with a frequency-interpolator length of N = 10.
+holds fifteen 512x64 SRAMs in three columns and 140,319 placed cells, with a
+frequency-interpolator length of N = 10. Revision B adds the front end's
+per-symbol impulse flag (`car_impulse`) as a functional ECO on revision A's
+routed database.
 
-![routed layout, run r06](runs/r06_routed.png)
+![routed layout of revision A, run r13](runs/r13_routed.png)
 
-**Status: routed to GDS at full size, RTL frozen at fe84d40. Not signed off.**
-The whole sign-off run of commit 69d99f7 (r06) gives SIGNOFF PASS, but two
-of the project's own items stay open in signoff/pending. One is the global
-route's overflow over the router's adjusted capacity (`route_overflow`): 1,871 tracks on 1,545 gcell edges, all
-with free real tracks, mainly in the bottom channel under column H1. The
-detailed route on it is clean. The other (`store_write_buffer`) is a case
-that a formal model found: carrier 0s in consecutive cycles, each abandoning
-the symbol before, bring the pilot store's write buffer to two entries, and a
-longer stream makes a read meet a buffered write. Its fix is the next RTL
-change. Revision B is not built yet.
+**Status.** Revision A is signed off: the whole sign-off run of its netlist
+freeze (commit e624d4f, run r13) gives SIGNOFF PASS with 29 checks passed,
+and the project's own scripts pass. Two of the project's own items stay open
+in `signoff/pending`, each with its figure and cause:
+
+- `route_overflow`: after the clock tree the global route exceeds the
+  router's adjusted capacity by 3,874 tracks on 2,975 gcell edges, all with
+  free real tracks, mainly in the bottom channel under column H1, where the
+  coefficient table's register read-back and selections run. The detailed
+  route is clean. Six attempts are recorded (r07 to r11).
+- `latency_literal`: no design at two carriers per cycle brings every
+  estimate out within 16 cycles of its completing carrier (17 at the SP3_2
+  symbol tail, 89 at Dx = 32 by count). The goal on L0 is met at 10.
+
+Revision B is built by `make eco` from the netlist freeze: 101 cells added and
+37 removed (138 of the 200 allowed), nothing of revision A moved or resized,
+proved equal to revision B's RTL. Revision B is not signed off in one run:
+its whole sign-off run (r14) passed 28 checks and failed power and ir on our
+configuration (the feed-point file named revision A's workload run). With
+that fixed, power and ir passed when run alone (157.6 mW, 0.19%), so
+`make signoff` must still give one SIGNOFF PASS for revision B.
+
+The RTL of revision A was frozen at fe84d40 and changed once after that, for
+writes across an abandon (b839c01, named by the failing formal task).
+Release 1.0 is not declared yet.
 
 ## Targets and results
 
-Figures are from run r06 (commit 69d99f7, the whole sign-off run and the flow
-at 6 threads), unless a row names another run.
+Figures of revision A are from run r13 (commit e624d4f, the flow at 6
+threads and the whole sign-off run), of revision B from run r14 (the ECO on
+r13's database), unless a row names another run. "s" marks sign-off's
+figure, "f" the flow's last timing.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.241 ns by sign-off (extracted, 12% more capacitance); +0.608 ns by the flow | r06 |
-| hold, every corner | slack >= 0 | +0.003 ns by sign-off (fast corner, a scan_in port path) | r06 |
-| shift mode, setup at slow corner | slack >= 0 | +1.389 ns | r06 |
-| macro clock lead | 0.4 to 0.8 ns before the registers | 0.643 ns at the slow corner, routed | r06 |
-| register clock spread, slow corner | - | 0.302 ns routed (0.144 ns after the tree) | r06 |
-| global-route overflow | none before detailed routing | 1,871 tracks on 1,545 gcell edges over the adjusted capacity (pending) | r06 |
-| router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | r06, CI |
-| sign-off DRC and LVS | clean | 0 DRC violations (density rules not run), LVS pass | r06 |
-| static IR drop | <= 3% per rail | 0.16% (1.92 mV), feed points at a 100 um pitch | r06 |
-| power on the workload | - | 152.4 mW | r06 |
-| throughput | >= 1.999 carriers per cycle | 1.9999 | bench, workload run |
-| latency L0 | <= 16 cycles | 10 (9 for even Dx) | bench, workload run |
-| literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (symbol tail) | bench, workload run |
-| outline | 2:1, <= 7 mm2 | 3,695.5 x 1,863.5 um, 6.887 mm2 | RTL freeze |
-| starting utilization | 57% | 57.00% | RTL freeze |
-| cells | <= 200,000 | 117,220 synthesized | RTL freeze |
-| N (interpolator length) | 4 to 12, largest that fits | 10 (12 needs a 7.11 mm2 die) | r01 |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 95%, 4 survivors listed | CI, Verification |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | CI, r06 |
-| equivalence of the routed netlist with the RTL | proved | proved, in CI | CI, `make equiv` |
-| scan shift, 16 chains | every chain shifts | pass on the routed netlist | CI, `make scan-sim` |
-| early sign-off (sdc, constrained, exceptions) | pass | pass | CI |
-| write buffer never holds two entries | specification's no-overflow rule | fails: two entries after back-to-back abandons (pending `store_write_buffer`) | `make formal`, task two_entries |
-| mutant survivor 3 harmless | proof or test | proved by two proofs | `make formal` |
+| target | specification | revision A | revision B | source |
+|---|---|---|---|---|
+| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.196 ns s, +0.094 ns f | +0.195 ns s, +0.094 ns f | r13, r14 |
+| hold, every corner | slack >= 0 | +0.056 ns s (fast corner) | +0.056 ns s | r13, r14 |
+| shift mode, setup at slow corner | slack >= 0 | +2.212 ns s | +2.189 ns s | r13, r14 |
+| arbiter loops, slow corner | closed, no cycle added | 0.817 to 1.163 ns f | 0.812 to 1.142 ns f, no register added | r13, r14 |
+| clock skew and port skew | sign-off's limits | 0.379 ns and 0.140 ns s | 0.380 ns and 0.140 ns s | r13, r14 |
+| macro clock lead | 0.4 to 0.8 ns before the registers | 0.719 ns at the slow corner, routed | clock tree frozen | r13 |
+| register clock spread, slow corner | - | 0.376 ns routed (0.130 ns after the tree), open | clock tree frozen | r13 |
+| global-route overflow | none before detailed routing | 3,874 tracks on 2,975 gcell edges (pending) | incremental route only | r13 |
+| router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r13, r14 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | r13, r14 |
+| static IR drop | <= 3% per rail | 0.18% (2.20 mV) | 0.19% (2.30 mV), rerun alone | r13, r14 |
+| power on the workload | - | 154.5 mW | 157.6 mW, rerun alone | r13, r14 |
+| ECO instances added, moved, resized, removed | <= 200 | - | 101, 0, 0, 37 (138) | r14 |
+| throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | bench, workload run |
+| latency L0 | <= 16 cycles | 10 (9 for even Dx) | 10 | bench, workload run |
+| literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (pending `latency_literal`) | 17 | bench, workload run |
+| outline | 2:1, <= 6,887,000 um2 | 3,695.52 x 1,863.54 um, 6,886,749 um2 | frozen | r13 |
+| cells | <= 200,000 | 117,973 synthesized, 140,319 placed | +64 | r13, r14 |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 95%, every survivor proved harmless or argued | 86.7% and 95% | r13, revision B bench |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.3% branches | r13, revision B bench |
+| equivalence with the RTL | proved | proved (`make equiv`) | proved (`make eco-equiv`) | CI |
+| scan shift, 16 chains | every chain shifts | pass on the routed netlist | pass (chain 2 now 808 flops) | CI |
+| write buffer never holds two entries | specification's rule for writes across an abandon | proved for every pattern and stream (`buffer_bound`); fails without the rule (`keep_writes`) | same RTL in the stores | CI, `make formal-quick` |
+| flow timing against sign-off | within about 50 ps | no end more than 19 ps optimistic; worst setup 0.10 ns pessimistic (open) | - | r12, r13 |
+| hand-off views read back | every pin and arc | 13 of 13 checks | 13 of 13 checks | `make views check-views`, `make views-b` |
 
 ## Using the repository
 
@@ -58,25 +78,28 @@ at 6 threads), unless a row names another run.
 
 | command | what it does |
 |---|---|
-| `make cases` | writes the bench's stimulus and expected traces from the reference model |
-| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point, scan shift and four-state checks (about 14 minutes) |
-| `make final` | synthesis to the routed database, DEF, netlist, parasitics and GDS |
-| `make signoff` | the flow to GDS, the scan shift, four-state, clock, floorplan, feed-point and equivalence checks, then the whole sign-off run (about 90 minutes, 31 GB) |
+| `make cases`, `make cases-b` | writes the bench's stimulus and expected traces from the reference model, for revision A or B |
+| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the quick proofs, revision B's bench, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point, scan shift and four-state checks, the views of revision A, and the ECO with its proofs, scan shift and views (about 21 minutes) |
+| `make final` | synthesis to revision A's routed database, DEF, netlist, parasitics and GDS |
+| `make eco` | revision B: the RTL patch in `eco/`, its synthesis and the ECO on revision A's routed database |
+| `make signoff` | both revisions to GDS with every own check, then the whole sign-off run of each (about three hours, 31 GB) |
+| `make views`, `make views-b` | the hand-off views of each revision, read back |
+| `make formal` | the proofs in `tb/formal`, each with a task that must fail |
 | `make place`, `make cts` | the flow up to placement or the clock trees |
 | `make equiv`, `make scan-sim`, `make clock-report` | single checks of the routed design |
 | `make picture congestion` | the placed and routed pictures, and the congestion maps of the global route after placement and after the clock trees |
 
 The project needs the installed `signoff` command, which is its sign-off,
-Verilator, Python 3 with NumPy, OpenROAD and KLayout, and the synthesis,
-layout, simulation and equivalence tools listed in
+Verilator, SymbiYosys and Yosys, Python 3 with NumPy, OpenROAD and KLayout,
+and the synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the function and timing, and the RTL freeze
+- [doc/specification.rst](doc/specification.rst): the function and timing, RTL freeze, netlist freeze and revision B
 - [doc/interface.rst](doc/interface.rst): ports, registers, collisions, resets
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, clocking, routing and power grid
-- [doc/integration.rst](doc/integration.rst): notes for the chip integrator
-- [doc/verification.rst](doc/verification.rst): bench runs, own checks, mutants and what is not covered
+- [doc/integration.rst](doc/integration.rst): notes for the chip integrator, views, and how revision B is applied
+- [doc/verification.rst](doc/verification.rst): bench runs of both revisions, own checks, proofs, mutants and what is not covered
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
 - [runs/](runs/README.rst): the run table and records
