@@ -5,7 +5,7 @@ CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 CONFIG_B ?= signoff/che_b.toml
 
-.PHONY: cases cases-b test signoff formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases cases-b test signoff release formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -90,7 +90,10 @@ test: cases
 # The whole sign-off of both revisions from a clean build, with our own checks
 # of the routed design: scan shift, four-state simulation, clock arrivals,
 # floorplan and feed points, equivalence, proofs and views. Revision B is the
-# ECO on revision A's database. It runs outside CI.
+# ECO on revision A's database. Both sign-off runs come last, and the second
+# runs whatever the first gives; make fails if either does. It runs outside CI.
+SIGNOFF_FLAGS ?= -j 12
+
 signoff: cases
 	$(MAKE) final
 	$(MAKE) scan-sim SCAN_DB=$(B)/final.odb
@@ -100,11 +103,18 @@ signoff: cases
 	$(MAKE) equiv
 	$(MAKE) formal
 	$(MAKE) views check-views
-	signoff run $(CONFIG)
 	$(MAKE) cases-b
 	$(MAKE) eco
 	$(MAKE) eco-equiv eco-scan-sim views-b
-	signoff run $(CONFIG_B)
+	@status=0; \
+	signoff run $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(CONFIG_B) || status=1; \
+	exit $$status
+
+# The release: the same build and both sign-off runs with the release bars,
+# under which an open item fails.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Proofs of the interpolator's window selection, of the write buffer's bound
 # and of two trigger registers that need no reset, each with a task that must
