@@ -42,6 +42,27 @@ functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are
 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on clk
 and chain 15 on reg_clk.
 
+The top must balance its own flops against the block's clock insertion delay,
+the delay from the clock pin to the block's registers. The table gives the
+mean arrival from sign-off's clock check of run r13 and the earliest and
+latest register from ``make clock-report`` on the same layout (commit
+e624d4f). Revision B hangs its six new flops on existing leaves and moves no
+clock buffer, so its mean arrivals agree with revision A's to within 1 ps.
+
+=========  ======  ============  ===============
+clock      corner  mean, ns      registers, ns
+=========  ======  ============  ===============
+clk        slow    1.971         1.836 to 2.212
+clk        typ     1.259
+clk        fast    0.853         0.805 to 0.934
+reg_clk    slow    0.882         0.881 to 0.892
+reg_clk    typ     0.574
+reg_clk    fast    0.394         0.390 to 0.400
+=========  ======  ============  ===============
+
+The SRAMs are clocked ahead of the registers (0.72 ns at the slow corner, on
+purpose, for their read paths), which matters only inside the block.
+
 Port timing
 ===========
 

@@ -27,6 +27,7 @@ che_b,exceptions,8
 che_b,hold_slack_ns,0.056365
 che_b,max_delays_ns,8
 che_b,period_ns,8
+che_b,power_mw,157.608
 che_b,setup_slack_ns,0.195498
 che_b,synth_cells,117043
 che_b,timed_endpoints,75283
