@@ -89,3 +89,47 @@ check-views-fault: $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che_slow.lib
 	$(CHECK_VIEWS) --liberty slow=$(VIEW_SOURCE)/check/che_slow_wrong_clock.lib > $(VIEW_SOURCE)/check/views_wrong_clock.log 2>&1; test $$? -eq 1
 	cat $(VIEW_SOURCE)/check/views_wrong_clock.log
 	grep -q 'liberty slow: car_valid has a setup_rising arc from reg_clk' $(VIEW_SOURCE)/check/views_wrong_clock.log
+
+# Port slack of each corner's timing model in a wrapper against the routed
+# block, one session a corner. The views are read as they stand and are not
+# prerequisites, so these targets never start a layout or view step, and the
+# tables are written afresh on every call.
+COMPARE_DIR := $(VIEWS_DIR)/compare
+COMPARE_TABLES := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/ports_$(corner).txt)
+# largest optimism allowed, half of the 50 ps hold uncertainty
+COMPARE_BOUND_PS ?= 25
+COMPARE_VIEWS = python3 flow/compare_views.py --netlist $(VIEWS_DIR)/che.v --bound-ps $(COMPARE_BOUND_PS)
+
+.PHONY: compare-views compare-views-fault
+
+compare-views: $(COMPARE_TABLES)
+	$(COMPARE_VIEWS) $(foreach corner,$(VIEW_CORNERS),--table $(corner)=$(COMPARE_DIR)/ports_$(corner).txt) \
+	  > $(COMPARE_DIR)/summary.txt; status=$$?; cat $(COMPARE_DIR)/summary.txt; exit $$status
+
+$(COMPARE_DIR)/ports_%.txt: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call run_logged,COMPARE_CORNER=$* COMPARE_TABLE=$@ VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/compare_views.tcl,$(VIEW_LOG)_compare_$*)
+
+# The check must fail once on a copy of the slow table without est_valid and
+# once on a copy whose car_valid hold difference lies 10 ps beyond the bound.
+# Neither miss may be in the check of the table itself.
+COMPARE_FAULT_DIR := $(COMPARE_DIR)/fault
+
+compare-views-fault:
+	@mkdir -p $(COMPARE_FAULT_DIR)
+	test -s $(COMPARE_DIR)/ports_slow.txt
+	$(COMPARE_VIEWS) --table slow=$(COMPARE_DIR)/ports_slow.txt > $(COMPARE_FAULT_DIR)/table.log 2>&1; test $$? -le 1
+	! grep -q 'est_valid .* is absent\|car_valid input_hold .* is optimistic' $(COMPARE_FAULT_DIR)/table.log
+	awk '$$1 != "est_valid"' $(COMPARE_DIR)/ports_slow.txt > $(COMPARE_FAULT_DIR)/ports_no_port.txt
+	grep -q '^est_valid ' $(COMPARE_DIR)/ports_slow.txt
+	! grep -q '^est_valid ' $(COMPARE_FAULT_DIR)/ports_no_port.txt
+	$(COMPARE_VIEWS) --table slow=$(COMPARE_FAULT_DIR)/ports_no_port.txt > $(COMPARE_FAULT_DIR)/no_port.log 2>&1; test $$? -eq 1
+	grep 'est_valid' $(COMPARE_FAULT_DIR)/no_port.log
+	grep -q 'slow: est_valid output_late is absent from the table' $(COMPARE_FAULT_DIR)/no_port.log
+	awk -v shift=$(COMPARE_BOUND_PS) '$$1 == "car_valid" && $$2 == "input_hold" { \
+	  $$4 = sprintf("%.4f", $$3 + (shift + 10) / 1000); $$5 = sprintf("%+.1f", ($$4 - $$3) * 1000) } { print }' \
+	  $(COMPARE_DIR)/ports_slow.txt > $(COMPARE_FAULT_DIR)/ports_optimistic.txt
+	$(COMPARE_VIEWS) --table slow=$(COMPARE_FAULT_DIR)/ports_optimistic.txt > $(COMPARE_FAULT_DIR)/optimistic.log 2>&1; test $$? -eq 1
+	grep 'car_valid' $(COMPARE_FAULT_DIR)/optimistic.log
+	grep -q 'slow: car_valid input_hold +[0-9.]* ps is optimistic beyond the bound' $(COMPARE_FAULT_DIR)/optimistic.log
