@@ -76,7 +76,9 @@ other ports                40% of the period, driver sg13g2_buf_4, 10 fF
 =========================  ====================================================
 
 The budgets count from the mean clock arrival at the block's registers. Every
-``reg_`` pin is registered by a reg_clk flop beside the south edge.
+``reg_`` input is registered by a reg_clk flop, but the flops are not at the
+pins. Some pins have about 1.6 mm of wire to their flop (``reg_addr[5]``
+drives 0.39 pF), which the 10 ns budget covers with margin.
 
 Resets
 ======
@@ -175,22 +177,47 @@ pins on TopMetal1 and nothing on TopMetal2. ``make check-views-fault`` shows
 that it fails on a model with a pin removed and on one with an arc from the
 wrong clock.
 
-Each model was timed in a wrapper with sign-off's port conditions and 5%
-derates, and its port slacks were compared with sign-off's at every corner
-(revision A, commit d095b44's layout, which the RTL change after it does not
-touch at the ports). A positive difference means the model is pessimistic.
+``make compare-views`` times each corner's model in a wrapper with the
+block's own port constraints and 5% derates, and compares every port's worst
+slack with that of the flat routed block on the same SPEF
+(``make compare-views VIEW_SOURCE=build/che_b`` for revision B). The flat
+side is the flow's timing of the routed block, which read no endpoint more
+than 19 ps optimistic against sign-off and the worst setup path 0.10 ns
+pessimistic (run r12). The table gives the differences, model minus flat, on
+the netlist-freeze layout (commit e624d4f), so a negative figure means that
+the model is pessimistic.
 
-=======  ================  ================  ======================
-corner   input setup       input hold        clock-to-output, late
-=======  ================  ================  ======================
-slow     -35 to +68 ps     -28 to +37 ps     -4 to +39 ps
-typ      -29 to +43 ps     -21 to +32 ps     +1 to +26 ps
-fast     -26 to +28 ps     -14 to +26 ps     +2 to +18 ps
-=======  ================  ================  ======================
+=======  =================  =================  ================  =================
+corner   input setup        input hold         output late       output early
+=======  =================  =================  ================  =================
+slow     -122 to +27 ps     -30 to +92 ps      -121 to -47 ps    -63 to -9 ps
+typ      -77 to +20 ps      -22 to +51 ps      -83 to -31 ps     -37 to -1 ps
+fast     -47 to +14 ps      -16 to +32 ps      -55 to -22 ps     -25 to +1 ps
+=======  =================  =================  ================  =================
 
-Note that ``scan_in`` hold at the fast corner is the block's narrowest port
-check. Sign-off read 3 ps there and the model -9 ps, with a minimum input
-delay of 0 ns.
+The reset inputs are left out of the input setup column. Revision B's figures
+are the same except at the fast corner's outputs (-68 to -22 ps late, -45 to
++1 ps early), where its flat timing picks other reference registers.
+
+The check fails (38 differences beyond its bound of 25 ps of optimism, in
+both revisions) for three reasons, which the top must allow for:
+
+- ``rst_n`` and ``reg_rst_n`` read 0.36 to 0.79 ns optimistic. Their setup
+  arcs in the model already subtract the clock insertion delay, and the
+  constraint ``set_max_delay -ignore_clock_latency`` then credits it again.
+  At the top, time the resets on the model without ``-ignore_clock_latency``.
+  The flat block has at least 5.4 ns of slack on them at the slow corner.
+- Hold on the long ``reg_`` inputs (``reg_addr[3:5]``, ``reg_addr[7]``,
+  ``reg_wdata[11]``, ``reg_wdata[13]``) reads up to 92 ps optimistic at the
+  slow corner and 32 ps at the fast one. The model puts each net's
+  capacitance at the pin, which slows the outside driver. Their flat hold
+  slack is at least 0.46 ns at the fast corner.
+- The other ``reg_`` inputs and ``scan_in[15]`` read 25.4 to 26.7 ps
+  optimistic on setup at the slow corner, because the model's clock pin
+  capacitance delays reg_clk into the model by 24 ps.
+
+The narrowest port checks are output hold on ``est_*`` at the fast corner,
+0.115 ns flat and 0.103 ns in the model (``est_tx1_re1[4]``).
 
 Revision B
 ==========
@@ -222,3 +249,27 @@ the clock tree and the place of every cell of A. Sign-off checks this against
 ``build/che/final.def``, so revision A must be rebuilt exactly (same commit,
 same thread count) before the ECO is run. The arbiter loops keep their slack
 within 21 ps and no register stage is added.
+
+What was not run
+================
+
+The chip integrator should know what the block's checks leave out.
+
+- DRC ran without the metal and active density rules, and both DRC and LVS
+  treat the SRAMs as the kit's black boxes.
+- IR drop is static, with ideal supplies at the feed points given above.
+  No dynamic drop and no electromigration analysis of the grid was run.
+- Timing is OpenSTA's, with 5% derates and without crosstalk. The top's flat
+  timing will read the block's internal hold a few picoseconds differently.
+- Power comes from a zero-delay simulation of the workload, so glitch power is
+  left out.
+- Sign-off's RTL comparison rests 2,027 of its 40,816 compare points (the
+  coefficient table's read data) on 20,000 random cycles. ``make equiv``
+  proves the routed netlist equal to the synthesized one in full, and the
+  synthesized one equal to the RTL. Both compare with ``scan_en`` at 0.
+- Scan is checked by shifting every chain in simulation of the routed
+  netlist. No test patterns were generated and no fault coverage was measured,
+  and the SRAMs have no test access from the chip.
+- That no read of the pilot store meets a buffered write of the same word
+  rests on the store's assertion in every bench run and on 40 cycles of
+  bounded proof, not on a full proof.

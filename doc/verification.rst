@@ -82,6 +82,14 @@ Other checks of our own
   shows. The floorplan check holds the placed design to the outline,
   utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers, and fails on a turned macro.
+* The view checks read the hand-off views back against the routed netlist's
+  ports (``make check-views``), and compare each corner's timing model, port
+  by port, with the flat routed block (``make compare-views``). The second
+  fails on a difference of more than 25 ps of optimism, and its fault target
+  shows it failing on a table with a port removed and on one with a
+  difference beyond the bound. It fails today, a listed miss with 38
+  differences in each revision (the integration notes, section Views, give
+  them), and runs neither in CI nor in ``make signoff``.
 
 CI runs all of these but ``make signoff``, with the sign-off command's lock,
 design, bench, coverage and mutant checks, the quick proofs, revision B's
