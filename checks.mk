@@ -116,9 +116,9 @@ signoff: cases
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
-# Proofs of the interpolator's window selection, of the write buffer's bound
-# and of two trigger registers that need no reset, each with a task that must
-# fail. The quick ones also run in CI.
+# Proofs of the interpolator's window selection, of the write buffer's bound,
+# of the stores' read order and of two trigger registers that need no reset,
+# each with a task that must fail. The quick ones also run in CI.
 FORMAL_DIR = $(abspath build/formal)
 
 formal-quick:
@@ -127,6 +127,11 @@ formal-quick:
 	patch -s -o $(FORMAL_DIR)/keep_writes/che_pilot_extract.sv rtl/che_pilot_extract.sv tb/formal/faults/keep_abandoned_writes.patch
 	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_buffer_bound buffer_bound
 	cd tb/formal && sby -f fill_window.sby -d $(FORMAL_DIR)/fill_window_keep_writes keep_writes; test $$? -eq 2
+	@rm -rf $(FORMAL_DIR)/read_order $(FORMAL_DIR)/read_order_abandon_read
+	@mkdir -p $(FORMAL_DIR)/abandon_read
+	patch -s -o $(FORMAL_DIR)/abandon_read/che_pilot_extract.sv rtl/che_pilot_extract.sv tb/formal/faults/abandon_read.patch
+	cd tb/formal && sby -f read_order.sby -d $(FORMAL_DIR)/read_order prove
+	cd tb/formal && sby -f read_order.sby -d $(FORMAL_DIR)/read_order_abandon_read abandon_read; test $$? -eq 2
 
 formal: formal-quick
 	@mkdir -p $(FORMAL_DIR)

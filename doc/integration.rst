@@ -270,6 +270,3 @@ The chip integrator should know what the block's checks leave out.
 - Scan is checked by shifting every chain in simulation of the routed
   netlist. No test patterns were generated and no fault coverage was measured,
   and the SRAMs have no test access from the chip.
-- That no read of the pilot store meets a buffered write of the same word
-  rests on the store's assertion in every bench run and on 40 cycles of
-  bounded proof, not on a full proof.

@@ -413,9 +413,10 @@ the buffer. The last-word read that follows a word-0 read is issued whatever
 comes in the next cycle. Across an abandon a history store can read a word in
 the same cycle in which the abandoned symbol's write to that word arrives. The
 read returns the old word, which the restarted symbol never uses. The store
-therefore has no bypass from the buffer to the read bus, and an assertion in
+therefore has no bypass from the buffer to the read bus. An assertion in
 ``che_store`` checks in every simulation that no read meets a buffered write
-of the same word.
+of the same word, and the formal task ``read_order`` proves it (verification
+plan, Mutants and coverage).
 
 Coefficients and commit
 =======================

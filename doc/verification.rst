@@ -182,10 +182,24 @@ the same requests as lane 2's, so this mutant changes no output either. PDR
 proves the bound in about 2 s. The task ``keep_writes`` runs the same check on
 the pilot extractor without the rule (a patch in ``tb/formal/faults``) and must
 fail, and it does in step 10 with two entries in the pilot store's buffer.
-Both tasks run in CI (``make formal-quick``). That no read meets a buffered
-write of the same word is not proved. PDR did not finish within 30 minutes on
-it, and a bounded run of 40 cycles from reset found no counterexample, so it
-rests on the assertion in ``che_store``, which every bench run checks.
+Both tasks run in CI (``make formal-quick``).
+
+That no read meets a buffered write of the same word (the assertion in
+``che_store``) is proved by ``read_order`` for the pilot store and lane 2's
+store, over the same free environment, by k-induction at depth 12 in a few
+seconds. PDR alone had not finished after an hour. The induction needs four
+invariants of the pilot extractor's expected-carrier counters, proved in the
+same task: the phase stays below Dx, the pair count never passes the
+symbol's final pair, the last-pair flag equals that comparison, and the pilot
+count equals the number of pilot-bearing carriers below the expected pair.
+Without the last one the solver finds an unreachable state near the end of a
+16K SP3_2 symbol in which the last pairs write word 1 as the next carrier 0
+reads it. The buffer bound is proved again inside the task and shortens the
+induction from depth 14 to 10. The task ``abandon_read`` lets the carrier 0
+that abandons a symbol issue its read (a patch in ``tb/formal/faults``) and
+must fail, and it does in step 12, at 16K SP3_4 with a raw-pilot write of
+word 1 held in the buffer. Both run in CI. The same proof was run once on a
+copy of revision B's RTL and passed, but that run is not scripted.
 
 Revision B
 ==========
