@@ -30,6 +30,7 @@ r11    aaba680   route       -0.178     -0.827    +0.055    1,453       0 r   - 
 r12    bbefa87   route       +0.393     0.0       +0.075    2,160       0 r   2.038         r12_timing_correlation.rst
 r13    e624d4f   sign-off    +0.196 s   0.0       +0.056 s  2,975       0     2.064         r13_netlist_freeze.rst
 r14    e624d4f   ECO, B      +0.195 s   0.0       +0.056 s  -           0     2.065         r14_revision_b_eco.rst
+r15    a0c47f9   release     +0.196 s   0.0       +0.056 s  2,975       0     2.064         r15_release.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -40,6 +41,9 @@ grid) and were not kept. r09 stopped at the global route after the tree,
 whose routes its timing is read on.
 r11 read the coefficient table back in two steps (an RTL trial on aaba680
 with the outline fixed) and was not kept.
+
+r15 rebuilt both revisions from a clean checkout and repeats r13 (revision
+A, shown) and r14 (revision B) figure for figure.
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.
