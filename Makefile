@@ -7,7 +7,7 @@ BUILD_DIR ?= build/che
 DESIGN_JSON ?= design.json
 CONFIG ?= signoff/che.toml
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-THREADS ?= 6
+THREADS ?= 8
 export BUILD_DIR PLATFORM_DIR THREADS
 
 B := $(BUILD_DIR)
@@ -99,7 +99,7 @@ $(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(B)/pdn.odb: $(B)/pdn.inputs
 	$(call run_logged,$(PNR) flow/pdn.tcl,pdn)
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/pin_cells.tcl flow/spares.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
@@ -107,7 +107,7 @@ $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
 	@cat $(B)/reports/place_summary.txt
 
 # clock trees, with timing repaired on propagated clocks at the slow and fast corners
-$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
+$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/pin_cells.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
@@ -201,5 +201,7 @@ clean:
 include checks.mk
 include eco/eco.mk
 include views.mk
+include ports.mk
+include antenna.mk
 include tools/scan.mk
 include tools/equiv.mk

@@ -124,6 +124,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each clock pin drives one buffer beside it, fixed there, so that the chip
+# drives one gate on a short wire. The tree is built below that buffer.
+source [file join [file dirname [info script]] pin_cells.tcl]
+free_sites_init
+foreach port {clk reg_clk} {
+  insert_buffer -net $port -buffer_cell $clock_pin_buffer_cell -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+  set bterm [$block findBTerm $port]
+  set buffer [port_cell $bterm]
+  if {[llength $buffer] != 1} {
+    error "$port drives [llength $buffer] cells after its pin buffer was inserted"
+  }
+  place_fixed [list $buffer] {*}[pin_center $bterm]
+  puts "$port pin buffer [$buffer getName] fixed beside its pin"
+}
+
 # trees of clk and reg_clk
 set leaf_size 8
 set tree_skew 0.15
@@ -134,14 +149,26 @@ clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $tree_skew -buf_
 # A clock of a few registers can be left without a tree, which sign-off
 # fails, so a port that still drives a register directly gets a buffer.
 foreach port {clk reg_clk} {
-  set net [[$block findBTerm $port] getNet]
+  set net [[[port_cell [$block findBTerm $port]] findITerm X] getNet]
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] findMTerm CLK] ne "NULL"} {
-      insert_buffer -net $port -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root
       puts "$port drove registers directly and now has a root buffer"
       break
     }
   }
+}
+
+# a diode beside each clock pin
+set diode_master [[ord::get_db] findMaster $diode_cell]
+foreach port {clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  set diode [odb::dbInst_create $block $diode_master ${port}_port_diode]
+  [$diode findITerm A] connect [$bterm getNet]
+  place_fixed [list $diode] {*}[pin_center $bterm]
+  $diode setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  [port_cell $bterm] setDoNotTouch 1
 }
 
 # Revision B adds flag flops beside each store's write-request gate and hangs
@@ -264,6 +291,8 @@ dict for {net -} $write_leaves {
 set sram_clock_lead 0.5
 set sram_early_limit 0.3
 set sram_late_limit 0.1
+# Two SRAMs may share a feed, since some channels have no other net early enough.
+set sram_feed_share 2
 set branch_cell sg13g2_buf_16
 set sram_clock_cell sg13g2_buf_4
 set ::clock_tree_built 1
@@ -324,12 +353,13 @@ proc window_miss {offset margin} {
 }
 
 proc choose_feed {branch used} {
-  global candidates target excess
+  global candidates target excess sram_feed_share leaf_size
   lassign $branch sram buffer place
   set best ""
   foreach candidate $candidates {
     lassign $candidate net driver arrival
-    if {[dict exists $used $net]} continue
+    if {[dict exists $used $net] && [llength [dict get $used $net]] >= $sram_feed_share} continue
+    if {[sink_count $net] >= $leaf_size && [[$buffer findITerm A] getNet] ne $net} continue
     set length [distance $place [center $driver]]
     set offset [expr {$arrival + [branch_estimate $length] + [dict get $excess $sram] - $target}]
     set miss [window_miss $offset 0.05]
@@ -348,12 +378,13 @@ proc connect_feed {branch candidate} {
   global used
   lassign $branch sram buffer
   lassign $candidate net driver
-  dict set used $net $sram
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
-    dict unset used [[$input getNet] getName]
+    set old [[$input getNet] getName]
+    dict set used $old [lsearch -all -inline -not -exact [dict get $used $old] $sram]
     $input disconnect
   }
+  dict lappend used $net $sram
   $input connect $net
   lassign [center $driver] x y
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [[$driver getBBox] yMin]
@@ -457,13 +488,18 @@ set port_clock_inputs [get_pins -of_objects $port_registers -filter "name == CLK
 set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin - $hold_margin}] $port_clock_inputs
 
 # Setup is repaired in functional mode, since shift runs at 40 ns, with a
-# margin for the routes to come. Hold is repaired with the test inputs free,
+# margin for the routes to come, and again with test_mode at 1. There the
+# resets reach every register straight from their pins under the same 8 ns
+# bound, through a tree that the functional mode times from the synchronizers
+# with the clock latency on top. Hold is repaired with the test inputs free,
 # which covers the shift paths too.
 set setup_margin 0.1
 proc repair_setup_and_hold {} {
   global setup_margin hold_margin
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $setup_margin
+  set_case_analysis 1 [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]

@@ -157,6 +157,51 @@ foreach {fence modules} $fences {
   puts "fence $fence: [llength $members] cells, [format %.0f $area] um2 in [format %.0f $box_area] um2"
 }
 
+# Port buffers and diodes stand at their pins, fixed before placement, so that
+# the chip sees one gate and a short wire at every input and one driver at
+# every output. The clock pins get theirs once the tree is built, and the
+# scan outputs, tied low until the chains are stitched, get theirs then.
+source [file join [file dirname [info script]] pin_cells.tcl]
+free_sites_init
+buffer_ports -buffer_cell $port_buffer_cell
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set clock_ports {clk reg_clk}
+set pin_order {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports || [string match scan_out* [$bterm getName]]} continue
+  lappend pin_order [list $bterm {*}[pin_center $bterm]]
+}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $pin_order]] {
+  lassign $entry bterm x y
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set cells [port_cell $bterm]
+
+  # an input that this revision leaves unread still gets its buffer
+  if {![llength $cells] && [$bterm getIoType] eq "INPUT"} {
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect [odb::dbNet_create $block ${base}_buffered]
+    set cells [list $buffer]
+  }
+  if {[llength $cells] != 1 || [[[lindex $cells 0] getMaster] getName] ne $port_buffer_cell} {
+    error "port $name has [llength $cells] cells on its net, not one $port_buffer_cell"
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set diode [odb::dbInst_create $block $diode_master [string map {[ _ ] {}} $name]_port_diode]
+    [$diode findITerm A] connect $net
+    lappend cells $diode
+  }
+  place_fixed $cells $x $y
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+  }
+  $net setDoNotTouch 1
+}
+puts "port cells fixed at [llength $pin_order] pins"
+
 global_placement -timing_driven -density $place_density
 
 # An SRAM's read data is captured by registers in the channel below it, where
@@ -301,7 +346,7 @@ foreach order $chains {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [[[port_cell [$block findBTerm "scan_in\[$chain\]"]] findITerm X] getNet]
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SCD]
@@ -311,7 +356,7 @@ foreach order $chains {
     puts $record "$chain [$inst getName]"
   }
 
-  # scan_out leaves its tie cell for the chain's last flop
+  # scan_out leaves its tie cell for a buffer at the pin after the chain's last flop
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   foreach iterm [$tied getITerms] {
@@ -321,16 +366,20 @@ foreach order $chains {
     }
     odb::dbInst_destroy $tie
   }
-  $port disconnect
-  odb::dbNet_destroy $tied
-  $port connect $net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_${chain}_port_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tied
+  place_fixed [list $buffer] {*}[pin_center $port]
+  $buffer setDoNotTouch 1
+  $tied setDoNotTouch 1
   puts "scan chain $chain: [llength $order] flops"
   incr chain
 }
 close $record
 
-# port buffers, then placement again around the stitched chains
-buffer_ports -buffer_cell $port_buffer_cell
+source [file join [file dirname [info script]] spares.tcl]
+
+# placement again around the stitched chains and the spares
 sort_fences
 global_placement -timing_driven -incremental -density $place_density
 foreach register $read_registers {

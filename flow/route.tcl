@@ -123,9 +123,10 @@ if {$step eq "global"} {
   close $summary
 
   # Repair on the global routes, which the router then follows incrementally:
-  # setup in functional mode, hold with the test inputs free, as after the
-  # tree. Slew and load keep a fifth of their limits in hand for the detailed
-  # routes, and are repaired again after hold, whose buffers lengthen nets.
+  # setup in functional mode and with test_mode at 1, hold with the test
+  # inputs free, as after the tree. Slew and load keep a fifth of their
+  # limits in hand for the detailed routes, and are repaired again after
+  # hold, whose buffers lengthen nets.
   # Further rounds here made timing worse, because the nets that a round
   # changes find the column gaps full and go round, so what is left is
   # repaired on the detailed routes.
@@ -137,6 +138,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup
+  set_case_analysis 1 [get_ports test_mode]
   repair_timing -setup
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]

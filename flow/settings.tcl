@@ -61,6 +61,8 @@ set sram_strap_offset 6.0
 # placement
 set place_density 0.45
 set port_buffer_cell sg13g2_buf_2
+set diode_cell sg13g2_antennanp
+set clock_pin_buffer_cell sg13g2_buf_16
 set place_setup_margin 0.0
 set scan_band_height 30.0
 
@@ -68,6 +70,12 @@ set scan_band_height 30.0
 # channel, and registers that stand apart from the logic that feeds them
 set fences {east {u_lane1.u_fi u_lane2.u_fi u_comb} channel0 {u_coef u_pex.u_store.u_bank0 u_lane1.u_store.u_bank0 u_lane2.u_store.u_bank0}}
 set fenced_registers {east {u_coef.lane1_taps u_coef.lane2_taps}}
+
+# placement: spare cells, about 1% of the instances in groups of eight, each
+# group's inputs tied low by two tie cells
+set spare_groups 180
+set spare_cells {inv sg13g2_inv_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 a21oi sg13g2_a21oi_1 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbp_1}
+set spare_tie_fanout 8
 
 # routing, and the global route that estimates congestion after placement
 set min_routing_layer Metal2
