@@ -149,6 +149,10 @@ proc eco_remove {name} {
   }
   lappend removed $name
 }
+# The impulse flag's pin net is held as it is in revision A. The edits join it
+# by name, and their loads move behind its pin buffer further down.
+set impulse_net [[$block findBTerm car_impulse] getNet]
+$impulse_net setDoNotTouch 0
 source $edits_file
 puts "edits: [llength $new_cells] cells added, [llength $new_registers] of them registers, [llength $removed] removed"
 
@@ -285,19 +289,21 @@ set record [open $eco_build/scan_chains.txt w]
 puts $record [join $chains \n]
 close $record
 
-# The impulse flag enters on the west edge, far from the pilot extractor. Its
-# port gets a buffer like every other input, and repair buffers the wire.
-set impulse_net [[$block findBTerm car_impulse] getNet]
-set port_box [[$block findBTerm car_impulse] getBBox]
-set buffered [odb::dbNet_create $block car_impulse_buffered]
+# The impulse flag enters on the west edge, far from the pilot extractor.
+# Revision A holds its pin buffer and diode beside the pin, with the buffer's
+# output unloaded, so the new loads move onto that output and repair buffers
+# the wire.
+set port_buffer [$block findInst car_impulse_port_buffer]
+if {$port_buffer eq "NULL"} {
+  error "revision A has no pin buffer on car_impulse"
+}
+set buffered [[$port_buffer findITerm X] getNet]
 foreach iterm [$impulse_net getITerms] {
+  if {[$iterm getInst] eq $port_buffer || [[[$iterm getInst] getMaster] getName] eq $diode_cell} continue
   $iterm disconnect
   $iterm connect $buffered
 }
-set port_buffer [eco_cell car_impulse_port_buffer $port_buffer_cell [expr {[$port_box xMax] + round(5 * $dbu)}] [$port_box yMin]]
-[$port_buffer findITerm A] connect $impulse_net
-[$port_buffer findITerm X] connect $buffered
-$port_buffer setDoNotTouch 1
+$impulse_net setDoNotTouch 1
 
 # The design's own cells are locked while the new ones are legalized.
 set statuses [dict create]
@@ -456,7 +462,7 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
-foreach inst [concat $held_cells [list $port_buffer]] {
+foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {

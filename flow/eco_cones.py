@@ -391,7 +391,7 @@ def plan(args, cells):
         source = start.driver.get(net)
         delayed = source is not None and source[0] != 'port' and 'dlygate' in start.insts[source[0]][0]
         loads = start.loads.get(net, [])
-        return delayed or (loads and all(pin == 'SCD' for _, pin in loads))
+        return bool(delayed or (loads and all(pin == 'SCD' for _, pin in loads)))
 
     by_words = defaultdict(list)
     for net, key in start_words.items():

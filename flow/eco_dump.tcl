@@ -26,7 +26,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   puts $table "port [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}] $x $y"
 }
+# Spare cells are kept for a later change, so no cone is matched to them.
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set line ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
