@@ -81,17 +81,21 @@ test: cases
 	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
 	$(MAKE) scan-sim scan-sim-fault SCAN_DB=$(B)/final.odb
 	$(MAKE) fourstate
-	$(MAKE) views check-views check-views-fault
+	$(MAKE) views check-views check-views-fault check-views-antenna-fault lef-antenna-fault reset-arcs-fault
+	$(MAKE) port-nets port-nets-fault
+	$(MAKE) compare-views
 	$(MAKE) eco eco-plan-fault
 	$(MAKE) eco-equiv eco-equiv-fault
 	$(MAKE) eco-scan-sim eco-scan-sim-fault
 	$(MAKE) views-b
+	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVB_DIR)
 
 # The whole sign-off of both revisions from a clean build, with our own checks
 # of the routed design: scan shift, four-state simulation, clock arrivals,
-# floorplan and feed points, equivalence, proofs and views. Revision B is the
-# ECO on revision A's database. Both sign-off runs come last, and the second
-# runs whatever the first gives; make fails if either does. It runs outside CI.
+# floorplan and feed points, equivalence, proofs, views, pin nets and the
+# timing models against the block. Revision B is the
+# ECO on revision A's database. The model comparisons and both sign-off runs
+# come last, each whatever the others give, and make fails if any does. It runs outside CI.
 SIGNOFF_FLAGS ?= -j 12
 
 signoff: cases
@@ -103,10 +107,14 @@ signoff: cases
 	$(MAKE) equiv
 	$(MAKE) formal
 	$(MAKE) views check-views
+	$(MAKE) port-nets
 	$(MAKE) cases-b
 	$(MAKE) eco
 	$(MAKE) eco-equiv eco-scan-sim views-b
+	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVB_DIR)
 	@status=0; \
+	$(MAKE) compare-views || status=1; \
+	$(MAKE) compare-views VIEW_SOURCE=$(REVB_DIR) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG_B) || status=1; \
 	exit $$status

@@ -16,6 +16,7 @@ COLUMN_GAP_MIN_UM = 150.0
 MACROS_PER_STORE = 5
 STORES = ("u_pex", "u_lane1", "u_lane2")
 CHAINS = 16
+SPARE_PREFIX = "spare_"
 REG_CLK_CHAIN = 15
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -458,7 +459,9 @@ def main():
 
     # repair may resize the scan flops, so any drive of the family counts
     family = re.compile("^%sq?_[0-9]+$" % re.escape(re.sub(r"_[0-9]+$", "", scan_cell)))
-    flops = {name for name, component in design["components"].items() if family.match(component["master"])}
+    # spare flops stand outside the chains
+    flops = {name for name, component in design["components"].items()
+             if family.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     plain = sorted(name for name, component in design["components"].items()
                    if component["master"].startswith("sg13g2_dfr"))
     misses.extend("%s is a %s, not a scan flop" % (name, design["components"][name]["master"]) for name in plain)
