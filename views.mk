@@ -29,8 +29,14 @@ $(VIEWS_DIR)/che.gds: $(VIEW_SOURCE)/final.gds
 $(VIEWS_DIR)/layout.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
-$(VIEWS_DIR)/che.lef $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che.pg.v &: $(VIEWS_DIR)/layout.inputs
+$(VIEWS_DIR)/model/che_abstract.lef $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che.pg.v &: $(VIEWS_DIR)/layout.inputs
 	$(call run_logged,VIEW_STEP=layout VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_layout)
+
+# every signal pin with the gate and diffusion area on its net
+$(VIEWS_DIR)/che.lef: $(VIEWS_DIR)/model/che_abstract.lef $(VIEW_SOURCE)/final.def flow/lef_antenna.py \
+  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+	python3 flow/lef_antenna.py --abstract $< --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --cell-lef $(PLATFORM_DIR)/lef/$(SRAM).lef --def $(VIEW_SOURCE)/final.def --output $@
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, because the model would count the driver into every arc.
@@ -55,8 +61,39 @@ CORNER_LIBS := $(VIEWS) $(FAST_VIEWS) $(B)/views/$(SRAM)_typ_1p20V_25C.lib
 $(VIEWS_DIR)/corner_%.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS) $(MODEL_SDC) $(CORNER_LIBS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
-$(VIEWS_DIR)/che_%.lib $(VIEWS_DIR)/che_%.spef: $(VIEWS_DIR)/corner_%.inputs
+$(VIEWS_DIR)/che_%.lib $(VIEWS_DIR)/che_%.spef $(VIEWS_DIR)/model/che_%_ideal_clock.lib: $(VIEWS_DIR)/corner_%.inputs
 	$(call run_logged,VIEW_STEP=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
+
+# The reset pins taken from the ideal clock model must come out the same when
+# taken again from a copy of the slow model, and the step must fail once on
+# an ideal clock model without rst_n and once on a model whose reg_rst_n group
+# has lost its closing brace.
+RESET_FAULT_DIR := $(VIEW_SOURCE)/check/reset_arcs
+RESET_ARCS = VIEW_STEP=reset_arcs VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl
+
+.PHONY: reset-arcs-fault
+
+reset-arcs-fault: $(VIEWS_DIR)/che_slow.lib $(VIEWS_DIR)/model/che_slow_ideal_clock.lib
+	rm -rf $(RESET_FAULT_DIR)
+	mkdir -p $(foreach case,same no_pin open_group,$(RESET_FAULT_DIR)/$(case)/model)
+	cp $(VIEWS_DIR)/che_slow.lib $(RESET_FAULT_DIR)/same/che_slow.lib
+	cp $(VIEWS_DIR)/model/che_slow_ideal_clock.lib $(RESET_FAULT_DIR)/same/model/che_slow_ideal_clock.lib
+	VIEWS_DIR=$(RESET_FAULT_DIR)/same $(RESET_ARCS) > $(RESET_FAULT_DIR)/same.log 2>&1 || { cat $(RESET_FAULT_DIR)/same.log; exit 1; }
+	cmp $(VIEWS_DIR)/che_slow.lib $(RESET_FAULT_DIR)/same/che_slow.lib
+	cp $(VIEWS_DIR)/che_slow.lib $(RESET_FAULT_DIR)/no_pin/che_slow.lib
+	awk '/^    pin\("rst_n"\) \{/ { skip = 1 } !skip { print } skip && /^    \}/ { skip = 0 }' \
+	  $(VIEWS_DIR)/model/che_slow_ideal_clock.lib > $(RESET_FAULT_DIR)/no_pin/model/che_slow_ideal_clock.lib
+	! grep -q 'pin("rst_n")' $(RESET_FAULT_DIR)/no_pin/model/che_slow_ideal_clock.lib
+	VIEWS_DIR=$(RESET_FAULT_DIR)/no_pin $(RESET_ARCS) > $(RESET_FAULT_DIR)/no_pin.log 2>&1; test $$? -eq 1
+	grep 'expected one' $(RESET_FAULT_DIR)/no_pin.log
+	grep -q "0 lines '    pin(\"rst_n\") {', expected one" $(RESET_FAULT_DIR)/no_pin.log
+	cmp $(VIEWS_DIR)/che_slow.lib $(RESET_FAULT_DIR)/no_pin/che_slow.lib
+	awk '/^    pin\("reg_rst_n"\) \{/ { pin = 1 } pin && /^    \}$$/ { pin = 0; next } { print }' \
+	  $(VIEWS_DIR)/che_slow.lib > $(RESET_FAULT_DIR)/open_group/che_slow.lib
+	cp $(VIEWS_DIR)/model/che_slow_ideal_clock.lib $(RESET_FAULT_DIR)/open_group/model/che_slow_ideal_clock.lib
+	VIEWS_DIR=$(RESET_FAULT_DIR)/open_group $(RESET_ARCS) > $(RESET_FAULT_DIR)/open_group.log 2>&1; test $$? -eq 1
+	grep 'ends on line' $(RESET_FAULT_DIR)/open_group.log
+	grep -q "the group '    pin(\"reg_rst_n\") {' ends on line [0-9]* with '  }'" $(RESET_FAULT_DIR)/open_group.log
 
 # constraints of each mode, with the port budgets resolved on the routed tree
 $(VIEWS_DIR)/mode_%.inputs: $(VIEWS_DIR)/che_slow.spef flow/views.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE

@@ -31,6 +31,8 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 BLOCK_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 CHIP_LAYER = ("TopMetal2", 134)
 SUPPLY_LAYER = "TopMetal1"
+# figures that the chip's router needs on every signal pin
+ANTENNA_FIGURES = ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
 LABEL_DATATYPE = 25
 
 # capacitance factor of each corner's extraction: max RC slow, min RC fast
@@ -139,7 +141,7 @@ def read_lef(path):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": "SIGNAL", "layers": set()}
+                pins[pin] = {"direction": None, "use": "SIGNAL", "layers": set(), "antenna": {}}
                 section = "pin"
             elif words[0] == "OBS":
                 section = "obs"
@@ -152,6 +154,8 @@ def read_lef(path):
                 pins[pin]["direction"] = words[1].lower()
             elif words[0] == "USE" and pin:
                 pins[pin]["use"] = words[1]
+            elif words[0] in ANTENNA_FIGURES and section == "pin":
+                pins[pin]["antenna"][words[0]] = words[1] if len(words) > 1 else ""
             elif words[0] == "LAYER" and section == "pin" and len(words) == 2:
                 pins[pin]["layers"].add(words[1])
             elif words[0] == "LAYER" and section == "obs":
@@ -179,10 +183,17 @@ def check_lef(path, module, ports):
             misses.append("%s has no shape" % name)
         for layer in sorted(pin["layers"] - set(BLOCK_LAYERS)):
             misses.append("%s has a shape on %s" % (name, layer))
+    for name in sorted(signal):
+        for figure in ANTENNA_FIGURES:
+            value = pins[name]["antenna"].get(figure)
+            if value is None:
+                misses.append("%s has no %s" % (name, figure))
+            elif not re.fullmatch(r"\d+(\.\d*)?", value):
+                misses.append("%s has %s '%s'" % (name, figure, value))
     for layer in sorted(obstructions - set(BLOCK_LAYERS)):
         misses.append("obstruction on %s" % layer)
     layers = sorted(obstructions, key=list(BLOCK_LAYERS).index) if obstructions <= set(BLOCK_LAYERS) else sorted(obstructions)
-    return misses, "%d signal pins, %s free, obstructions on %s" % (len(signal), CHIP_LAYER[0], " ".join(layers))
+    return misses, "%d signal pins with antenna figures, %s free, obstructions on %s" % (len(signal), CHIP_LAYER[0], " ".join(layers))
 
 
 # GDS
