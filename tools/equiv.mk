@@ -35,6 +35,7 @@ foreach bterm [$$block getBTerms] {
       error "[$$bterm getName] is still tied low, so the scan chains are not stitched"
     }
   }
+  [$$bterm getNet] setDoNotTouch 0
   odb::dbBTerm_destroy $$bterm
   incr removed
 }

@@ -26,14 +26,14 @@ $(SCAN_NETLIST): $(SCAN_DB) flow/write_netlist.tcl flow/settings.tcl
 
 # File list, and the chain lengths as plusargs. Every line of the chain record
 # must read "CHAIN INSTANCE" with a chain from 0 to 15, and the record must hold
-# every scan flop of the netlist.
+# every scan flop of the netlist but the spares.
 define scan_inputs
 printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) $(addprefix -v ,$(SCAN_MODELS)) tb/che_scan_tb.sv > $(SCAN_BUILD)/files.f
 awk 'NF != 2 || $$1 !~ /^[0-9]+$$/ || $$1 > 15 { print FILENAME ":" FNR ": not a chain line: " $$0 > "/dev/stderr"; bad = 1; exit 1 } \
      { count[$$1]++ } \
      END { if (bad || NR == 0) exit 1; for (chain = 0; chain < 16; chain++) printf "+scan_length%d=%d\n", chain, count[chain] }' \
 	$(SCAN_CHAINS) > $(SCAN_BUILD)/chain_lengths.f
-flops=$$(grep -c '^ *sg13g2_sdf' $(SCAN_NETLIST)); links=$$(wc -l < $(SCAN_CHAINS)); \
+flops=$$(awk '/^ *sg13g2_sdf/ && $$2 !~ /^spare_/' $(SCAN_NETLIST) | wc -l); links=$$(wc -l < $(SCAN_CHAINS)); \
 	test "$$flops" -eq "$$links" || { echo "netlist has $$flops scan flops, chain record $$links lines"; exit 1; }
 endef
 
@@ -44,13 +44,13 @@ scan-sim: $(SCAN_NETLIST)
 	tail -n 18 $(SCAN_BUILD)/scan_sim.log; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_BUILD)/scan_sim.log
 
-# The same run on a copy of the netlist whose chain 7 is fed from scan_in[8]
-# must fail on chain 7 alone, with wrong bits and no unknown ones.
+# The same run on a copy of the netlist whose chain 7 is fed from scan_in[8],
+# at its pin buffer, must fail on chain 7 alone, with wrong bits and no unknown ones.
 SCAN_FAULT = $(SCAN_BUILD)/fault
 scan-sim-fault: $(SCAN_NETLIST)
 	$(scan_inputs)
 	@mkdir -p $(SCAN_FAULT)
-	sed 's/(scan_in\[7\])/(scan_in[8])/' $(SCAN_NETLIST) > $(SCAN_FAULT)/che.v
+	sed '/port_buffer/s/(scan_in\[7\])/(scan_in[8])/' $(SCAN_NETLIST) > $(SCAN_FAULT)/che.v
 	test "$$(diff $(SCAN_NETLIST) $(SCAN_FAULT)/che.v | grep -c '^>')" -eq 1
 	sed 's|^$(SCAN_NETLIST)$$|$(SCAN_FAULT)/che.v|' $(SCAN_BUILD)/files.f > $(SCAN_FAULT)/files.f
 	grep -qx '$(SCAN_FAULT)/che.v' $(SCAN_FAULT)/files.f
