@@ -43,11 +43,12 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mv $@.new $@
 
 # Violations are listed, not failed, because a ratio of up to 220 against the
-# limit of 200 may stand. Only a run without a report fails.
+# limit of 200 may stand. Only a run without a report fails. The deck takes a
+# relative report path from the GDS's folder, so every path is absolute.
 antenna-strict: $(ANTENNA_DIR)/strict.drc $(VIEW_SOURCE)/handoff/che.gds
 	rm -f $(ANTENNA_DIR)/strict.lyrdb $(ANTENNA_DIR)/strict_summary.txt
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(VIEW_SOURCE)/handoff/che.gds -rd topcell=che \
-	  -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd threads=$(ANTENNA_THREADS) -rd log=$(ANTENNA_DIR)/strict_deck.log \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(VIEW_SOURCE)/handoff/che.gds) -rd topcell=che \
+	  -rd report=$(abspath $(ANTENNA_DIR)/strict.lyrdb) -rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(ANTENNA_DIR)/strict_deck.log) \
 	  > $(ANTENNA_DIR)/strict.log 2>&1 || { tail -n 30 $(ANTENNA_DIR)/strict.log; exit 1; }
 	test -s $(ANTENNA_DIR)/strict.lyrdb
 	python3 flow/antenna_summary.py $(ANTENNA_DIR)/strict.lyrdb > $(ANTENNA_DIR)/strict_summary.txt

@@ -71,9 +71,9 @@ except = [
   # as build/che_b/reports/eco_changes.txt lists it
   "_124408_", "_124530_", "_151332_", "_152049_", "_152050_", "_152051_", "_152053_", "_152054_",
   "_152055_", "_190189_", "_190190_", "_190191_", "_190303_", "_190304_", "_190305_", "_190306_",
-  "_191292_", "_196701_", "_200876_", "_200877_", "_200878_", "_200879_", "_200881_", "_200882_",
-  "_200883_", "_200884_", "_200885_", "_200924_", "_200925_", "_200926_", "_200927_", "_200928_",
-  "_200929_", "_200930_", "_200931_", "_200932_", "rebuffer14299",
+  "_191292_", "_196701_", "_200876_", "_200877_", "_200878_", "_200879_", "_200880_", "_200881_",
+  "_200882_", "_200883_", "_200884_", "_200885_", "_200924_", "_200925_", "_200926_", "_200927_",
+  "_200928_", "_200929_", "_200930_", "_200931_", "_200932_", "rebuffer14702", "rebuffer61160",
 ]
 reason = "the six impulse flag flops are new sinks of the clk tree, and the cells of revision A that the rewired registers left without a load are removed, as the ECO report lists them"
 
