@@ -2,33 +2,33 @@ name,figure,value
 che,bench_carriers_per_cycle,1.9999
 che,bench_latency_cycles,10
 che,bench_latency_worst_cycles,17
-che,cell_area_um2,2.06434e+06
+che,cell_area_um2,2.09421e+06
 che,core_area_um2,6.76759e+06
 che,die_area_um2,6.88675e+06
-che,excepted_endpoints,22348
+che,excepted_endpoints,22356
 che,exceptions,8
-che,hold_slack_ns,0.056228
+che,hold_slack_ns,0.066551
 che,max_delays_ns,8
 che,period_ns,8
-che,power_mw,154.474
-che,setup_slack_ns,0.196263
+che,power_mw,154.955
+che,setup_slack_ns,0.152585
 che,synth_cells,117973
-che,timed_endpoints,75247
-che,wire_length_um,1.10944e+07
+che,timed_endpoints,75251
+che,wire_length_um,1.09666e+07
 che_b,bench_carriers_per_cycle,1.9999
 che_b,bench_latency_cycles,10
 che_b,bench_latency_worst_cycles,17
-che_b,cell_area_um2,2.06528e+06
+che_b,cell_area_um2,2.09497e+06
 che_b,core_area_um2,6.76759e+06
 che_b,die_area_um2,6.88675e+06
-che_b,eco_cells_changed,138
-che_b,excepted_endpoints,22360
+che_b,eco_cells_changed,125
+che_b,excepted_endpoints,22368
 che_b,exceptions,8
-che_b,hold_slack_ns,0.056365
+che_b,hold_slack_ns,0.066551
 che_b,max_delays_ns,8
 che_b,period_ns,8
-che_b,power_mw,157.608
-che_b,setup_slack_ns,0.195498
+che_b,power_mw,158.108
+che_b,setup_slack_ns,0.152585
 che_b,synth_cells,117043
-che_b,timed_endpoints,75283
-che_b,wire_length_um,1.11077e+07
+che_b,timed_endpoints,75287
+che_b,wire_length_um,1.09777e+07
