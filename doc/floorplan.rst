@@ -103,7 +103,10 @@ Without the table's rows in the read-back the overflow falls to 243 tracks,
 beside the table (r11), cut the first global route's overflow on the frozen
 outline from 4,569 to 1,930 tracks, but the global route's repair brought it
 back to 4,639 and the reset of lane 1's interpolator lost its slack. The overflow therefore stands
-in the pending list with its figure.
+in the pending list with its figure. With the cells at the pins and the
+spares (run r16) it is 5,873 tracks on 4,181 edges: 63% in the bottom
+channel, 15% in the east region, 16% in the other channels and gaps and 6% in
+the input strip, where the rows beside the ``car_`` pins hold 144 pin cells.
 
 Pins
 ====
@@ -117,6 +120,32 @@ east   ``est_*``: transmitter 1 to the north, the sum and sideband in the middle
 south  ``clk``, ``rst_n``, ``reg_*``, ``test_mode``, ``scan_*``
 =====  =========================================================================
 
+Each pin has its own cells beside it, so that the chip sees one gate and a
+short wire at every input and one driver at every output.
+
+==================  ==============================================================
+pins                cells at the pin
+==================  ==============================================================
+signal inputs       one sg13g2_buf_2 and one sg13g2_antennanp diode
+signal outputs      one sg13g2_buf_2 driving the pin
+``clk``, ``reg_clk``  one sg13g2_buf_16, the root of the clock tree, and a diode
+==================  ==============================================================
+
+The input and output buffers and the diodes are placed before the first
+global placement, at the free sites nearest their pin, and fixed there.
+Buffers on ``scan_out[i]`` follow once the chains are stitched, and the clock
+pin buffers are inserted and fixed just before the clock trees are built, so
+that each tree is built below its buffer. None of these cells or pin nets may
+be changed by repair. ``car_impulse``, which revision A does not read, gets
+its buffer too, with the output unloaded, and revision B's ECO hangs its new
+loads there.
+
+The 72 ``car_*`` buffers and diodes fill the rows beside the west pins up to
+about 30 um into the input strip. The longest pin net is ``reg_clk``'s, with
+29.6 um of wire and 21.5 fF at the slow corner (run r16), against 1,994 um
+and 386 fF for ``reg_addr[5]`` in release 1.0. ``make port-nets`` writes the
+table of every pin net and holds it to the specification's bound.
+
 Clocks
 ======
 
@@ -124,14 +153,72 @@ clk drives every register of the estimator and all fifteen macros. The
 macros' clock pins are scheduled 0.4 to 0.8 ns before the mean register
 arrival at the slow corner, aiming at 0.5 ns. That gives the A_DOUT flops more
 of the 6.4 to 6.7 ns clock-to-output of the macro, and the address pins more
-hold margin. The arbiter loops, with 0.82 to 1.16 ns of slack at the slow corner on the
-routed design of e624d4f, pay for it, so
+hold margin. The arbiter loops, with 0.48 to 0.89 ns of slack at the slow corner on the
+routed design of run r16, pay for it, so
 a macro may be clocked earlier than aimed but hardly later. Each macro has a
 branch of two buffers from a part of the tree whose arrival fits, and the
-clock-tree stage fails if a branch ends outside the window. reg_clk drives only
-the register-port flops beside the south edge. IHP limits fanout to 8 on
+clock-tree stage fails if a branch ends outside the window. Two macros may
+share a feed, since some channels have no net of the tree early enough for
+a branch of their own. reg_clk drives only the 81 register-port flops, which
+the placer puts in channel 1 beside the logic that they serve, 1 to 3 mm
+from the register-port pins on the south edge.
+IHP limits fanout to 8 on
 clocks too, so leaves carry at most 8 sinks, and the leaves beside the
 write-request gates at most 6, which leaves room for revision B's flops.
+
+Spare cells
+===========
+
+The block carries 179 groups of spare cells for a later functional change,
+spread evenly over the input strip, each channel east of it and the east
+region. Each group stands in one row and holds six spares and two tie-low
+cells, which tie every spare input.
+
+=============  ==================  ==================================
+kind           cell                inputs
+=============  ==================  ==================================
+``inv``        sg13g2_inv_2        A
+``nand2``      sg13g2_nand2_2      A, B
+``nor2``       sg13g2_nor2_2       A, B
+``a21oi``      sg13g2_a21oi_1      A1, A2, B1
+``mux2``       sg13g2_mux2_1       A0, A1, S
+``flop``       sg13g2_sdfrbp_1     D, SCD, SCE, RESET_B, CLK
+=============  ==================  ==================================
+
+The first tie cell holds the four gates' eight inputs and the second the
+multiplexer's and the flop's, so no tie net exceeds IHP's fanout of 8. The
+outputs are left open. That makes 1,074 spares and 358 tie cells, 1.0% of
+the block's 141,000 instances and about 0.03 mm2. The number of groups in an
+area follows its size, and they stand in rows of equal count.
+
+=============  ======  ==========================================
+area           groups  place
+=============  ======  ==========================================
+strip          10      the input strip, west of column P
+channel0       26      the bottom channel, east of the strip
+channel1 to 4  17 each the channels between the macro rows
+east           75      the east region
+=============  ======  ==========================================
+
+The spares are created after the first global placement, once the scan
+chains are stitched, and are fixed in place before the placement is run
+again, so the placer and the legalizer work round them. They join the fence
+in which they stand. The gates and tie cells are marked dont_touch, so no
+repair takes them. The flops are left free, because a dont_touch flop stops
+the tree builder, but nothing in the flow resizes or moves a fixed flop
+without a timing path. The spare flops are in no scan chain, and the scan
+checks leave out every cell named ``spare_*``.
+
+Every cell is named by its area, its group and its kind, as in
+``spare_east_42_nand2``, with ``spare_east_42_tie1`` and ``spare_east_42_tie2``
+driving the nets ``spare_east_42_tied1`` and ``spare_east_42_tied2``. The
+groups of an area are numbered row by row from the south-west. An ECO that
+uses a spare moves its inputs from the tie net to the new nets, connects its
+output, and routes only the nets it touched, so the base layers stay as they
+are. A spare flop takes a clk leaf with fewer than 8 sinks for its clock and
+stays out of the chains unless the ECO stitches it in. Revision B's ECO
+still builds its cells new and leaves the spares alone, and its matching of
+logic cones does not see them.
 
 Power grid
 ==========

@@ -26,6 +26,20 @@ south  ``clk``, ``rst_n``, ``reg_*`` (``reg_clk`` and         Metal2  83
        ``reg_rst_n`` among them), ``test_mode``, ``scan_*``
 =====  ====================================================  ======  ====
 
+Behind every pin the chip sees one cell on a short wire. Each signal input
+drives one sg13g2_buf_2 with an sg13g2_antennanp diode beside it, each signal
+output is driven by one sg13g2_buf_2, and ``clk`` and ``reg_clk`` each drive
+the sg13g2_buf_16 at the root of their tree, with a diode. No pin net is longer
+than 29.6 um or loads the chip's driver with more than 21.5 fF at the slow
+corner (``reg_clk``, run r16). ``make port-nets`` writes the table of every
+pin net into ``reports/port_nets.txt`` of the build folder.
+
+The LEF gives every signal pin its ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA``, summed over the cells on the pin's net in the routed
+layout, so that the chip's router can protect the gates behind the pins. An
+input pin carries the buffer's gate (0.213 um2 on most pins) and the diode's
+diffusion, and an output pin the driver's diffusion.
+
 Clocks and modes
 ================
 
@@ -44,23 +58,24 @@ and chain 15 on reg_clk.
 
 The top must balance its own flops against the block's clock insertion delay,
 the delay from the clock pin to the block's registers. The table gives the
-mean arrival from sign-off's clock check of run r13 and the earliest and
-latest register from ``make clock-report`` on the same layout (commit
-e624d4f). Revision B hangs its six new flops on existing leaves and moves no
-clock buffer, so its mean arrivals agree with revision A's to within 1 ps.
+mean arrival from sign-off's clock check and the earliest and latest
+register from ``make clock-report``, both on the layout of run r16. The
+insertion delay includes the pin buffer. Revision B hangs its six new flops
+on existing leaves and moves no clock buffer, so its arrivals agree with
+revision A's.
 
 =========  ======  ============  ===============
 clock      corner  mean, ns      registers, ns
 =========  ======  ============  ===============
-clk        slow    1.971         1.836 to 2.212
-clk        typ     1.259
-clk        fast    0.853         0.805 to 0.934
-reg_clk    slow    0.882         0.881 to 0.892
-reg_clk    typ     0.574
-reg_clk    fast    0.394         0.390 to 0.400
+clk        slow    1.951         1.841 to 2.216
+clk        typ     1.255
+clk        fast    0.857         0.795 to 1.025
+reg_clk    slow    0.869         0.866 to 0.877
+reg_clk    typ     0.585
+reg_clk    fast    0.420         0.414 to 0.427
 =========  ======  ============  ===============
 
-The SRAMs are clocked ahead of the registers (0.72 ns at the slow corner, on
+The SRAMs are clocked ahead of the registers (0.63 ns at the slow corner, on
 purpose, for their read paths), which matters only inside the block.
 
 Port timing
@@ -76,9 +91,10 @@ other ports                40% of the period, driver sg13g2_buf_4, 10 fF
 =========================  ====================================================
 
 The budgets count from the mean clock arrival at the block's registers. Every
-``reg_`` input is registered by a reg_clk flop, but the flops are not at the
-pins. Some pins have about 1.6 mm of wire to their flop (``reg_addr[5]``
-drives 0.39 pF), which the 10 ns budget covers with margin.
+``reg_`` input is registered by a reg_clk flop, but the 81 reg_clk flops
+stand in channel 1 near the logic that they serve, 1 to 3 mm from the
+register-port pins. The wire to them lies behind each pin's buffer, so the
+chip sees only the buffer.
 
 Resets
 ======
@@ -137,9 +153,10 @@ are built from the routed database in about a minute and are never committed.
 file                   contents
 =====================  ========================================================
 ``che.gds``            the final layout
-``che.lef``            abstract: signal pins on Metal2 and Metal3, VDD and VSS
-                       on the TopMetal1 stripes, Metal1 to TopMetal1 blocked
-                       over the whole outline, TopMetal2 free for the chip
+``che.lef``            abstract: signal pins on Metal2 and Metal3 with their
+                       antenna figures, VDD and VSS on the TopMetal1 stripes,
+                       Metal1 to TopMetal1 blocked over the whole outline,
+                       TopMetal2 free for the chip
 ``che.v``              routed netlist without supply pins, fill cells left out
 ``che.pg.v``           the same netlist with VDD and VSS
 ``che_CORNER.lib``     timing model of the functional mode
@@ -173,51 +190,43 @@ derates at the top.
 
 ``make check-views`` reads every view back against the ports of ``che.v``:
 names, directions and widths, the clock of every arc in the models, supply
-pins on TopMetal1 and nothing on TopMetal2. ``make check-views-fault`` shows
-that it fails on a model with a pin removed and on one with an arc from the
-wrong clock.
+pins on TopMetal1, nothing on TopMetal2, and both antenna figures on every
+signal pin of the LEF. ``make check-views-fault`` shows that it fails on a
+model with a pin removed and on one with an arc from the wrong clock, and
+``make check-views-antenna-fault`` on a LEF pin without its antenna figures.
+
+The resets ``rst_n`` and ``reg_rst_n`` are bounded by ``set_max_delay 8.0
+-ignore_clock_latency``. A model's setup arcs subtract the clock insertion
+delay, which that constraint would credit a second time, so the two reset
+pins of each model take their arcs from a second model written with ideal
+clocks in the same session. Timed with the block's own constraint, the
+model then gives sign-off's figure.
 
 ``make compare-views`` times each corner's model in a wrapper with the
 block's own port constraints and 5% derates, and compares every port's worst
 slack with that of the flat routed block on the same SPEF
 (``make compare-views VIEW_SOURCE=build/che_b`` for revision B). The flat
-side is the flow's timing of the routed block, which read no endpoint more
-than 19 ps optimistic against sign-off and the worst setup path 0.10 ns
-pessimistic (run r12). The table gives the differences, model minus flat, on
-the netlist-freeze layout (commit e624d4f), so a negative figure means that
-the model is pessimistic.
+side is the flow's timing of the routed block. The check fails on any port
+whose model reads more than 25 ps optimistic, and ``make signoff`` runs it
+for both revisions. The table gives the differences, model minus flat, on
+the layout of run r16, so a negative figure means that the model is
+pessimistic. Revision B's figures are the same to within 3 ps.
 
 =======  =================  =================  ================  =================
 corner   input setup        input hold         output late       output early
 =======  =================  =================  ================  =================
-slow     -122 to +27 ps     -30 to +92 ps      -121 to -47 ps    -63 to -9 ps
-typ      -77 to +20 ps      -22 to +51 ps      -83 to -31 ps     -37 to -1 ps
-fast     -47 to +14 ps      -16 to +32 ps      -55 to -22 ps     -25 to +1 ps
+slow     -7.5 to +1.8 ps    -2.0 to -0.8 ps    -91 to -34 ps     -85 to -31 ps
+typ      -3.8 to +1.6 ps    -1.7 to -0.7 ps    -55 to -21 ps     -52 to -19 ps
+fast     -2.0 to +1.2 ps    -1.3 to -0.6 ps    -43 to -14 ps     -41 to -13 ps
 =======  =================  =================  ================  =================
 
-The reset inputs are left out of the input setup column. Revision B's figures
-are the same except at the fast corner's outputs (-68 to -22 ps late, -45 to
-+1 ps early), where its flat timing picks other reference registers.
-
-The check fails (38 differences beyond its bound of 25 ps of optimism, in
-both revisions) for three reasons, which the top must allow for:
-
-- ``rst_n`` and ``reg_rst_n`` read 0.36 to 0.79 ns optimistic. Their setup
-  arcs in the model already subtract the clock insertion delay, and the
-  constraint ``set_max_delay -ignore_clock_latency`` then credits it again.
-  At the top, time the resets on the model without ``-ignore_clock_latency``.
-  The flat block has at least 5.4 ns of slack on them at the slow corner.
-- Hold on the long ``reg_`` inputs (``reg_addr[3:5]``, ``reg_addr[7]``,
-  ``reg_wdata[11]``, ``reg_wdata[13]``) reads up to 92 ps optimistic at the
-  slow corner and 32 ps at the fast one. The model puts each net's
-  capacitance at the pin, which slows the outside driver. Their flat hold
-  slack is at least 0.46 ns at the fast corner.
-- The other ``reg_`` inputs and ``scan_in[15]`` read 25.4 to 26.7 ps
-  optimistic on setup at the slow corner, because the model's clock pin
-  capacitance delays reg_clk into the model by 24 ps.
-
-The narrowest port checks are output hold on ``est_*`` at the fast corner,
-0.115 ns flat and 0.103 ns in the model (``est_tx1_re1[4]``).
+Every port is within the bound at every corner. The outputs read 13 to 91 ps
+pessimistic, because the flat timing counts from a reference register and
+takes clock reconvergence credit against it, which a model can't carry. The
+narrowest port check is hold on ``scan_in[10]`` at the fast corner, 0.095 ns
+flat and 0.094 ns in the model. On release 1.0's layout the same check read
+the resets up to 0.79 ns optimistic and six long ``reg_`` inputs up to 92 ps
+on hold, because their wire then stood at the pin.
 
 Revision B
 ==========
@@ -232,12 +241,14 @@ and ``stage6_power``, and the six new flops (``impulse_history[3:0]``,
 ``impulse_suppress[1:0]``). Each changed register gets revision B's logic
 cone, built from revision A's own nets wherever they already carry the
 function, and the cells of A that lose their last load are removed. On the
-netlist-freeze database 101 cells are added and 37 removed, and no cell of A
-is moved or resized.
+database of run r16, 86 cells are added (22 of them repair buffers) and 39
+removed, and no cell of A is moved or resized. The spare cells are not used.
 
 The new flops are scan flops in chain 2, which grows from 802 to 808 flops,
 and they hang on existing clk leaves, which stay within the fanout limit of
-8. ``car_impulse`` gets a port buffer and a repeater. The design is then
+8. ``car_impulse`` already has its pin buffer in revision A, with the output
+unloaded, and revision B's loads join that output, so the pin net is the
+same in both revisions. Repair buffers the wire from there. The design is then
 routed incrementally, filled, and written to ``build/che_b`` (``final.def``,
 ``final.v``, ``final.gds``, the SPEF of each corner and ``scan_chains.txt``).
 ``make views-b`` writes revision B's views into ``build/che_b/handoff`` and
@@ -248,7 +259,17 @@ Revision B freezes the ports, pin shapes and order, the outline, the macros,
 the clock tree and the place of every cell of A. Sign-off checks this against
 ``build/che/final.def``, so revision A must be rebuilt exactly (same commit,
 same thread count) before the ECO is run. The arbiter loops keep their slack
-within 21 ps and no register stage is added.
+within 7 ps and no register stage is added.
+
+Spare cells
+===========
+
+Revision A carries 1,074 spare gates and scan flops in 179 groups over the
+input strip, the channels and the east region, each group with its inputs on
+two tie-low cells and its outputs open. A later change can use them with
+metal alone. The floorplan document gives the plan, the names by area and
+group, and how an ECO connects them. Sign-off reads them as ordinary cells
+and needed no entry for them. The spare flops are in no scan chain.
 
 What was not run
 ================
@@ -270,3 +291,8 @@ The chip integrator should know what the block's checks leave out.
 - Scan is checked by shifting every chain in simulation of the routed
   netlist. No test patterns were generated and no fault coverage was measured,
   and the SRAMs have no test access from the chip.
+- The stricter antenna deck (``make antenna-strict``) ran once on each
+  revision's GDS of run r16, on the block alone. It cannot see the chip's
+  wires on the pins, which the LEF's antenna figures are for.
+- No spare cell has been used by an ECO yet, so the way of connecting them
+  that the floorplan document gives has not been tried on this block.

@@ -529,13 +529,30 @@ document derives the columns and channels inside it.
 Netlist freeze
 ==============
 
-The netlist of revision A is frozen at commit e624d4f. Its routed database,
-as ``make final`` builds it at that commit with 6 threads, is the start of
-revision B's ECO, and later commits leave the inputs of revision A's flow
-alone. Its whole sign-off run gives SIGNOFF PASS (run r13). Before the
-freeze, the RTL changed once after RTL freeze: the pilot store drops the
-writes of pairs in flight at an abandon (see writes across an abandon). The
-outline stayed as fixed at RTL freeze.
+The netlist of revision A is frozen at commit e624d4f, and the RTL, the
+synthesis script and the constraints that make it have not changed since.
+Release 1.0 handed over the routed database that ``make final`` built at
+that commit with 6 threads (run r13). Release 1.1 lays the same netlist out
+again with the cells at the pins and the spare cells below, and its routed
+database, as ``make final`` builds it with 8 threads, is the start of
+revision B's ECO (run r16). Before the freeze, the RTL changed once after RTL
+freeze: the pilot store drops the writes of pairs in flight at an abandon
+(see writes across an abandon). The outline stayed as fixed at RTL freeze.
+
+Block boundary
+==============
+
+Every signal input drives one buffer beside its pin, with an antenna diode,
+and every signal output is driven by one buffer beside its pin. Each clock
+pin drives the root buffer of its tree beside the pin. A pin net, from the
+pin to the cells on it, must have at most 100 um of routed wire and 30 fF at
+the slow corner, wire and pins together, and no cell other than the one
+buffer and antenna diodes. With that bound the chip's driver sees the load of
+a short stub, and the timing models hold no wire of the block at their pins.
+``make port-nets`` checks every port against it.
+
+The block also carries spare cells, about 1% of its instances, for a later
+functional change. The floorplan document gives their plan and names.
 
 Revision B
 ==========

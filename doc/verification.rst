@@ -83,19 +83,32 @@ Other checks of our own
   utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers, and fails on a turned macro.
 * The view checks read the hand-off views back against the routed netlist's
-  ports (``make check-views``), and compare each corner's timing model, port
-  by port, with the flat routed block (``make compare-views``). The second
-  fails on a difference of more than 25 ps of optimism, and its fault target
-  shows it failing on a table with a port removed and on one with a
-  difference beyond the bound. It fails today, a listed miss with 38
-  differences in each revision (the integration notes, section Views, give
-  them), and runs neither in CI nor in ``make signoff``.
+  ports (``make check-views``), with both antenna figures on every LEF pin,
+  and compare each corner's timing model, port by port, with the flat routed
+  block (``make compare-views``). The comparison fails on a difference of
+  more than 25 ps of optimism, and its fault target shows it failing on a
+  table with a port removed and on one with a difference beyond the bound.
+  It passes in both revisions (run r16) and runs in CI for revision A and in
+  ``make signoff`` for both. The read-back fails on a LEF pin without its
+  antenna figures, the antenna script on cell views without gate areas, and
+  the splice of the models' reset pins on a model without ``rst_n`` and on
+  one with a broken group, each in a fault target.
+* The pin-net check (``make port-nets``) writes the routed length,
+  slow-corner capacitance and cells of every port's pin net and fails beyond
+  the specification's bound of 100 um, 30 fF and one cell besides antenna
+  diodes. It failed on release 1.0's layout (152 ports over the bound) and
+  passes on both revisions of run r16. Its fault target fails it on a table
+  with a net made too long, a port removed and a second cell added.
+* ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, in
+  which only a diffusion joined below a layer protects the gates on it, on a
+  hand-off GDS. It lists violations and fails only if the run itself does.
+  It was run once on each revision of run r16.
 
-CI runs all of these but ``make signoff``, with the sign-off command's lock,
+CI runs all of these but ``make antenna-strict``, with the sign-off command's lock,
 design, bench, coverage and mutant checks, the quick proofs, revision B's
 bench, the flow at full size through routing and its early run on the placed
 design, the views, and revision B's ECO with its proofs, scan shift and views,
-in about 21 minutes on a clean clone. The
+in about 25 minutes on a clean clone. The
 design is one level, so flat timing across a hierarchy does not arise.
 
 Mutants and coverage

@@ -4,85 +4,106 @@
 flat IHP SG13G2 block at 125 MHz that takes an FFT's carriers two per cycle,
 estimates the channel of both transmitters of a two-site network from the
 scattered pilots, and hands the equalizer their sum with a noise weight. It
-holds fifteen 512x64 SRAMs in three columns and 140,319 placed cells, with a
+holds fifteen 512x64 SRAMs in three columns and 141,945 placed cells, with a
 frequency-interpolator length of N = 10. Revision B adds the front end's
 per-symbol impulse flag (`car_impulse`) as a functional ECO on revision A's
 routed database.
 
-![routed layout of revision A, run r13](runs/r13_routed.png)
+![routed layout of revision A, run r16](runs/r16_routed.png)
 
-**Status.** Release 1.0 is commit a0c47f9. From a clean checkout of it,
-`make signoff` built both revisions, the ECO included, and gave SIGNOFF PASS
-for revision A (30 checks) and for revision B (31 checks, the frozen
-database and the 200-instance goal included). The release bars were applied
-by `make release` from a clean checkout of efae0b1, and gave SIGNOFF PASS on
-both configurations (run r15). What sign-off reads differs between the two
-commits only by one row of the project's own in `signoff/pending`. The
-layout is that of the netlist freeze (commit e624d4f, run r13), rebuilt bit
-for bit. `signoff run --release` was not repeated on a0c47f9 itself. Three
-of the project's own items stay open in `signoff/pending`, each with its figure and
-cause:
+**Status.** Release 1.1 is in preparation and not declared yet. It lays revision A out again
+from the frozen netlist with a buffer (and on inputs an antenna diode) at
+every pin, the clock trees built below a buffer at each clock pin, and 179
+groups of spare cells, and makes revision B again by the same ECO on that
+layout. Sign-off on the new layout (run r16) passed every check that ran:
+for revision A all but the bench, coverage and mutant checks of the unchanged
+RTL, and for revision B the checks of its recorded figures and its frozen
+database. A whole `make release` from a clean checkout has not finished yet.
+
+What changed against release 1.0 (commit a0c47f9, which still builds as it
+did):
+
+- Every pin net is at most 29.6 um of wire and 21.5 fF at the slow corner
+  (`reg_clk`), against 1,994 um and 386 fF (`reg_addr[5]`) before.
+  `make port-nets` holds every port to the specification's bound of 100 um
+  and 30 fF.
+- `make compare-views` passes in both revisions: no port of any corner's
+  timing model reads more than 1.9 ps optimistic against the routed block.
+  The resets' arcs now come from an ideal-clock model, and the long `reg_`
+  wires stand behind the pin buffers. It runs in CI and in `make signoff`.
+- Every signal pin of the LEF carries its antenna gate and diffusion area,
+  and the view read-back fails on a pin without them. The stricter antenna
+  deck ran once on each revision's GDS and found no violation.
+- 1,074 spare gates and scan flops with 358 tie cells (1.0% of the
+  instances) stand fixed over the input strip, the channels and the east
+  region, outside the scan chains and named by area and group.
+- Revision B: 86 cells added and 39 removed (125 of the 200 allowed), nothing
+  of revision A moved or resized, proved equal to revision B's RTL.
+
+Two items of the project's own stay open in `signoff/pending`, each with its
+figure and cause:
 
 - `route_overflow`: after the clock tree the global route exceeds the
-  router's adjusted capacity by 3,874 tracks on 2,975 gcell edges, all with
-  free real tracks, mainly in the bottom channel under column H1, where the
-  coefficient table's register read-back and selections run. The detailed
-  route is clean. Six attempts are recorded (r07 to r11).
+  router's adjusted capacity by 5,873 tracks on 4,181 gcell edges (3,874 on
+  2,975 in release 1.0), all with free real tracks, mainly in the bottom
+  channel under column H1 and now also in the rows of the `car_` pin
+  buffers. The detailed route is clean. Six attempts are recorded (r07 to
+  r11).
 - `latency_literal`: no design at two carriers per cycle brings every
   estimate out within 16 cycles of its completing carrier (17 at the SP3_2
   symbol tail, 89 at Dx = 32 by count). The goal on L0 is met at 10.
-- `view_model_optimism`: `make compare-views` fails. The timing models read
-  38 ports more than 25 ps optimistic against the routed block in each
-  revision: the resets by up to 0.79 ns under `-ignore_clock_latency`, hold
-  on six long `reg_` inputs by up to 92 ps, and setup on the other `reg_`
-  inputs by about 26 ps. The integration notes say what the top must allow.
 
-Also open, and frozen with the netlist: the flow's worst setup reads 0.10 ns
-below sign-off's, and the clk register spread grows from 0.130 ns after the
-tree to 0.376 ns routed.
-
-Revision B is built by `make eco` from the netlist freeze: 101 cells added and
-37 removed (138 of the 200 allowed), nothing of revision A moved or resized,
-proved equal to revision B's RTL.
+Also open: the clk register spread is 0.161 ns after the tree and 0.376 ns
+routed. Run r16 traces it to the coefficient rows' clock trunks on Metal5,
+which the estimate after the tree prices at half their extracted
+capacitance, and a tree built on the extraction rules made the routed spread
+worse, so nothing was changed for it. The flow's worst setup reads about
+0.05 ns below sign-off's.
 
 The RTL of revision A was frozen at fe84d40 and changed once after that, for
-writes across an abandon (b839c01, named by the failing formal task).
+writes across an abandon (b839c01, named by the failing formal task). Its
+netlist is frozen at e624d4f and has not changed since.
 
 ## Targets and results
 
-Figures are sign-off's from the release run r15 (commit a0c47f9) unless a
-row names another run; r15 repeats r13 (revision A) and r14 (revision B)
-figure for figure. "s" marks sign-off's figure, "f" the flow's last timing.
+Figures are sign-off's from the runs on the release 1.1 layout (run r16,
+commit 58ee972's flow) unless a row names another run. "s" marks sign-off's
+figure, "f" the flow's last timing. The bench, coverage and mutant figures
+are those of release 1.0 (run r15), since the RTL has not changed.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.196 ns s, +0.094 ns f | +0.195 ns s, +0.094 ns f | r15 |
-| hold, every corner | slack >= 0 | +0.056 ns s (fast corner) | +0.056 ns s | r15 |
-| shift mode, setup at slow corner | slack >= 0 | +2.212 ns s | +2.189 ns s | r15 |
-| arbiter loops, slow corner | closed, no cycle added | 0.817 to 1.163 ns f | 0.812 to 1.142 ns f, no register added | r13, r14 |
-| clock skew and port skew | sign-off's limits | 0.379 ns and 0.140 ns s | 0.380 ns and 0.140 ns s | r15 |
-| macro clock lead | 0.4 to 0.8 ns before the registers | 0.719 ns at the slow corner, routed | clock tree frozen | r13 |
-| register clock spread, slow corner | - | 0.376 ns routed (0.130 ns after the tree), open | clock tree frozen | r13 |
-| global-route overflow | none before detailed routing | 3,874 tracks on 2,975 gcell edges (pending) | incremental route only | r13 |
-| router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r15 |
-| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | r15 |
-| static IR drop | <= 3% per rail | 0.18% (2.20 mV) | 0.19% (2.30 mV) | r15 |
-| power on the workload | - | 154.5 mW | 157.6 mW | r15 |
-| ECO instances added, moved, resized, removed | <= 200 | - | 101, 0, 0, 37 (138), frozen check passed | r15 |
+| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.153 ns s, +0.099 ns f | +0.153 ns s, +0.099 ns f | r16 |
+| hold, every corner | slack >= 0 | +0.067 ns s (fast corner) | +0.067 ns s | r16 |
+| shift mode, setup and recovery at slow corner | slack >= 0 | +0.179 ns s (reset from its pin) | +0.179 ns s | r16 |
+| arbiter loops, slow corner | closed, no cycle added | 0.479 to 0.887 ns f | 0.472 to 0.886 ns f, no register added | r16 |
+| clock skew and port skew | sign-off's limits (port skew 0.5 ns) | 0.378 ns and 0.270 ns s | not run on r16 | r16 |
+| macro clock lead | 0.4 to 0.8 ns before the registers | 0.63 ns at the slow corner, routed | clock tree frozen | r16 |
+| register clock spread, slow corner | - | 0.376 ns routed (0.161 ns after the tree), open | clock tree frozen | r16 |
+| pin nets | <= 100 um and 30 fF, one cell besides diodes | 29.6 um and 21.45 fF at most (`reg_clk`) | the same | r16, `make port-nets` |
+| timing models against the routed block | within 25 ps of optimism | +1.9 ps at most, every port and corner | +1.9 ps at most | r16, `make compare-views` |
+| antenna figures in the LEF | on every signal pin | 376 of 376 pins | 376 of 376 pins | r16, `make check-views` |
+| stricter antenna deck | listed | 0 violations | 0 violations | r16, `make antenna-strict` |
+| spare cells | about 1% of the instances | 1,074 spares and 358 tie cells in 179 groups (1.0%) | the same, unused | r16 |
+| global-route overflow | none before detailed routing | 5,873 tracks on 4,181 gcell edges (pending) | incremental route only | r16 |
+| router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r16 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | not run on r16 | r16 |
+| static IR drop | <= 3% per rail | 0.21% (2.56 mV) | not run on r16 | r16 |
+| power on the workload | - | 154.96 mW | 158.11 mW | r16 |
+| ECO instances added, moved, resized, removed | <= 200 | - | 86, 0, 0, 39 (125), frozen check passed | r16 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | bench, workload run |
 | latency L0 | <= 16 cycles | 10 (9 for even Dx) | 10 | bench, workload run |
 | literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (pending `latency_literal`) | 17 | bench, workload run |
-| outline | 2:1, <= 6,887,000 um2 | 3,695.52 x 1,863.54 um, 6,886,749 um2 | frozen | r13 |
-| cells | <= 200,000 | 117,973 synthesized, 140,319 placed | 117,043 synthesized, 140,383 placed | r15 |
+| outline | 2:1, <= 6,887,000 um2 | 3,695.52 x 1,863.54 um, 6,886,749 um2 | frozen | r16 |
+| cells | <= 200,000 | 117,973 synthesized, 141,945 placed | 117,043 synthesized, 141,992 placed | r16 |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 95%, every survivor proved harmless or argued | 86.7% and 95% | r15 |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.3% branches | r15 |
 | equivalence with the RTL | proved | proved (`make equiv`) | proved (`make eco-equiv`) | CI |
 | scan shift, 16 chains | every chain shifts | pass on the routed netlist | pass (chain 2 now 808 flops) | CI |
 | write buffer never holds two entries | specification's rule for writes across an abandon | proved for every pattern and stream (`buffer_bound`); fails without the rule (`keep_writes`) | same RTL in the stores | CI, `make formal-quick` |
 | no read meets a buffered write | specification, Write schedule | proved by k-induction (`read_order`); fails with an abandoning read (`abandon_read`) | same RTL in the stores | CI, `make formal-quick` |
-| flow timing against sign-off | within about 50 ps | no end more than 19 ps optimistic; worst setup 0.10 ns pessimistic (open) | - | r12, r13 |
+| flow timing against sign-off | within about 50 ps | worst setup 0.054 ns pessimistic | - | r16 |
 | hand-off views read back | every pin and arc | 13 of 13 checks | 13 of 13 checks | `make views check-views`, `make views-b` |
-| timing models against the routed block | within 25 ps of optimism | 38 ports beyond (pending `view_model_optimism`) | 38 ports beyond | `make compare-views`, e624d4f layout |
 
 ## Using the repository
 
@@ -91,13 +112,15 @@ figure for figure. "s" marks sign-off's figure, "f" the flow's last timing.
 | command | what it does |
 |---|---|
 | `make cases`, `make cases-b` | writes the bench's stimulus and expected traces from the reference model, for revision A or B |
-| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the quick proofs, revision B's bench, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point, scan shift and four-state checks, the views of revision A, and the ECO with its proofs, scan shift and views (about 21 minutes) |
+| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the quick proofs, revision B's bench, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point, scan shift and four-state checks, the views of revision A with their antenna figures, pin nets and model comparison, and the ECO with its proofs, scan shift, views and pin nets (about 23 minutes) |
 | `make final` | synthesis to revision A's routed database, DEF, netlist, parasitics and GDS |
 | `make eco` | revision B: the RTL patch in `eco/`, its synthesis and the ECO on revision A's routed database |
-| `make signoff` | both revisions to GDS with every own check, then the whole sign-off run of each, the second whatever the first gives (3 hours in r15, most of it DRC; `make release` took 71 minutes in another run) |
+| `make signoff` | both revisions to GDS with every own check, then the model comparison of each and the whole sign-off run of each, each whatever the others give (sign-off's DRC alone took 90 minutes on the r16 layout) |
 | `make release` | the same with the release bars, under which an open item fails |
 | `make views`, `make views-b` | the hand-off views of each revision, read back |
 | `make compare-views` | each corner's timing model against the routed block, port by port (`VIEW_SOURCE=build/che_b` for revision B) |
+| `make port-nets` | the table of every port's pin net, held to the specification's bound (`PORT_NETS_SOURCE=build/che_b` for revision B) |
+| `make antenna-strict` | the stricter antenna deck on a hand-off GDS, violations listed (`VIEW_SOURCE=build/che_b` for revision B, about 45 minutes) |
 | `make formal` | the proofs in `tb/formal`, each with a task that must fail |
 | `make place`, `make cts` | the flow up to placement or the clock trees |
 | `make equiv`, `make scan-sim`, `make clock-report` | single checks of the routed design |
