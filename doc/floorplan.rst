@@ -142,7 +142,7 @@ loads there.
 
 The 72 ``car_*`` buffers and diodes fill the rows beside the west pins up to
 about 30 um into the input strip. The longest pin net is ``reg_clk``'s, with
-29.6 um of wire and 21.5 fF at the slow corner (run r16), against 1,994 um
+29.6 um of wire and 21.2 fF at the slow corner (run r16), against 1,994 um
 and 386 fF for ``reg_addr[5]`` in release 1.0. ``make port-nets`` writes the
 table of every pin net and holds it to the specification's bound.
 

@@ -30,7 +30,7 @@ Behind every pin the chip sees one cell on a short wire. Each signal input
 drives one sg13g2_buf_2 with an sg13g2_antennanp diode beside it, each signal
 output is driven by one sg13g2_buf_2, and ``clk`` and ``reg_clk`` each drive
 the sg13g2_buf_16 at the root of their tree, with a diode. No pin net is longer
-than 29.6 um or loads the chip's driver with more than 21.5 fF at the slow
+than 29.6 um or loads the chip's driver with more than 21.2 fF at the slow
 corner (``reg_clk``, run r16). ``make port-nets`` writes the table of every
 pin net into ``reports/port_nets.txt`` of the build folder.
 

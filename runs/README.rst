@@ -32,6 +32,7 @@ r13    e624d4f   sign-off    +0.196 s   0.0       +0.056 s  2,975       0     2.
 r14    e624d4f   ECO, B      +0.195 s   0.0       +0.056 s  -           0     2.065         r14_revision_b_eco.rst
 r15    a0c47f9   release     +0.196 s   0.0       +0.056 s  2,975       0     2.064         r15_release.rst
 r16    b6ba0c2   sign-off    +0.153 s   0.0       +0.067 s  4,181       0     2.094         r16_boundary_cells.rst
+r17    58ee972   release     +0.153 s   0.0       +0.067 s  4,181       0     2.094         r17_release.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -49,6 +50,8 @@ r16 laid revision A out again from the frozen netlist with cells at the pins
 and spare cells, and made revision B again by the ECO. Its sign-off runs
 left out the checks of the unchanged RTL in revision A and all but the
 recorded figures and the frozen check in revision B.
+r17 rebuilt both revisions from a clean checkout with the release bars and
+repeats r16 figure for figure.
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.

@@ -41,7 +41,7 @@ path to +0.12 ns in the flow's timing of the shift mode.
   global  global route over adjusted capacity tracks 5873 edges 4181
   final   router violations 0, antenna violations 0, unrouted nets 0
           func extracted slow setup wns 0.099, fast hold wns 0.066
-  port_nets: 376 ports, longest pin net 29.6 um (reg_clk), largest capacitance 21.45 fF (reg_clk)
+  port_nets: 376 ports, longest pin net 29.6 um (reg_clk), largest capacitance 21.21 fF (reg_clk)
   PASS compare-views: 376 ports, every difference within +25 ps
 
 Clock spread
@@ -77,7 +77,7 @@ Pin nets before and after
 figure                      release 1.0 (r13)      r16
 ==========================  =====================  =====================
 longest pin net             1,993.9 um reg_addr[5]  29.6 um reg_clk
-largest pin capacitance     385.5 fF reg_addr[5]   21.45 fF reg_clk
+largest pin capacitance     385.5 fF reg_addr[5]   21.21 fF reg_clk
 ports over 100 um or 30 fF  152 of 376             0
 clk / reg_clk pin net       628 / 933 um           21.5 / 29.6 um
 ==========================  =====================  =====================
