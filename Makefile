@@ -200,6 +200,7 @@ clean:
 
 include checks.mk
 include eco/eco.mk
+include eco/eco_c.mk
 include views.mk
 include ports.mk
 include antenna.mk
