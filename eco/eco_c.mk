@@ -35,3 +35,47 @@ $(CASES_C_DIR)/cases.done: $(CASES_C_DIR)/cases.inputs
 	@touch $@
 
 cases-c: $(CASES_C_DIR)/cases.done
+
+# Run an ECO step with its log in the revision C build; on a failure the end of the log is shown.
+define revc_logged
+	@mkdir -p $(REVC_DIR)/logs
+	$(1) > $(REVC_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(REVC_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# revision C's RTL through the synthesis script of revision A, for the
+# equivalence proofs of the layout's netlist
+.PHONY: revc-synth eco-c
+revc-synth: $(REVC_DIR)/synth.v
+
+$(REVC_DIR)/synth.inputs: $(REVC_RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(call hash_inputs,$(SYNTH_VERSION))
+
+$(REVC_DIR)/synth.v: $(REVC_DIR)/synth.inputs
+	$(call revc_logged,$(SYNTH) tools/synth.tcl $(REVC_DIR) $(REVC_RTL_FILES),synth)
+
+# the spares' edits on revision B's routed database, and the routing of the
+# changed nets only
+ECO_C_INPUTS := $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVB_DIR)/scan_chains.txt \
+	$(REVA_DIR)/views/rcx_max.rules $(REVA_DIR)/views/rcx_min.rules eco/revc_edits.tcl flow/eco_c.tcl \
+	flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) \
+	$(REVA_DIR)/views/$(SRAM)_slow_1p08V_125C.lib $(REVA_DIR)/views/$(SRAM)_fast_1p32V_m55C.lib
+
+$(REVC_DIR)/eco.inputs: $(ECO_C_INPUTS) FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(REVC_DIR)/final.odb $(REVC_DIR)/final.def $(REVC_DIR)/final.v $(REVC_DIR)/final_slow.spef $(REVC_DIR)/final_fast.spef $(REVC_DIR)/scan_chains.txt &: $(REVC_DIR)/eco.inputs
+	$(call revc_logged,BUILD_DIR=$(REVA_DIR) START_BUILD_DIR=$(REVB_DIR) ECO_BUILD_DIR=$(REVC_DIR) ECO_EDITS=eco/revc_edits.tcl $(PNR) flow/eco_c.tcl,eco_c)
+	@cat $(REVC_DIR)/reports/eco_c_summary.txt
+
+$(REVC_DIR)/gds.inputs: $(REVC_DIR)/final.def flow/gds.py $(LEF_FILES) $(GDS_FILES) $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call hash_inputs,klayout -v)
+
+$(REVC_DIR)/final.gds: $(REVC_DIR)/gds.inputs
+	$(call revc_logged,klayout -zz -r flow/gds.py -rd def=$(REVC_DIR)/final.def -rd gds=$@ \
+	  -rd lefs="$(LEF_FILES)" -rd layouts="$(GDS_FILES)" -rd map=$(PLATFORM_DIR)/sg13g2.map -rd top=che,gds)
+	@tail -n 3 $(REVC_DIR)/logs/gds.log
+
+eco-c: $(REVC_DIR)/synth.v $(REVC_DIR)/final.def $(REVC_DIR)/final.v $(REVC_DIR)/final.gds
+
+# the spare flops that hold revision C's new registers, for the equivalence proof
+REVC_REGISTERS := spare_channel1_05_flop=u_regs.impulse_off spare_channel1_04_flop=u_regs.impulse_status
