@@ -221,3 +221,45 @@ eco-equiv-fault: EQUIV_FAULT_FROM = nor2
 eco-equiv-fault: EQUIV_FAULT_TO = nand2
 eco-equiv-fault: eco-equiv-inputs
 	$(call equiv_fault,$(ECO_EQUIV_FAULT_DIR),$(ECO_EQUIV_DIR))
+
+# Revision C
+
+REVC_EQUIV_DIR = $(realpath $(REVC_DIR))/equiv
+REVC_EQUIV_FAULT_DIR = $(realpath $(REVC_DIR))/equiv_fault
+
+.PHONY: eco-c-equiv eco-c-equiv-inputs eco-c-equiv-fault
+
+# The same two jobs on revision C's RTL, its synthesis and its layout. The
+# spare flops that hold the new registers keep their spare names in the
+# layout; a copy of its netlist names them as synthesis does, so that every
+# register pairs by name.
+eco-c-equiv-inputs: $(REVC_DIR)/final.odb $(REVC_DIR)/synth.v
+	$(call equiv_inputs,$(REVC_EQUIV_DIR),$(REVC_DIR),$(REVC_RTL_FILES),$(REVC_DIR)/final.odb)
+	for pair in $(REVC_REGISTERS); do \
+	  spare=$${pair%%=*}; register=$${pair#*=}; \
+	  name=$$(grep -o "\\\\$$register\\$$[A-Za-z0-9_]* " $(REVC_EQUIV_DIR)/in/synth.v | sort -u); \
+	  test $$(echo "$$name" | grep -c .) -eq 1 || { echo "synthesis has no single register $$register: $$name"; exit 1; }; \
+	  test $$(grep -c " $$spare (" $(REVC_EQUIV_DIR)/in/net.v) -eq 1 || { echo "the layout has no single $$spare"; exit 1; }; \
+	  sed -i "s/ $$spare (/ $$(printf '%s' "$$name" | sed 's/[\\$$&/]/\\&/g')(/" $(REVC_EQUIV_DIR)/in/net.v; \
+	  echo "$$spare is $$name"; \
+	done
+
+eco-c-equiv: eco-c-equiv-inputs
+	$(call equiv_rtl_job,$(REVC_EQUIV_DIR))
+	$(call equiv_run,$(REVC_EQUIV_DIR),rtl); exit $$status
+	$(call equiv_layout_job,$(REVC_EQUIV_DIR))
+	$(call equiv_run,$(REVC_EQUIV_DIR),layout); exit $$status
+
+# The gate on the impulse flag, a mux of a spare, takes its select from the
+# wrong net in a copy of revision C's layout netlist (CTRL[1]'s next state for
+# CTRL[1] itself), and the layout job must find it.
+eco-c-equiv-fault: eco-c-equiv-inputs
+	rm -rf $(REVC_EQUIV_FAULT_DIR)
+	mkdir -p $(REVC_EQUIV_FAULT_DIR)/in
+	cp $(REVC_EQUIV_DIR)/in/synth.v $(REVC_EQUIV_FAULT_DIR)/in/
+	awk '/ spare_channel1_04_mux2 \(/ { open = 1 } open && /\.S\(revc_impulse_off\)/ { sub(/revc_impulse_off/, "revc_impulse_off_next"); done = 1 } \
+	  open && /;$$/ { open = 0 } { print } END { if (!done) { print "no gate select to change" > "/dev/stderr"; exit 1 } }' \
+	  $(REVC_EQUIV_DIR)/in/net.v > $(REVC_EQUIV_FAULT_DIR)/in/net.v
+	$(call equiv_layout_job,$(REVC_EQUIV_FAULT_DIR))
+	$(call equiv_run,$(REVC_EQUIV_FAULT_DIR),layout); test $$status -eq 1
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(REVC_EQUIV_FAULT_DIR)/layout.json
