@@ -79,3 +79,18 @@ eco-c: $(REVC_DIR)/synth.v $(REVC_DIR)/final.def $(REVC_DIR)/final.v $(REVC_DIR)
 
 # the spare flops that hold revision C's new registers, for the equivalence proof
 REVC_REGISTERS := spare_channel1_05_flop=u_regs.impulse_off spare_channel1_04_flop=u_regs.impulse_status
+
+# revision C's hand-off views from its routed design, with the ECO's edits,
+# script and tables beside them
+.PHONY: views-c
+views-c: $(REVC_DIR)/final.odb $(REVC_DIR)/final.gds
+	$(MAKE) views check-views VIEW_SOURCE=$(REVC_DIR)
+	@mkdir -p $(REVC_DIR)/handoff/eco
+	cp eco/revc_edits.tcl flow/eco_c.tcl $(REVC_DIR)/reports/eco_c_spares.txt $(REVC_DIR)/reports/eco_c_nets.txt \
+	  $(REVC_DIR)/scan_chains.txt $(REVC_DIR)/handoff/eco/
+
+# pictures of revision C's layout with the nets whose pins changed
+.PHONY: picture-c
+picture-c: $(REVC_DIR)/final.def flow/picture_eco.tcl
+	$(call revc_logged,ECO_BUILD_DIR=$(REVC_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_eco.tcl,picture_c)
+	test -s $(REVC_DIR)/final_changes.png && test -s $(REVC_DIR)/final_changes_zoom.png
