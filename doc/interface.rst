@@ -46,11 +46,14 @@ port is 0. Before scan insertion ``scan_out`` is driven low.
 Carrier bus
 ===========
 
-``car_impulse`` is read by revision B only, with each accepted carrier 0, and
-must be constant over the symbol. A flagged symbol shows at the ports only
-through its estimates. From the symbol after a flag in the start-up
-phases (n < 3 Dy) the estimates and weights are zero again until the phases
-have run once more, as after a restart, with no STATUS bit. The sideband and
+``car_impulse`` is read by revisions B and C only, with each accepted carrier
+0, and must be constant over the symbol. In revision B a flagged symbol shows
+at the ports only through its estimates. From the symbol after a flag in the
+start-up phases (n < 3 Dy) the estimates and weights are zero again until the
+phases have run once more, as after a restart, with no STATUS bit. Revision C
+also records every flagged carrier 0 in STATUS.impulse (bit 5), and with
+CTRL.impulse_off (bit 1) at 1 it reads the flag as 0 for every purpose but
+that STATUS bit. The sideband and
 data are sampled on every rising clk edge with ``car_valid`` high. The rules
 for accepted, dropped and abandoned pairs, and the cycle in which each output
 pair appears, are in the specification under Carrier stream and Output
@@ -79,7 +82,7 @@ ignore writes, and are acknowledged like any other.
 =============  ==========  ===  ========  ================================================
 address        name        acc  reset     fields
 =============  ==========  ===  ========  ================================================
-0x000          CTRL        RW   0x0000    [0] run
+0x000          CTRL        RW   0x0000    [0] run, [1] impulse_off (revision C)
 0x001          PATTERN     RW   0x0010    [2:0] Dx code, [3] Dy, [4] FFT size
 0x002          BLEND       RW   0x0042    [2:0] a, [6:4] b
 0x003          BOOST       RW   0x0800    [15:0] g, unsigned
@@ -103,14 +106,27 @@ ones included.
 STATUS bits: [0] order (a symbol broken by an unexpected index), [1] jump
 (``car_symbol`` not previous + 1 at a carrier 0), [2] overflow (a write
 buffer full, unreachable by design), [3] drop (an output pair lost under the
-output-slot rule), [4] reject (COMMIT while CTRL.run = 1). Bit [8] busy reads
-1 while a running symbol is in flight, and ignores writes.
+output-slot rule), [4] reject (COMMIT while CTRL.run = 1), and in revision C
+[5] impulse (an accepted carrier 0 with ``car_impulse`` at 1, whatever
+CTRL.impulse_off). Bit [8] busy reads 1 while a running symbol is in flight,
+and ignores writes. A host clears every flag by writing 0x1F to revisions A
+and B and 0x3F to revision C.
+
+CTRL.impulse_off (revision C) is 0 after ``rst_n`` and is left as it is by
+``reg_rst_n``. While it is 1 the block treats ``car_impulse`` as 0 at every
+accepted carrier 0, for the impulse history and the suppression alike; flags
+already taken into the history keep their effect until they shift out.
+Revisions A and B read bit 1 as 0 and ignore it.
 
 When register writes take effect
 --------------------------------
 
 CTRL.run and PATTERN are latched at every accepted carrier 0 and act from that
-symbol on. BLEND, BOOST, NSHIFT and THRESH act from the clk cycle after the
+symbol on. CTRL.impulse_off acts at every accepted carrier 0 after the clk
+cycle of its write, as CTRL.run does. In revision C every CTRL write sets both
+bits, the run and stop writes included, so software writes CTRL by
+read-modify-write: a plain ``run 1`` write of 0x0001 clears impulse_off, and
+the suppression returns from the next carrier 0. BLEND, BOOST, NSHIFT and THRESH act from the clk cycle after the
 write. A write that lands while a running symbol is in flight therefore acts
 on its carriers from an arbitrary point, since the crossing between the clocks
 fixes no cycle. The host changes them between symbols. PN_SEED is read at each

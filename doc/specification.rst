@@ -617,3 +617,49 @@ Macros, pins and the clock tree stay as in revision A, and at most 200
 instances are added or moved. The six new flops join clock leaves that
 revision A built with six sinks or fewer, within IHP's fanout limit of 8, and
 existing scan chains.
+
+Revision C
+==========
+
+Revision C is revision B with two register bits, built after revision B's
+base layers were fixed, from the spare cells alone, so that only metal and via
+masks change.
+
+* CTRL[1], ``impulse_off`` (read/write, cleared by ``rst_n``, left by
+  ``reg_rst_n``), gates the flag that revision B reads at every accepted
+  carrier 0. The gate stands on the trunk of the ``car_impulse`` net behind
+  its pin buffer and repeaters, before the net divides, so that
+  ``impulse_history`` and both loads of ``impulse_suppress`` see
+  ``car_impulse`` AND NOT ``impulse_off``. Flags already in the history keep
+  their effect until they shift out. It is an ordinary bit of CTRL: every CTRL
+  write sets it, the run and stop writes too, so software writes CTRL by
+  read-modify-write (start 0x0003, stop 0x0002). A write in the cycle of a
+  carrier 0 acts from the next carrier 0, as for CTRL.run.
+* STATUS[5], ``impulse`` (sticky), is set at every accepted carrier 0,
+  abandoning ones too, whose ``car_impulse`` is 1. It is taken ahead of the
+  gate, so it shows the flag whatever CTRL[1]. A 1 written to it clears it,
+  and a set in the same cycle wins, as for the other STATUS bits. A host's
+  clear of every flag writes 0x3F.
+* Both flops run on the ungated clk: the configuration clock gate opens for
+  register writes and STATUS events of revision A, and the new set event is
+  not among them.
+
+What stays equal: with CTRL[1] at 0 throughout, revision C gives revision B's
+``est_*`` outputs cycle for cycle, and its register reads with STATUS[5]
+masked. With CTRL[1] at 1 in every CTRL write since ``rst_n``, it gives
+revision A's ``est_*`` outputs cycle for cycle, and its reads with CTRL[1] and
+STATUS[5] masked. The one-carrier example of revision B with CTRL[1] = 1
+therefore gives revision A's 500, 575 and 531.
+
+Layout. Revision C starts from revision B's routed database. Every instance
+that is not a spare or a spare's tie cell keeps its master, place and
+orientation; no cell is added, removed or resized, and fill stays. Spares take
+the new logic, and logic of revision B that the change leaves unloaded stays in
+place. The two flops take ungated clk leaves of seven sinks or fewer and join
+clk scan chains (0 to 14) beside them, never the reg_clk chain 15. Every
+existing net that gains a pin stays within the fanout limit of 8, and only the
+nets whose pins change are routed again. Sign-off's frozen check against
+revision B's database keeps ports, pins, pin order, outline, placement, base
+layers and the clock tree, the two new sinks excepted, and its goals allow no
+cell added, removed, resized or moved. The integration notes list the spares
+used, the nets that gained a pin and the masks that change.
