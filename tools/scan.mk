@@ -26,15 +26,22 @@ $(SCAN_NETLIST): $(SCAN_DB) flow/write_netlist.tcl flow/settings.tcl
 
 # File list, and the chain lengths as plusargs. Every line of the chain record
 # must read "CHAIN INSTANCE" with a chain from 0 to 15, and the record must hold
-# every scan flop of the netlist but the spares.
+# every scan flop of the netlist but the spares whose scan enable is still on a
+# tie cell. A spare flop that an ECO has stitched, with its scan enable on the
+# scan-enable tree, counts like any other.
 define scan_inputs
 printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) $(addprefix -v ,$(SCAN_MODELS)) tb/che_scan_tb.sv > $(SCAN_BUILD)/files.f
 awk 'NF != 2 || $$1 !~ /^[0-9]+$$/ || $$1 > 15 { print FILENAME ":" FNR ": not a chain line: " $$0 > "/dev/stderr"; bad = 1; exit 1 } \
      { count[$$1]++ } \
      END { if (bad || NR == 0) exit 1; for (chain = 0; chain < 16; chain++) printf "+scan_length%d=%d\n", chain, count[chain] }' \
 	$(SCAN_CHAINS) > $(SCAN_BUILD)/chain_lengths.f
-flops=$$(awk '/^ *sg13g2_sdf/ && $$2 !~ /^spare_/' $(SCAN_NETLIST) | wc -l); links=$$(wc -l < $(SCAN_CHAINS)); \
-	test "$$flops" -eq "$$links" || { echo "netlist has $$flops scan flops, chain record $$links lines"; exit 1; }
+flops=$$(awk 'BEGIN { RS = ";" } \
+     $$1 ~ /^sg13g2_tie/ && match($$0, /\.L_(LO|HI)\([^)]*\)/) { net = substr($$0, RSTART + 6, RLENGTH - 7); gsub(/[ \n]/, "", net); tied[net] = 1; next } \
+     $$1 ~ /^sg13g2_sdf/ { count++; name[count] = $$2; enable[count] = ""; \
+       if (match($$0, /\.SCE\([^)]*\)/)) { enable[count] = substr($$0, RSTART + 5, RLENGTH - 6); gsub(/[ \n]/, "", enable[count]) } } \
+     END { for (flop = 1; flop <= count; flop++) if (name[flop] !~ /^spare_/ || !(enable[flop] in tied)) chained++; print chained + 0 }' \
+	$(SCAN_NETLIST)); links=$$(wc -l < $(SCAN_CHAINS)); \
+	test -n "$$flops" && test "$$flops" -eq "$$links" || { echo "netlist has $$flops scan flops, chain record $$links lines"; exit 1; }
 endef
 
 scan-sim: $(SCAN_NETLIST)
