@@ -201,6 +201,7 @@ clean:
 include checks.mk
 include eco/eco.mk
 include eco/eco_c.mk
+include eco/eco_c_checks.mk
 include views.mk
 include ports.mk
 include antenna.mk

@@ -195,7 +195,8 @@ def netlist_area(path, masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, before scan")
+    parser.add_argument("--netlist", help="synthesized netlist, before scan, for the outline check")
+    parser.add_argument("--chains", help="chain record (CHAIN INSTANCE lines) to hold against the traced chains")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--only", help="comma-separated checks to report: " + ", ".join(CHECK_NAMES))
@@ -203,6 +204,8 @@ def main():
     only = set(args.only.split(",")) if args.only else set()
     if only - set(CHECK_NAMES):
         parser.error("unknown checks %s" % ", ".join(sorted(only - set(CHECK_NAMES))))
+    if not args.netlist and (not only or "outline" in only):
+        parser.error("the outline check needs --netlist")
 
     settings = read_settings(args.settings)
     masters, sites = read_lefs(args.lef)
@@ -229,7 +232,7 @@ def main():
         core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
                 max(box[2] for box in row_boxes), max(box[3] for box in row_boxes))
     core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
-    cell_area, cell_count = netlist_area(args.netlist, masters)
+    cell_area, cell_count = netlist_area(args.netlist, masters) if args.netlist else (0.0, 0)
     macro_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
                      for component in design["components"].values()
                      if masters.get(component["master"], {}).get("class") == "BLOCK")
@@ -457,11 +460,23 @@ def main():
                 return None
         return None
 
-    # repair may resize the scan flops, so any drive of the family counts
+    def tie_driven(instance, pin):
+        """True when the net on a pin is driven by a cell without signal inputs, a tie cell."""
+        for driver, driver_pin in loads.get(net_of.get((instance, pin)), []):
+            if driver == "PIN" or direction(driver, driver_pin) != "OUTPUT":
+                continue
+            master = masters.get(design["components"][driver]["master"], {})
+            if not any(value["direction"] == "INPUT" and value["use"] == "SIGNAL" for value in master.get("pins", {}).values()):
+                return True
+        return False
+
+    # Repair may resize the scan flops, so any drive of the family counts. A
+    # spare flop stands outside the chains while its scan enable is still tied,
+    # and once an ECO puts it on the scan-enable tree it must be in a chain.
     family = re.compile("^%sq?_[0-9]+$" % re.escape(re.sub(r"_[0-9]+$", "", scan_cell)))
-    # spare flops stand outside the chains
-    flops = {name for name, component in design["components"].items()
-             if family.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
+    scan_cells = {name for name, component in design["components"].items() if family.match(component["master"])}
+    idle_spares = {name for name in scan_cells if name.startswith(SPARE_PREFIX) and tie_driven(name, "SCE")}
+    flops = scan_cells - idle_spares
     plain = sorted(name for name, component in design["components"].items()
                    if component["master"].startswith("sg13g2_dfr"))
     misses.extend("%s is a %s, not a scan flop" % (name, design["components"][name]["master"]) for name in plain)
@@ -474,7 +489,7 @@ def main():
         ended = False
         while net and len(order) <= len(flops):
             reached = forward(net)
-            scan_inputs = [instance for instance, pin in reached if pin == "SCD" and instance in flops]
+            scan_inputs = [instance for instance, pin in reached if pin == "SCD" and instance in scan_cells]
             ports = [pin for instance, pin in reached if instance == "PIN" and pin.startswith("scan_out")]
             if ports:
                 if ports != ["scan_out[%d]" % chain] or scan_inputs:
@@ -495,8 +510,12 @@ def main():
             if flop in chained:
                 misses.append("%s is in chains %d and %d" % (flop, chained[flop], chain))
             chained[flop] = chain
+            if flop in idle_spares:
+                misses.append("chain %d: spare %s is stitched, but its scan enable is still tied" % (chain, flop))
             clock = backward(net_of.get((flop, "CLK")))
-            if clock != wanted:
+            if chain == REG_CLK_CHAIN and clock != wanted:
+                misses.append("chain %d is the reg_clk chain, but %s is clocked by %s" % (chain, flop, clock))
+            elif clock != wanted:
                 misses.append("chain %d: %s is clocked by %s, expected %s" % (chain, flop, clock, wanted))
         if order and first_stage.search(order[-1]):
             misses.append("chain %d ends on a synchronizer's first stage, %s" % (chain, order[-1]))
@@ -505,8 +524,24 @@ def main():
     for flop in sorted(flops):
         if backward(net_of.get((flop, "SCE"))) != "scan_en":
             misses.append("%s: scan enable is not driven from scan_en" % flop)
-    checks.report("scan", misses, "%d chains of %s flops (chain %d on reg_clk), %d flops in all"
-                  % (CHAINS, " ".join(str(length) for length in lengths), REG_CLK_CHAIN, len(chained)))
+    if args.chains:
+        recorded = {}
+        for number, line in enumerate(open(args.chains), 1):
+            words = line.split()
+            if len(words) != 2 or not words[0].isdigit() or int(words[0]) >= CHAINS:
+                misses.append("%s:%d: not a chain line: %s" % (args.chains, number, line.strip()))
+                continue
+            # the ECO writes its own flops in Tcl braces
+            recorded[unescape(words[1].strip("{}"))] = int(words[0])
+        for flop in sorted(set(recorded) | set(chained)):
+            if recorded.get(flop) != chained.get(flop):
+                misses.append("%s is in chain %s of the layout but in chain %s of the record"
+                              % (flop, chained.get(flop, "none"), recorded.get(flop, "none")))
+    spares = sorted(name for name in chained if name.startswith(SPARE_PREFIX))
+    checks.report("scan", misses, "%d chains of %s flops (chain %d on reg_clk), %d flops in all, %d spare flops idle%s%s"
+                  % (CHAINS, " ".join(str(length) for length in lengths), REG_CLK_CHAIN, len(chained), len(idle_spares),
+                     ", stitched: " + " ".join("%s in %d" % (name, chained[name]) for name in spares) if spares else "",
+                     ", as recorded in " + args.chains if args.chains else ""))
 
     # routing layers
     misses = []
