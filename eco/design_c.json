@@ -48,7 +48,9 @@
   ],
   "inc": [],
   "data": [
-   "build/cases_c"
+   "build/cases_c",
+   "build/cases",
+   "build/cases_b"
   ],
   "seconds": 30,
   "timescale": "1ns/1ps",

@@ -26,7 +26,11 @@ JUMP = 0x02
 OVERFLOW = 0x04
 DROP = 0x08
 REJECT = 0x10
+IMPULSE = 0x20
 BUSY = 0x100
+
+# revision C's CTRL bit that gates car_impulse
+IMPULSE_OFF = 0x0002
 
 RESET_VALUES = {
     CTRL: 0x0000,
@@ -47,7 +51,7 @@ FIELD_MASKS = {
 }
 
 
-REVISIONS = ("A", "B")
+REVISIONS = ("A", "B", "C")
 
 # what a carrier 0 would start: restart and warm restart, phase count n, position index in
 # the symbol-level sequence, and the latched settings
@@ -104,11 +108,19 @@ def noise_blend(old, q, b, z):
     return old + ((q - old + u) >> b), dither_step(z)
 
 
-def reg_field(addr, data, taps):
+def field_masks(revision):
+    """Writable bits of the plain registers; revision C adds CTRL[1]."""
+    masks = dict(FIELD_MASKS)
+    if revision == "C":
+        masks[CTRL] |= IMPULSE_OFF
+    return masks
+
+
+def reg_field(addr, data, taps, masks=FIELD_MASKS):
     """Read-back value of a register after writing data to it (None if not writable)."""
     data &= 0xFFFF
-    if addr in FIELD_MASKS:
-        return data & FIELD_MASKS[addr]
+    if addr in masks:
+        return data & masks[addr]
     if THRESH0 <= addr < THRESH0 + 7:
         return data & 0xFF
     if STAGE0 <= addr < STAGE0 + taps:
@@ -205,6 +217,12 @@ class CheModel:
             raise ValueError("unknown revision %s" % revision)
         self.taps = taps
         self.revision = revision
+        # revision B reads car_impulse, and revision C gates it with CTRL[1]
+        self.flagged = revision in ("B", "C")
+        self.field_masks = field_masks(revision)
+        self.status_flags = ORDER | JUMP | OVERFLOW | DROP | REJECT
+        if revision == "C":
+            self.status_flags |= IMPULSE
         self.w = carrier_sequence()
         self.cycle = 0
         self.seq = 0
@@ -254,8 +272,8 @@ class CheModel:
     def reg_write(self, addr, data):
         addr &= 0x3FF
         data &= 0xFFFF
-        if addr in FIELD_MASKS:
-            self.regs[addr] = data & FIELD_MASKS[addr]
+        if addr in self.field_masks:
+            self.regs[addr] = data & self.field_masks[addr]
         elif THRESH0 <= addr < THRESH0 + 7:
             self.thresh[addr - THRESH0] = data & 0xFF
         elif STAGE0 <= addr < STAGE0 + self.taps:
@@ -263,11 +281,11 @@ class CheModel:
         elif addr == COMMIT:
             self._commit(data & 0x1F)
         elif addr == STATUS:
-            self.status &= ~(data & 0x1F)
+            self.status &= ~(data & self.status_flags)
 
     def reg_read(self, addr):
         addr &= 0x3FF
-        if addr in FIELD_MASKS:
+        if addr in self.field_masks:
             value = self.regs[addr]
         elif THRESH0 <= addr < THRESH0 + 7:
             value = self.thresh[addr - THRESH0]
@@ -348,7 +366,7 @@ class CheModel:
             restart = True
         # Revision B: a flagged symbol still in its start-up phases starts the phase count
         # again, while the symbol-level sequence and the dither run on.
-        warm = (not restart and self.revision == "B" and prev.impulse
+        warm = (not restart and self.flagged and prev.impulse
                 and prev.n < 3 * prev.pattern.dy)
         n = 0 if restart or warm else prev.n + 1
         index = 0 if restart else prev.index + 1
@@ -423,18 +441,28 @@ class CheModel:
             self.vseq = symbol_sequence(self.vseed, 64)
         elif start.warm:
             self.epoch += 1
+        # Revision C records the flag in STATUS ahead of its gate, and every later use sees
+        # the gated flag. Flags already in the history keep their effect.
+        gated_off = False
+        if self.revision == "C":
+            if impulse:
+                self.status |= IMPULSE
+            if impulse and self.regs[CTRL] & IMPULSE_OFF:
+                impulse = 0
+                gated_off = True
         suppress = False
-        if self.revision == "B":
+        if self.flagged:
             suppress = bool(impulse or self.flags[pattern.dy - 1])
             self.flags = [impulse] + self.flags[:3]
         self.seq += 1
         symbol = Symbol(self.seq, pattern, start.run, number, start.n, self.epoch, impulse, c,
                         start.index, suppress)
         notes = ""
-        if self.revision == "B":
-            notes = "%s%s%s" % (", warm restart" if start.warm else "",
-                                ", flagged" if impulse else "",
-                                ", writes suppressed" if suppress else "")
+        if self.flagged:
+            notes = "%s%s%s%s" % (", warm restart" if start.warm else "",
+                                  ", flagged" if impulse else "",
+                                  ", flag gated off" if gated_off else "",
+                                  ", writes suppressed" if suppress else "")
         self.log("symbol %d starts: %s, number %d, n %d, run %d%s%s%s"
                  % (symbol.seq, pattern.name, number, start.n, start.run,
                     ", restart" if start.restart else "", ", jump" if start.jump else "", notes))

@@ -30,6 +30,74 @@ class CaseError(Exception):
     pass
 
 
+# trace comparison with another revision: per cycle the stimulus and the expected est_ ports,
+# and the host's transfers in order with revision C's new register bits masked
+
+def trace_cycles(lines):
+    """(reset lines, stimulus, expected outputs) of every counted cycle of a carrier trace."""
+    cycles = []
+    resets = []
+    for line in lines:
+        tokens = line.split()
+        if not tokens:
+            continue
+        tag = tokens[0]
+        if tag in ("r", "u"):
+            resets.append(line)
+        elif tag == "p":
+            cycles.append((tuple(resets), " ".join(tokens[1:8]), " ".join(tokens[8:])))
+            resets = []
+        elif tag == "g":
+            cycles.append((tuple(resets), "-", " ".join(tokens[1:])))
+            resets = []
+        elif tag == "z":
+            for _ in range(int(tokens[1])):
+                cycles.append((tuple(resets), "-", "-"))
+                resets = []
+    return cycles
+
+
+# position of the address and of the data fields in each kind of host transfer line
+TRANSFER_FIELDS = {
+    "w": (1, (2,)),
+    "q": (1, (2,)),
+    "r": (1, (2,)),
+    "x": (3, (5, 6, 7)),
+    "h": (4, (6, 7, 8)),
+    "y": (2, (4, 5, 6)),
+}
+
+
+def host_transfers(lines, ctrl_mask, status_mask):
+    transfers = []
+    for line in lines:
+        tokens = line.split()
+        if not tokens or tokens[0] not in TRANSFER_FIELDS:
+            continue
+        addr_at, data_at = TRANSFER_FIELDS[tokens[0]]
+        fields = list(tokens)
+        pairs = [(addr_at, data_at)]
+        if tokens[0] == "h":
+            pairs.append((9, (10,)))
+        for at, data in pairs:
+            addr = int(tokens[at], 16)
+            mask = {cm.CTRL: ctrl_mask, cm.STATUS: status_mask}.get(addr, 0)
+            for i in data:
+                fields[i] = "%x" % (int(tokens[i], 16) & ~mask & 0xFFFF)
+        transfers.append(" ".join(fields))
+    return transfers
+
+
+def compare_traces(mine, theirs, whole):
+    """Index of the first difference, or None; a trace that is too short differs at its end."""
+    for i, (a, b) in enumerate(zip(mine, theirs)):
+        if a != b:
+            return i
+    if len(theirs) > len(mine) or (whole and len(mine) != len(theirs)):
+        return min(len(mine), len(theirs))
+    return None
+
+
 def register_address(name, taps):
     upper = name.upper()
     fixed = {
@@ -170,6 +238,8 @@ def flag_list(settings, count):
     """Ordinals of the flagged symbols of a command, or None when it names none."""
     if "flag_at" not in settings:
         return None
+    if settings["flag_at"] == "all":
+        return set(range(count))
     flagged = {int(item) for item in settings["flag_at"].split(",") if item}
     if any(not 0 <= item < count for item in flagged):
         raise CaseError("flag_at names a symbol outside the %d of the command" % count)
@@ -200,8 +270,10 @@ def coefficient_row(kind, phase, dx, taps, rng):
 class Window:
     """A host segment that runs while the carrier stream goes on."""
 
-    def __init__(self, event, start, reads, writes, deadline, transfers, status_write, held):
+    def __init__(self, event, start, reads, writes, deadline, transfers, status_write, held,
+                 any_cycle=False):
         self.event = event
+        self.any_cycle = any_cycle
         self.held = held
         self.start = start
         self.reads = reads
@@ -239,6 +311,14 @@ class Case:
         # unless a case raises it, or hardly any symbol would leave the start-up phases.
         self.impulse_mode = "random" if revision == "A" else "0"
         self.expected = []
+        # CTRL bits that every CTRL write also sets, as a host that writes CTRL read-modify-write
+        self.ctrl_bits = 0
+        self.ctrl_written = 0
+        # cycles after a segment that may land in any cycle that must still carry a carrier 0
+        self.burst_tail = 0
+        # the trace of another revision that this one must equal: (revision, case name)
+        self.reference = None
+        self.reference_dirs = {}
 
     # trace writing
 
@@ -256,12 +336,19 @@ class Case:
     def cycle(self, pair=None, flag=None):
         """One clk cycle: pair is (index, number, impulse, data) or None for a gap."""
         model = self.model
-        if pair is not None:
-            index = pair[0]
-            if index == 0 and model.hold == 0:
-                self.before_carrier0()
+        carrier0 = pair is not None and pair[0] == 0 and model.hold == 0
+        if carrier0:
+            self.before_carrier0()
         for window in self.windows:
+            if window.any_cycle and not carrier0:
+                raise CaseError("host segment %d may land in any cycle, but cycle %d has no carrier 0"
+                                % (window.event, model.cycle))
             self.check_window(window)
+        if self.burst_tail:
+            if not carrier0:
+                raise CaseError("cycle %d after a segment that may land in any cycle has no carrier 0"
+                                % model.cycle)
+            self.burst_tail -= 1
         if pair is None:
             out = model.step()
         else:
@@ -339,12 +426,17 @@ class Case:
                                needed - window.start))
         self.car_line("d %d" % window.event)
         self.windows.remove(window)
+        if window.any_cycle:
+            # The impulse history holds four flags, so after four more carrier 0s it holds none
+            # that was latched before the write landed. The burst's symbols are abandoned at
+            # once, and the symbol after them restarts.
+            self.burst_tail = 4
 
     def before_carrier0(self):
         for window in list(self.windows):
             if window.deadline == "c0":
                 self.close_window(window)
-            elif window.writes & LATCHED:
+            elif window.writes & LATCHED and not window.any_cycle:
                 raise CaseError("a latched register write of host segment %d may land around a "
                                 "carrier 0" % window.event)
 
@@ -357,7 +449,7 @@ class Case:
         if window.writes & IMMEDIATE and model.busy():
             raise CaseError("host segment %d writes an immediate register while a running symbol "
                             "is in flight" % window.event)
-        if window.status_write:
+        if window.status_write and not window.any_cycle:
             if window.status is None:
                 window.status = model.status
             elif model.status != window.status:
@@ -383,6 +475,9 @@ class Case:
         transfers = 0
         self.after_drain = False
         holds = sum(1 for op in ops if op[0] == "hold")
+        any_cycle = any(op[0] == "anycycle" for op in ops)
+        if any_cycle and mark_name is None:
+            raise CaseError("anycycle belongs in a segment after a mark")
         if holds and holds != len(ops):
             raise CaseError("a held transfer needs a host segment of its own")
         for op in ops:
@@ -398,7 +493,7 @@ class Case:
             self.car_line("w %d" % self.event)
         else:
             window = Window(self.event, model.cycle, reads, writes, deadline, transfers,
-                            cm.STATUS in writes, holds > 0)
+                            cm.STATUS in writes, holds > 0, any_cycle)
             self.windows.append(window)
 
     def host_op(self, op, reads, writes, quiet):
@@ -408,7 +503,7 @@ class Case:
         taps = self.taps
         if kind == "write" or kind == "clear":
             if kind == "clear":
-                addr, value = cm.STATUS, 0x1F
+                addr, value = cm.STATUS, model.status_flags
             else:
                 addr = register_address(op[1], taps)
                 value = pattern_value(op[2]) if addr == cm.PATTERN else int(op[2], 0)
@@ -489,6 +584,8 @@ class Case:
             if unknown:
                 raise CaseError("unknown config keys %s" % sorted(unknown))
             return count
+        if kind == "anycycle":
+            return 0
         if kind == "pause":
             self.host.append("i %d" % int(op[1]))
             return int(op[1]) // 8 + 1
@@ -535,7 +632,7 @@ class Case:
             if write:
                 data = int(op[3], 0) & 0xFFFF
                 done = cm.reset_read(addr, taps)
-                served = cm.reg_field(addr, data, taps)
+                served = cm.reg_field(addr, data, taps, model.field_masks)
                 if served is None or not cm.STAGE0 <= addr < cm.STAGE0 + taps:
                     raise CaseError("hold writes only staging taps")
                 model.reg_write(addr, data)
@@ -563,6 +660,9 @@ class Case:
     def write(self, addr, value, writes, drain=False):
         model = self.model
         value &= 0xFFFF
+        if addr == cm.CTRL:
+            value |= self.ctrl_bits
+            self.ctrl_written |= value
         if addr == cm.COMMIT:
             waits = not (model.regs[cm.CTRL] & 1) and (value & 0x1F) < cm.ROWS and model.busy()
             if drain and not waits:
@@ -591,7 +691,7 @@ class Case:
             raise CaseError("a host-timed rst_n needs a quiet carrier stream")
         if write:
             data = int(value, 0) & 0xFFFF
-            served = cm.reg_field(addr, data, self.taps)
+            served = cm.reg_field(addr, data, self.taps, model.field_masks)
             if served is None or addr in (cm.COMMIT, cm.STATUS):
                 raise CaseError("xfer writes a plain register")
             if kind & 1:
@@ -630,7 +730,7 @@ class Case:
         addr = register_address(reg, self.taps)
         other_addr = register_address(other, self.taps)
         other_data = int(other_value, 0) & 0xFFFF
-        if cm.reg_field(other_addr, other_data, self.taps) is None:
+        if cm.reg_field(other_addr, other_data, self.taps, model.field_masks) is None:
             raise CaseError("the write left on the pins must name a writable register")
         if value is None:
             data = 0
@@ -639,7 +739,7 @@ class Case:
             served = model.reg_read(addr)
         else:
             data = int(value, 0) & 0xFFFF
-            served = cm.reg_field(addr, data, self.taps)
+            served = cm.reg_field(addr, data, self.taps, model.field_masks)
             if served is None or served != cm.reset_read(addr, self.taps):
                 raise CaseError("a slow-host write carries the register's reset value")
             model.reset()
@@ -793,7 +893,12 @@ class Case:
         """One pair a cycle with the listed indices; every index 0 starts a symbol."""
         settings, _ = options(token for token in tokens if "=" in token)
         held = settings.get("number")
-        indices = [token for token in tokens if "=" not in token]
+        indices = []
+        for token in tokens:
+            if "=" in token:
+                continue
+            index, _, repeat = token.partition("*")
+            indices += [index] * int(repeat or 1)
         flagged = flag_list(settings, sum(1 for token in indices if int(token, 0) == 0))
         rng = self.rng
         symbol = None
@@ -822,6 +927,7 @@ class Case:
             raise CaseError("a carrier-stream reset includes rst_n")
         settings, marks = options(tokens[1:])
         probe = "probe" in settings
+        probe_flag = int(settings.get("probe") == "flagged")
         model = self.model
         for window in self.windows:
             if not window.held and model.cycle < window.start + TRANSFER_CYCLES * window.transfers:
@@ -844,7 +950,7 @@ class Case:
             pair = None
             if probe and i >= 7:
                 data = tuple(int(v) for v in self.rng.integers(-2048, 2048, 4))
-                pair = (0, self.number, 0, data)
+                pair = (0, self.number, probe_flag, data)
             elif symbol is not None and symbol["next"] < symbol["pattern"].pairs:
                 pair = self.pair_of(symbol, symbol["next"])
                 symbol["next"] += 1
@@ -867,8 +973,15 @@ class Case:
     #     next channel command)
     #   expect NUMBER CARRIER FIELD=VALUE... (the next output of that carrier and symbol number;
     #     fields sum_re, sum_im, tx1_re, tx1_im, tx2_re, tx2_im, weight)
-    #   idle CYCLES, drain, mark NAME, reset clk|both [probe] [mark=NAME],
+    #   idle CYCLES, drain, mark NAME, reset clk|both [probe[=flagged]] [mark=NAME] (probe: a
+    #     carrier 0 in the last two cycles of the reset, which are ignored, flagged if asked),
     #   step tx=1|2 gain=G delay=D (a still path added to one transmitter's channel)
+    #   include FILE (the commands of another case file, named from the repository's root)
+    #   ctrl BITS (CTRL bits that every later CTRL write also sets, run 0 and run 1 included)
+    #   equal A|B [NAME] (before any command with cycles: the trace must equal that revision's
+    #     trace of case NAME, this case by default, which may end before this one; est_ ports
+    #     and stimulus exactly, register data with revision C's new bits masked)
+    # A pairs INDEX may be written INDEX*COUNT, and flag_at=all flags every carrier 0.
     # Host commands run at a quiet point of the stream unless written @NAME (after mark NAME,
     # done by the next carrier 0), @NAME..LATER (done by mark LATER) or @NAME..quiet:
     #   write REG VALUE, read REG [MASK], rw REG VALUE..., readall, scan read, scan write VALUE,
@@ -877,15 +990,25 @@ class Case:
     #   xfer clk|reg|both K REG write VALUE|read, xsweep KIND K0 K1 REG VALUE REG2 VALUE2,
     #   xslow clk K0 K1 H0 H1 REG read|write [VALUE] OTHER VALUE2,
     #   hold REG write VALUE|read (a transfer that the next carrier-stream reset meets)
+    #   anycycle (in a segment after a mark: its writes may land in any cycle up to the
+    #     deadline, so every cycle until four cycles after it must carry a carrier 0)
 
-    def parse(self):
+    def parse(self, path=None, depth=0):
+        path = self.path if path is None else path
+        where = os.path.relpath(path, ROOT)
         steps = []
-        with open(self.path) as handle:
+        with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 text = line.split("#", 1)[0].strip()
                 if not text:
                     continue
                 tokens = text.split()
+                if tokens[0] == "include":
+                    if depth > 2 or len(tokens) != 2:
+                        raise CaseError("%s:%d: include takes one file, nested at most twice"
+                                        % (where, number))
+                    steps += self.parse(os.path.join(ROOT, tokens[1]), depth + 1)
+                    continue
                 if tokens[0].startswith("@"):
                     target, _, deadline = tokens[0][1:].partition("..")
                     ops, _ = self.mark_ops.setdefault(target, ([], deadline or "c0"))
@@ -893,11 +1016,11 @@ class Case:
                         self.mark_ops[target] = (ops, deadline)
                     ops.append(tokens[1:])
                     continue
-                steps.append((number, tokens))
+                steps.append(("%s:%d" % (where, number), tokens))
         return steps
 
     HOST = {"write", "read", "readall", "scan", "commit", "coef", "config", "run", "clear",
-            "pause", "xfer", "xsweep", "xslow", "stage", "hold", "rw"}
+            "pause", "xfer", "xsweep", "xslow", "stage", "hold", "rw", "anycycle"}
 
     def run(self):
         steps = self.parse()
@@ -908,7 +1031,7 @@ class Case:
         for i in range(9):
             self.cycle(None, "u 1" if i == 7 else None)
         pending = []
-        for number, tokens in steps:
+        for where, tokens in steps:
             command = tokens[0]
             try:
                 if command in self.HOST:
@@ -919,7 +1042,7 @@ class Case:
                     pending = []
                 self.carrier_step(command, tokens[1:])
             except (CaseError, cm.ModelError) as error:
-                raise CaseError("%s:%d: %s" % (self.path, number, error)) from None
+                raise CaseError("%s: %s" % (where, error)) from None
         if pending:
             self.host_segment(pending)
         while not self.model.idle_outputs():
@@ -949,6 +1072,14 @@ class Case:
             self.channel.step(int(settings["tx"]), float(settings["gain"]), float(settings["delay"]))
         elif command == "impulse":
             self.impulse_mode = args[0]
+        elif command == "ctrl":
+            self.ctrl_bits = int(args[0], 0) & 0xFFFF
+        elif command == "equal":
+            if self.stats["cycles"] != 9 or self.stats["transfers"]:
+                raise CaseError("equal comes before every command with cycles or transfers")
+            if args[0] not in self.reference_dirs:
+                raise CaseError("no trace folder of revision %s was given" % args[0])
+            self.reference = (args[0], args[1] if len(args) > 1 else self.name)
         elif command == "number":
             self.number = int(args[0], 0) % 256
         elif command == "jump":
@@ -983,25 +1114,89 @@ class Case:
             header = "# generated by model/make_cases.py for revision %s from %s, do not edit" % (
                 self.revision, source)
         self.flush_idle()
+        reference = []
+        if self.reference is not None:
+            reference = ["R %s %x %x %s" % self.reference_line()]
         with open(os.path.join(out_dir, self.name + ".car"), "w") as handle:
             handle.write(header + "\n")
-            handle.write("\n".join(self.car) + "\n")
+            handle.write("\n".join(reference + self.car) + "\n")
         with open(os.path.join(out_dir, self.name + ".reg"), "w") as handle:
             handle.write(header + "\n")
-            handle.write("\n".join(self.host) + "\n")
+            handle.write("\n".join(reference + self.host) + "\n")
         with open(os.path.join(out_dir, self.name + ".log"), "w") as handle:
             handle.write(header + "\n")
             for cycle, text in self.model.events:
                 handle.write("%8d  %s\n" % (cycle, text))
 
 
-def generate(path, out_dir, taps, revision):
+    # equality with another revision's trace
+
+    def reference_line(self):
+        revision, name = self.reference
+        ctrl_mask = 0
+        if revision == "A" or self.ctrl_written & cm.IMPULSE_OFF:
+            ctrl_mask = cm.IMPULSE_OFF
+        prefix = os.path.join(self.reference_dirs[revision], name)
+        return prefix, ctrl_mask, cm.IMPULSE, "whole" if name == self.name else "prefix"
+
+    def check_reference(self):
+        """The model's traces against the other revision's, once both are written."""
+        if self.reference is None:
+            return
+        prefix, ctrl_mask, status_mask, mode = self.reference_line()
+        whole = mode == "whole"
+        try:
+            with open(prefix + ".car") as handle:
+                theirs_car = handle.read().splitlines()[1:]
+            with open(prefix + ".reg") as handle:
+                theirs_reg = handle.read().splitlines()[1:]
+        except OSError as error:
+            raise CaseError("%s: cannot read the reference trace: %s" % (self.name, error)) from None
+        mine = trace_cycles(self.car)
+        theirs = trace_cycles(theirs_car)
+        at = compare_traces(mine, theirs, whole)
+        if at is not None:
+            def text(cycles):
+                if at >= len(cycles):
+                    return "the end of the trace"
+                resets, inputs, outputs = cycles[at]
+                return "%sinputs %s, outputs %s" % ("".join(line + ", " for line in resets),
+                                                    inputs, outputs)
+            raise CaseError("%s differs from %s.car at trace cycle %d: %s; there %s"
+                            % (self.name, prefix, at, text(mine), text(theirs)))
+        mine = host_transfers(self.host, ctrl_mask, status_mask)
+        theirs = host_transfers(theirs_reg, ctrl_mask, status_mask)
+        at = compare_traces(mine, theirs, whole)
+        if at is not None:
+            got = mine[at] if at < len(mine) else "the end of the trace"
+            want = theirs[at] if at < len(theirs) else "the end of the trace"
+            raise CaseError("%s differs from %s.reg at transfer %d: %s; there %s"
+                            % (self.name, prefix, at, got, want))
+
+
+def generate(path, out_dir, taps, revision, references, equal):
     case = Case(path, taps, revision)
+    case.reference_dirs = references
+    if equal is not None:
+        if equal not in references:
+            raise CaseError("no trace folder of revision %s was given" % equal)
+        case.reference = (equal, case.name)
     case.run()
     case.write_files(out_dir)
+    case.check_reference()
     stats = case.stats
     return "%-12s %7d cycles, %7d pairs, %7d outputs, %5d transfers" % (
         case.name, stats["cycles"], stats["pairs"], stats["outputs"], stats["transfers"])
+
+
+def reference_folders(items):
+    folders = {}
+    for item in items:
+        revision, _, folder = item.partition("=")
+        if revision not in cm.REVISIONS or not folder:
+            raise SystemExit("--reference takes REVISION=FOLDER, not %s" % item)
+        folders[revision] = folder
+    return folders
 
 
 def main():
@@ -1012,7 +1207,12 @@ def main():
     parser.add_argument("-r", "--revision", choices=cm.REVISIONS, default="A",
                         help="design revision that the traces expect")
     parser.add_argument("-j", "--jobs", type=int, default=3)
+    parser.add_argument("--reference", action="append", default=[], metavar="REVISION=FOLDER",
+                        help="folder of another revision's traces, for equal and --equal")
+    parser.add_argument("--equal", choices=cm.REVISIONS,
+                        help="every case without its own equal must equal this revision's trace")
     args = parser.parse_args()
+    references = reference_folders(args.reference)
     cases = args.cases
     if not cases:
         folder = os.path.join(ROOT, "tests", "cases")
@@ -1021,7 +1221,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failed = False
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(generate, path, args.out, args.taps, args.revision)
+        futures = [pool.submit(generate, path, args.out, args.taps, args.revision, references,
+                               args.equal)
                    for path in cases]
         for future in futures:
             try:

@@ -124,7 +124,11 @@ module che_tb;
     end
     $display("summary: test %s, %0d cycles, %0d outputs checked, %0d register transfers, %0d mismatches, %0d other errors",
              test_name, cycle_count, checked_outputs, transfers, mismatches, errors);
-    if (errors == 0 && mismatches == 0) begin
+    if (ref_open) begin
+      $display("reference %s: %0d cycles and %0d transfers compared, %0d mismatches", ref_prefix,
+               ref_cycles, ref_transfers, ref_mismatches);
+    end
+    if (errors == 0 && mismatches == 0 && ref_mismatches == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -349,6 +353,17 @@ module che_tb;
     end
   endfunction
 
+  function automatic void compare_reference(input string port, input logic [15:0] got,
+                                           input logic [15:0] want);
+    if (got !== want) begin
+      ref_mismatches++;
+      if (ref_mismatches <= 10) begin
+        $display("reference mismatch at clk cycle %0d (trace cycle %0d): %s expected %h got %h",
+                 cycle_count, trace_cycle, port, want, got);
+      end
+    end
+  endfunction
+
   function automatic void check_outputs();
     compare("est_valid", {15'b0, est_valid}, {15'b0, exp_valid});
     compare("est_index", {2'b0, est_index}, {2'b0, exp_index});
@@ -371,6 +386,25 @@ module che_tb;
       checked_outputs++;
       record_output();
     end
+    if (ref_now) begin
+      compare_reference("est_valid", {15'b0, est_valid}, {15'b0, ref_expected.valid});
+      compare_reference("est_index", {2'b0, est_index}, {2'b0, ref_expected.index});
+      compare_reference("est_symbol", {8'b0, est_symbol}, {8'b0, ref_expected.symbol});
+      compare_reference("est_weight0", {13'b0, est_weight0}, {13'b0, ref_expected.weight0});
+      compare_reference("est_weight1", {13'b0, est_weight1}, {13'b0, ref_expected.weight1});
+      compare_reference("est_re0", est_re0, ref_expected.value[0]);
+      compare_reference("est_im0", est_im0, ref_expected.value[1]);
+      compare_reference("est_re1", est_re1, ref_expected.value[2]);
+      compare_reference("est_im1", est_im1, ref_expected.value[3]);
+      compare_reference("est_tx1_re0", est_tx1_re0, ref_expected.value[4]);
+      compare_reference("est_tx1_im0", est_tx1_im0, ref_expected.value[5]);
+      compare_reference("est_tx1_re1", est_tx1_re1, ref_expected.value[6]);
+      compare_reference("est_tx1_im1", est_tx1_im1, ref_expected.value[7]);
+      compare_reference("est_tx2_re0", est_tx2_re0, ref_expected.value[8]);
+      compare_reference("est_tx2_im0", est_tx2_im0, ref_expected.value[9]);
+      compare_reference("est_tx2_re1", est_tx2_re1, ref_expected.value[10]);
+      compare_reference("est_tx2_im1", est_tx2_im1, ref_expected.value[11]);
+    end
   endfunction
 
   function automatic void expect_idle();
@@ -384,47 +418,251 @@ module che_tb;
     end
   endfunction
 
-  // reads the expected outputs that follow a cycle's inputs
-  function automatic bit read_expected();
+  typedef struct packed {
+    logic valid;
+    logic [13:0] index;
+    logic [7:0] symbol;
+    logic [2:0] weight0;
+    logic [2:0] weight1;
+    logic [11:0][15:0] value;
+  } outputs_t;
+
+  // parses the expected outputs that follow a cycle's inputs in a carrier trace
+  function automatic bit parse_expected(input int fd, output outputs_t want);
     int n;
     logic [7:0] tag;
     logic [15:0] field [16];
-    n = $fscanf(car_fd, " %c", tag);
+    want = '0;
+    n = $fscanf(fd, " %c", tag);
     if (n != 1) begin
       return 1'b0;
     end
-    expect_idle();
     if (tag == "-") begin
       return 1'b1;
     end
     if (tag == "y") begin
-      n = $fscanf(car_fd, "%h %h", field[0], field[1]);
+      n = $fscanf(fd, "%h %h", field[0], field[1]);
       if (n != 2) begin
         return 1'b0;
       end
-      exp_valid = 1'b1;
-      exp_index = field[0][13:0];
-      exp_symbol = field[1][7:0];
+      want.valid = 1'b1;
+      want.index = field[0][13:0];
+      want.symbol = field[1][7:0];
       return 1'b1;
     end
     if (tag != "o") begin
       return 1'b0;
     end
-    n = $fscanf(car_fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+    n = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                 field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7],
                 field[8], field[9], field[10], field[11], field[12], field[13], field[14], field[15]);
     if (n != 16) begin
       return 1'b0;
     end
-    exp_valid = 1'b1;
-    exp_index = field[0][13:0];
-    exp_symbol = field[1][7:0];
-    exp_weight0 = field[2][2:0];
-    exp_weight1 = field[3][2:0];
+    want.valid = 1'b1;
+    want.index = field[0][13:0];
+    want.symbol = field[1][7:0];
+    want.weight0 = field[2][2:0];
+    want.weight1 = field[3][2:0];
     for (int i = 0; i < 12; i++) begin
-      exp_value[i] = field[4 + i];
+      want.value[i] = field[4 + i];
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit read_expected();
+    outputs_t want;
+    if (!parse_expected(car_fd, want)) begin
+      return 1'b0;
+    end
+    exp_valid = want.valid;
+    exp_index = want.index;
+    exp_symbol = want.symbol;
+    exp_weight0 = want.weight0;
+    exp_weight1 = want.weight1;
+    for (int i = 0; i < 12; i++) begin
+      exp_value[i] = want.value[i];
+    end
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // A trace of revision C may name the trace of revision A or B that it must equal (an R line
+  // in both of its files). That trace is read beside it: the stimulus of every counted cycle
+  // must be the same, the est_ ports are checked against its expected outputs too, and the
+  // host's transfers must be the same in order, with the data of CTRL and STATUS compared
+  // under the line's masks and reads checked against its values. It may end before the case
+  // (prefix) or must end with it (whole).
+  string ref_prefix = "";
+  bit ref_open = 1'b0;
+  bit ref_whole = 1'b0;
+  bit ref_car_end = 1'b0;
+  bit ref_reg_end = 1'b0;
+  bit ref_past_end = 1'b0;
+  int ref_car_fd = 0;
+  int ref_reg_fd = 0;
+  logic [15:0] ref_ctrl_mask = '0;
+  logic [15:0] ref_status_mask = '0;
+  int ref_idle = 0;
+  int ref_fall = 0;
+  int ref_rise = 0;
+  int ref_cycles = 0;
+  int ref_transfers = 0;
+  int ref_mismatches = 0;
+  bit ref_now = 1'b0;
+  outputs_t ref_expected;
+
+  // opens one file of the reference trace after the R line of the same file of the case
+  function automatic int open_reference(input int fd, input string suffix);
+    string prefix;
+    string mode;
+    string header;
+    logic [15:0] ctrl_mask;
+    logic [15:0] status_mask;
+    int ref_fd;
+    if ($fscanf(fd, "%s %h %h %s", prefix, ctrl_mask, status_mask, mode) != 4
+        || (mode != "whole" && mode != "prefix")) begin
+      finish_bench("unparsed reference line");
+      return 0;
+    end
+    ref_fd = $fopen({prefix, suffix}, "r");
+    if (ref_fd == 0) begin
+      finish_bench({"cannot open the reference trace ", prefix, suffix});
+      return 0;
+    end
+    if ($fgets(header, ref_fd) == 0 || header.substr(0, 0) != "#") begin
+      finish_bench({"no header line in ", prefix, suffix});
+    end
+    ref_prefix = prefix;
+    ref_ctrl_mask = ctrl_mask;
+    ref_status_mask = status_mask;
+    ref_whole = mode == "whole";
+    ref_open = 1'b1;
+    return ref_fd;
+  endfunction
+
+  // the next counted cycle of the reference trace, checked against the case's stimulus
+  function automatic void ref_step(input bit valid, input logic [13:0] index, input logic [7:0] number,
+                                   input logic impulse, input logic [11:0] data [4]);
+    logic [7:0] tag;
+    logic [15:0] field [7];
+    bit ref_valid;
+    int value;
+    ref_now = 1'b0;
+    ref_valid = 1'b0;
+    if (ref_car_fd == 0) begin
+      return;
+    end
+    if (ref_car_end) begin
+      if (ref_whole && !ref_past_end) begin
+        ref_past_end = 1'b1;
+        fail("the case runs on past the end of its whole reference trace");
+      end
+      return;
+    end
+    if (ref_idle > 0) begin
+      ref_idle--;
+      ref_expected = '0;
+    end else begin
+      forever begin
+        if ($fscanf(ref_car_fd, " %c", tag) != 1) begin
+          fail("the reference trace ends without its end line");
+          ref_car_end = 1'b1;
+          return;
+        end
+        if (tag == "p") begin
+          if ($fscanf(ref_car_fd, "%h %h %h %h %h %h %h", field[0], field[1], field[2], field[3],
+                      field[4], field[5], field[6]) != 7 || !parse_expected(ref_car_fd, ref_expected)) begin
+            fail("unparsed carrier line in the reference trace");
+            ref_car_end = 1'b1;
+            return;
+          end
+          ref_valid = 1'b1;
+          break;
+        end else if (tag == "g") begin
+          if (!parse_expected(ref_car_fd, ref_expected)) begin
+            fail("unparsed gap line in the reference trace");
+            ref_car_end = 1'b1;
+            return;
+          end
+          break;
+        end else if (tag == "z") begin
+          void'($fscanf(ref_car_fd, "%d", value));
+          if (value < 1) begin
+            fail("unparsed idle line in the reference trace");
+            ref_car_end = 1'b1;
+            return;
+          end
+          ref_idle = value - 1;
+          ref_expected = '0;
+          break;
+        end else if (tag == "r") begin
+          void'($fscanf(ref_car_fd, "%d", ref_fall));
+        end else if (tag == "u") begin
+          void'($fscanf(ref_car_fd, "%d", ref_rise));
+        end else if (tag == "m" || tag == "w" || tag == "d") begin
+          void'($fscanf(ref_car_fd, "%d", value));
+        end else if (tag == "P") begin
+          void'($fscanf(ref_car_fd, "%h %h %h %h", field[0], field[1], field[2], field[3]));
+        end else if (tag == "e") begin
+          ref_car_end = 1'b1;
+          if (ref_whole) begin
+            ref_past_end = 1'b1;
+            fail("the case runs on past the end of its whole reference trace");
+          end
+          return;
+        end else if (tag != "c") begin
+          fail($sformatf("unknown line tag %s in the reference trace", tag));
+          ref_car_end = 1'b1;
+          return;
+        end
+      end
+    end
+    ref_now = 1'b1;
+    ref_cycles++;
+    if (ref_fall != fall_kind || ref_rise != rise_kind) begin
+      fail($sformatf("resets of trace cycle %0d differ from the reference trace", trace_cycle + 1));
+    end
+    ref_fall = 0;
+    ref_rise = 0;
+    if (ref_valid != valid || (valid && (field[0][13:0] !== index || field[1][7:0] !== number
+        || field[2][0] !== impulse || field[3][11:0] !== data[0] || field[4][11:0] !== data[1]
+        || field[5][11:0] !== data[2] || field[6][11:0] !== data[3]))) begin
+      fail($sformatf("stimulus of trace cycle %0d differs from the reference trace", trace_cycle + 1));
+    end
+  endfunction
+
+  // after the case's last cycle the reference trace must have no cycle left
+  function automatic void ref_car_finish();
+    logic [7:0] tag;
+    int value;
+    logic [15:0] field [4];
+    if (ref_car_fd == 0 || ref_car_end) begin
+      return;
+    end
+    if (ref_idle > 0) begin
+      fail("the reference trace has cycles beyond the end of the case");
+      return;
+    end
+    forever begin
+      if ($fscanf(ref_car_fd, " %c", tag) != 1) begin
+        fail("the reference trace ends without its end line");
+        return;
+      end
+      if (tag == "e") begin
+        ref_car_end = 1'b1;
+        return;
+      end
+      if (tag == "p" || tag == "g" || tag == "z") begin
+        fail("the reference trace has cycles beyond the end of the case");
+        return;
+      end
+      if (tag == "m" || tag == "w" || tag == "d" || tag == "r" || tag == "u") begin
+        void'($fscanf(ref_car_fd, "%d", value));
+      end else if (tag == "P") begin
+        void'($fscanf(ref_car_fd, "%h %h %h %h", field[0], field[1], field[2], field[3]));
+      end
+    end
   endfunction
 
   int fall_kind = 0;
@@ -433,6 +671,11 @@ module che_tb;
   // one clk cycle: drive the inputs, move the resets, check the outputs
   task automatic car_cycle(input bit valid, input logic [13:0] index, input logic [7:0] number,
                            input logic impulse, input logic [11:0] data [4], input bit counted);
+    if (counted) begin
+      ref_step(valid, index, number, impulse, data);
+    end else begin
+      ref_now = 1'b0;
+    end
     @(posedge clk);
     cycle_count++;
     if (counted) begin
@@ -605,7 +848,11 @@ module che_tb;
           rec_open[rec_write] = 1'b1;
           rec_input = rec_write;
         end
+        "R": begin
+          ref_car_fd = open_reference(car_fd, ".car");
+        end
         "e": begin
+          ref_car_finish();
           car_done = 1'b1;
           break;
         end
@@ -715,6 +962,7 @@ module che_tb;
     int n;
     logic [7:0] tag;
     logic [15:0] field [10];
+    logic [15:0] theirs [10];
     logic [15:0] rdata;
     #0.01;
     path = {case_dir, "/", test_name, ".reg"};
@@ -766,13 +1014,30 @@ module che_tb;
           if ($fscanf(reg_fd, "%h %h", field[0], field[1]) != 2) begin
             finish_bench("unparsed host write line");
           end
+          void'(ref_transfer(tag, field, theirs));
           transfer(1'b1, field[0][9:0], field[1], rdata, ack_limit, 1'b0);
         end
         "r": begin
+          bit compared;
+          logic [15:0] bits;
           if ($fscanf(reg_fd, "%h %h %h", field[0], field[1], field[2]) != 3) begin
             finish_bench("unparsed host read line");
           end
-          read_check(field[0][9:0], field[1], field[2]);
+          compared = ref_transfer(tag, field, theirs);
+          transfer(1'b0, field[0][9:0], 16'h0000, rdata, ack_limit, 1'b0);
+          if ((rdata & field[2]) !== (field[1] & field[2])) begin
+            fail($sformatf("read of 0x%03h expected %h got %h (mask %h)", field[0][9:0], field[1],
+                           rdata, field[2]));
+          end
+          bits = field[2] & ~ref_bits(field[0]);
+          if (compared && (rdata & bits) !== (theirs[1] & bits)) begin
+            ref_mismatches++;
+            $display("reference mismatch at clk cycle %0d: read of 0x%03h expected %h got %h (mask %h)",
+                     cycle_count, field[0][9:0], theirs[1], rdata, bits);
+          end
+        end
+        "R": begin
+          ref_reg_fd = open_reference(reg_fd, ".reg");
         end
         "q": begin
           int drains;
@@ -780,6 +1045,7 @@ module che_tb;
             finish_bench("unparsed host commit line");
           end
           drains = drain_count;
+          void'(ref_transfer(tag, field, theirs));
           transfer(1'b1, field[0][9:0], field[1], rdata, drain_limit(), 1'b0);
           if (drain_count == drains) begin
             fail("a commit was acknowledged before the running symbol had drained");
@@ -790,6 +1056,7 @@ module che_tb;
                       field[4], field[5], field[6]) != 7) begin
             finish_bench("unparsed host reset-transfer line");
           end
+          void'(ref_transfer(tag, field, theirs));
           reset_transfer(int'(field[0]), int'($signed(field[1])), field[2][9:0], field[3][0],
                          field[4], field[5], field[6]);
         end
@@ -798,6 +1065,7 @@ module che_tb;
                       field[3], field[4], field[5], field[6], field[7], field[8], field[9]) != 10) begin
             finish_bench("unparsed host slow reset-transfer line");
           end
+          void'(ref_transfer(tag, field, theirs));
           reset_transfer(int'(field[0]), int'($signed(field[1])), field[3][9:0], field[4][0],
                          field[5], field[6], field[7], int'(field[2]), field[8][9:0], field[9]);
         end
@@ -806,9 +1074,11 @@ module che_tb;
                       field[4], field[5]) != 6) begin
             finish_bench("unparsed host held-transfer line");
           end
+          void'(ref_transfer(tag, field, theirs));
           held_transfer(int'(field[0]), field[1][9:0], field[2][0], field[3], field[4], field[5]);
         end
         "e": begin
+          ref_reg_finish();
           host_done = 1'b1;
           break;
         end
@@ -818,6 +1088,154 @@ module che_tb;
       endcase
     end
   end
+
+  // bits of a register's data that the reference comparison leaves out
+  function automatic logic [15:0] ref_bits(input logic [15:0] addr);
+    if (addr == 16'h000) begin
+      return ref_ctrl_mask;
+    end
+    if (addr == 16'h030) begin
+      return ref_status_mask;
+    end
+    return 16'h0000;
+  endfunction
+
+  // The next transfer of the reference host trace must be this one: the same kind and fields,
+  // the data of CTRL and STATUS under the masks. Returns 1 with the reference's fields when
+  // there was one to compare.
+  function automatic bit ref_transfer(input logic [7:0] kind, input logic [15:0] field [10],
+                                      output logic [15:0] theirs [10]);
+    logic [7:0] tag;
+    int count;
+    int n;
+    int addr_at;
+    bit same;
+    logic [15:0] mine_masked [10];
+    logic [15:0] theirs_masked [10];
+    for (int i = 0; i < 10; i++) begin
+      theirs[i] = '0;
+    end
+    if (ref_reg_fd == 0) begin
+      return 1'b0;
+    end
+    if (ref_reg_end) begin
+      if (ref_whole && !ref_past_end) begin
+        ref_past_end = 1'b1;
+        fail("the host runs on past the end of its whole reference trace");
+      end
+      return 1'b0;
+    end
+    forever begin
+      if ($fscanf(ref_reg_fd, " %c", tag) != 1) begin
+        fail("the reference host trace ends without its end line");
+        ref_reg_end = 1'b1;
+        return 1'b0;
+      end
+      if (tag == "i" || tag == "s" || tag == "g") begin
+        void'($fscanf(ref_reg_fd, "%d", n));
+      end else if (tag == "e") begin
+        ref_reg_end = 1'b1;
+        if (ref_whole) begin
+          ref_past_end = 1'b1;
+          fail("the host runs on past the end of its whole reference trace");
+        end
+        return 1'b0;
+      end else if (tag != "v") begin
+        break;
+      end
+    end
+    case (tag)
+      "w", "q": begin
+        count = 2;
+        n = $fscanf(ref_reg_fd, "%h %h", theirs[0], theirs[1]);
+      end
+      "r": begin
+        count = 3;
+        n = $fscanf(ref_reg_fd, "%h %h %h", theirs[0], theirs[1], theirs[2]);
+      end
+      "x": begin
+        count = 7;
+        n = $fscanf(ref_reg_fd, "%d %d %h %h %h %h %h", theirs[0], theirs[1], theirs[2], theirs[3],
+                    theirs[4], theirs[5], theirs[6]);
+      end
+      "h": begin
+        count = 10;
+        n = $fscanf(ref_reg_fd, "%d %d %d %h %h %h %h %h %h %h", theirs[0], theirs[1], theirs[2],
+                    theirs[3], theirs[4], theirs[5], theirs[6], theirs[7], theirs[8], theirs[9]);
+      end
+      "y": begin
+        count = 6;
+        n = $fscanf(ref_reg_fd, "%d %h %h %h %h %h", theirs[0], theirs[1], theirs[2], theirs[3],
+                    theirs[4], theirs[5]);
+      end
+      default: begin
+        fail($sformatf("unknown line tag %s in the reference host trace", tag));
+        ref_reg_end = 1'b1;
+        return 1'b0;
+      end
+    endcase
+    if (n != count) begin
+      fail("unparsed transfer line in the reference host trace");
+      ref_reg_end = 1'b1;
+      return 1'b0;
+    end
+    ref_transfers++;
+    for (int i = 0; i < 10; i++) begin
+      mine_masked[i] = i < count ? field[i] : '0;
+      theirs_masked[i] = i < count ? theirs[i] : '0;
+    end
+    case (tag)
+      "x": addr_at = 2;
+      "h": addr_at = 3;
+      "y": addr_at = 1;
+      default: addr_at = 0;
+    endcase
+    for (int i = addr_at + 1; i < count; i++) begin
+      if ((tag == "r" && i == 2) || (tag == "h" && i >= 8)) begin
+        continue;
+      end
+      mine_masked[i] &= ~ref_bits(field[addr_at]);
+      theirs_masked[i] &= ~ref_bits(theirs[addr_at]);
+    end
+    if (tag == "h") begin
+      mine_masked[9] &= ~ref_bits(field[8]);
+      theirs_masked[9] &= ~ref_bits(theirs[8]);
+    end
+    same = tag == kind;
+    for (int i = 0; i < 10; i++) begin
+      same &= mine_masked[i] === theirs_masked[i];
+    end
+    if (!same) begin
+      fail($sformatf("transfer %0d (%s of 0x%03h) differs from the reference host trace (%s of 0x%03h)",
+                     ref_transfers, kind, field[addr_at], tag, theirs[addr_at]));
+    end
+    return 1'b1;
+  endfunction
+
+  // after the case's last transfer the reference host trace must have none left
+  function automatic void ref_reg_finish();
+    logic [7:0] tag;
+    int n;
+    if (ref_reg_fd == 0 || ref_reg_end) begin
+      return;
+    end
+    forever begin
+      if ($fscanf(ref_reg_fd, " %c", tag) != 1) begin
+        fail("the reference host trace ends without its end line");
+        return;
+      end
+      if (tag == "e") begin
+        ref_reg_end = 1'b1;
+        return;
+      end
+      if (tag == "i" || tag == "s" || tag == "g") begin
+        void'($fscanf(ref_reg_fd, "%d", n));
+      end else if (tag != "v") begin
+        fail("the reference host trace has transfers beyond the end of the case");
+        return;
+      end
+    end
+  endfunction
 
   task automatic read_check(input logic [9:0] addr, input logic [15:0] want, input logic [15:0] mask);
     logic [15:0] rdata;
