@@ -70,6 +70,8 @@ test: cases
 	$(MAKE) formal-quick
 	$(MAKE) revb-rtl cases-b
 	signoff run $(CONFIG_B) --only design,bench
+	$(MAKE) revc-rtl cases-c cases-c-fault formal-revc
+	signoff run $(CONFIG_C) --only design,bench
 	$(MAKE) place
 	$(MAKE) check-slack check-slack-fault
 	$(MAKE) cts
@@ -89,13 +91,21 @@ test: cases
 	$(MAKE) eco-scan-sim eco-scan-sim-fault
 	$(MAKE) views-b
 	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVB_DIR)
+	$(MAKE) eco-c
+	$(MAKE) eco-c-equiv eco-c-equiv-fault
+	$(MAKE) eco-c-scan-sim eco-c-scan-sim-fault eco-c-scan-count-fault
+	$(MAKE) check-floorplan-c check-floorplan-c-fault
+	$(MAKE) masks
+	$(MAKE) views-c
+	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVC_DIR)
 
-# The whole sign-off of both revisions from a clean build, with our own checks
-# of the routed design: scan shift, four-state simulation, clock arrivals,
-# floorplan and feed points, equivalence, proofs, views, pin nets and the
-# timing models against the block. Revision B is the
-# ECO on revision A's database. The model comparisons and both sign-off runs
-# come last, each whatever the others give, and make fails if any does. It runs outside CI.
+# The whole sign-off of the three revisions from a clean build, with our own
+# checks of the routed design: scan shift, four-state simulation, clock
+# arrivals, floorplan and feed points, equivalence, proofs, views, pin nets and
+# the timing models against the block. Revision B is the ECO on revision A's
+# database, and revision C the metal-only ECO on revision B's, with its mask
+# comparison. The model comparisons and the three sign-off runs come last,
+# each whatever the others give, and make fails if any does. It runs outside CI.
 SIGNOFF_FLAGS ?= -j 12
 
 signoff: cases
@@ -112,14 +122,20 @@ signoff: cases
 	$(MAKE) eco
 	$(MAKE) eco-equiv eco-scan-sim views-b
 	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVB_DIR)
+	$(MAKE) cases-c formal-revc
+	$(MAKE) eco-c
+	$(MAKE) eco-c-equiv eco-c-scan-sim check-floorplan-c masks masks-fault views-c
+	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVC_DIR)
 	@status=0; \
 	$(MAKE) compare-views || status=1; \
 	$(MAKE) compare-views VIEW_SOURCE=$(REVB_DIR) || status=1; \
+	$(MAKE) compare-views VIEW_SOURCE=$(REVC_DIR) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG_B) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(CONFIG_C) || status=1; \
 	exit $$status
 
-# The release: the same build and both sign-off runs with the release bars,
+# The release: the same build and the three sign-off runs with the release bars,
 # under which an open item fails.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
@@ -155,12 +171,14 @@ formal: formal-quick
 # IR-drop feed points of the sign-off configuration, from the power grid
 FEED_POINTS = python3 flow/feed_points.py --def $(B)/placed.def --pitch 100 --offset 50
 
-# Revision B has the same grid and takes its power from its own workload run.
+# Revisions B and C have the same grid and take their power from their own workload runs.
 FEED_POINTS_B = $(FEED_POINTS) --workload "test=workload,cases=cases_b"
+FEED_POINTS_C = $(FEED_POINTS) --workload "test=workload,cases=cases_c"
 
 feed-points: $(B)/placed.def
 	$(FEED_POINTS) -o signoff/che.power.toml
 	$(FEED_POINTS_B) -o signoff/che_b.power.toml
+	$(FEED_POINTS_C) -o signoff/che_c.power.toml
 
 # the committed feed points must be those of the current grid
 check-feed-points: $(B)/placed.def
@@ -169,3 +187,5 @@ check-feed-points: $(B)/placed.def
 	cmp $(B)/check/che.power.toml signoff/che.power.toml
 	$(FEED_POINTS_B) -o $(B)/check/che_b.power.toml
 	cmp $(B)/check/che_b.power.toml signoff/che_b.power.toml
+	$(FEED_POINTS_C) -o $(B)/check/che_c.power.toml
+	cmp $(B)/check/che_c.power.toml signoff/che_c.power.toml
