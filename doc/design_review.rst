@@ -234,3 +234,46 @@ boundary in both orders, abandons, run = 0 symbols, jumps, ``rst_n`` and the one
      - low
      - Six flops, loaded at carrier 0, and the suppression folded into the loads of the existing per-tag enables, so no gate is added at the arbiters.
      - revision B sign-off (frozen, electrical); ECO instance count
+
+Revision C
+==========
+
+The plan of revision C (specification, section Revision C) was given, with the requirements, the
+specification and the project's documents and scripts as built, to one reviewer who had no part in
+it, hunting failures in operation, at limits and mode changes, and against the budgets. Each finding
+was checked against the revision B patch, the scan scripts and the constraints, and the plan was
+fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Revision B reads ``car_impulse`` twice at carrier 0, into ``impulse_history`` and into ``impulse_suppress``. Gating only the history still suppresses a flagged symbol's own writes: the one-carrier example with CTRL[1] = 1 gives 500, 500, 475, matching neither revision.
+     - high
+     - The gate stands on the trunk of the ``car_impulse`` net behind its pin buffer and repeaters, before the net divides, so every load sees the gated flag. STATUS[5] takes the flag ahead of the gate.
+     - revision C bench run impulse: the one-carrier example with CTRL[1] = 1 gives 500, 575, 531, and revision A's full workload with CTRL[1] = 1 in every CTRL write is compared against revision A's own trace; ``make eco-c-equiv`` and sign-off's equiv and rtl checks on the layout
+   * - C2
+     - CTRL[1] shares CTRL with run, and every start and stop writes CTRL whole, so the bit falls back to 0 at the first start and the suppression returns.
+     - high
+     - An ordinary read/write bit, written by read-modify-write. The equality with revision A holds with CTRL[1] = 1 in every CTRL write since ``rst_n``; the interface says so.
+     - revision C bench run impulse: start and stop with 0x0003 and 0x0002, and a plain ``run 1`` write (0x0001) after which the suppression returns from the next carrier 0
+   * - C3
+     - STATUS[5] is set whatever CTRL[1] and CTRL[1] reads back, so register reads differ from revision B's and A's traces, and a clear of 0x1F leaves bit 5 set.
+     - medium
+     - The equalities are promised for ``est_*`` and for reads with STATUS[5] (and for A CTRL[1]) masked. The model has revision C with a clear of 0x3F, and the interface is corrected for C.
+     - revision C bench: every run compared with revision A's or B's trace with those bits masked; run impulse sets, clears and reads back STATUS[5] and applies each reset alone; proof ``impulse_bits`` (set over a clear in the same cycle, which the ports cannot time) with the clear-wins copy that must fail
+   * - C4
+     - The scan checks left out every ``spare_*`` cell by name, so a stitched spare flop broke the chain count, and a stitch into chain 15 would cross clocks unseen.
+     - medium
+     - Scan checks skip only spares whose scan enable is still tied; stitches go into chains 0 to 14 only; the chain checks run on revision C's database.
+     - ``make eco-c-scan-sim`` through every chain of revision C, with the count fault; ``make check-floorplan-c`` on revision C's database, and its fault with a spare flop stitched into chain 15
+   * - C5
+     - About ten existing nets gain pins under a fanout limit of 8, with spare drivers only; shift-mode hold on new scan links and antennas on new long nets cannot be fixed with new cells.
+     - medium
+     - A pin budget for every net that gains a pin (at most 7 before the change); clock, reset and scan-enable pins join branches with room beside the spare; long wires repeated by spare inverter pairs, hold by routing or spare inverters, antennas by layer changes.
+     - ``make eco-c``: the table of every net that gained a pin with its loads before and after (none above 8, no repeater needed); revision C sign-off: electrical, slack in both modes at every corner, antenna, frozen with base layers; ``make antenna-strict`` on revision C's GDS
