@@ -206,8 +206,9 @@ again, so the placer and the legalizer work round them. They join the fence
 in which they stand. The gates and tie cells are marked dont_touch, so no
 repair takes them. The flops are left free, because a dont_touch flop stops
 the tree builder, but nothing in the flow resizes or moves a fixed flop
-without a timing path. The spare flops are in no scan chain, and the scan
-checks leave out every cell named ``spare_*``.
+without a timing path. An unused spare flop is in no scan chain, and the
+scan checks leave out every spare flop whose scan enable is still on its tie
+net; a spare flop that an ECO stitches counts like any other.
 
 Every cell is named by its area, its group and its kind, as in
 ``spare_east_42_nand2``, with ``spare_east_42_tie1`` and ``spare_east_42_tie2``
@@ -218,7 +219,10 @@ output, and routes only the nets it touched, so the base layers stay as they
 are. A spare flop takes a clk leaf with fewer than 8 sinks for its clock and
 stays out of the chains unless the ECO stitches it in. Revision B's ECO
 still builds its cells new and leaves the spares alone, and its matching of
-logic cones does not see them.
+logic cones does not see them. Revision C is built from the spares alone:
+12 of them in groups 04 to 07 of channel 1, beside the register file and the
+end of the ``car_impulse`` trunk, take its logic, and its two flops join
+ungated clk leaves and scan chain 2 (integration notes, Revision C).
 
 Power grid
 ==========

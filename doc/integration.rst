@@ -4,8 +4,8 @@ Integration notes
 
 ``che`` is a flat hard block for the chip's top. It is handed over as GDS,
 LEF, Liberty for the slow, typical and fast corners, the routed netlist, SPEF
-and the SDC of each mode, for revision A and for revision B, together with
-the ECO script that turns A into B. ``make views`` builds the views from the
+and the SDC of each mode, for revisions A, B and C, together with the ECO
+scripts that turn A into B and B into C. ``make views`` builds the views from the
 routed database.
 
 Outline and pins
@@ -261,6 +261,105 @@ the clock tree and the place of every cell of A. Sign-off checks this against
 same thread count) before the ECO is run. The arbiter loops keep their slack
 within 7 ps and no register stage is added.
 
+Revision C
+==========
+
+Revision C is made from revision B's routed database by ``make eco-c``, as a
+metal-only change: the spare cells of revision A's layout take the new logic,
+no cell is added, removed, resized or moved, and fill stays. ``make revc-rtl``
+applies ``eco/revc_rtl.patch`` on top of revision B's RTL, and ``make
+eco-c-equiv`` proves the layout's netlist equal to that RTL (through its
+synthesis, register by register, with the two spare flops named as the
+registers they hold). The edits (``eco/revc_edits.tcl``) name each spare and
+the nets of revision B that carry the functions needed; the script
+(``flow/eco_c.tcl``) joins the two new flops to clock, reset and scan-enable
+branches with room, stitches them into a clk scan chain, routes only the nets
+whose pins changed (40 nets) and writes ``build/che_c`` (``final.def``,
+``final.v``, ``final.gds``, the SPEF of each corner, ``scan_chains.txt``).
+``make views-c`` writes revision C's views into ``build/che_c/handoff``, with
+the edits, the script and both tables below in ``handoff/eco``.
+
+The spares used, from the ECO's table (run r18):
+
+==============================================  ========================  ================  ===============
+function                                        spare                     cell              place (um)
+==============================================  ========================  ================  ===============
+impulse gate: ``car_impulse`` AND NOT CTRL[1]   ``spare_channel1_04_mux2``  sg13g2_mux2_1     825.1, 510.3
+CTRL[1] next state                              ``spare_channel1_05_mux2``  sg13g2_mux2_1     980.6, 510.3
+CTRL[1] register                                ``spare_channel1_05_flop``  sg13g2_sdfrbp_1   985.4, 510.3
+STATUS write strobe                             ``spare_channel1_05_inv``   sg13g2_inv_2      968.6, 510.3
+STATUS[5] kept (set and not cleared)            ``spare_channel1_05_a21oi`` sg13g2_a21oi_1    976.3, 510.3
+STATUS[5] next state, inverted                  ``spare_channel1_04_a21oi`` sg13g2_a21oi_1    820.8, 510.3
+STATUS[5] next state                            ``spare_channel1_04_inv``   sg13g2_inv_2      813.1, 510.3
+STATUS[5] register                              ``spare_channel1_04_flop``  sg13g2_sdfrbp_1   829.9, 510.3
+CTRL read select, inverted                      ``spare_channel1_06_nand2`` sg13g2_nand2_2    1,126.1, 510.3
+read data bit 1                                 ``spare_channel1_06_mux2``  sg13g2_mux2_1     1,136.2, 510.3
+STATUS read select, inverted                    ``spare_channel1_07_nand2`` sg13g2_nand2_2    1,281.6, 510.3
+read data bit 5                                 ``spare_channel1_07_mux2``  sg13g2_mux2_1     1,291.7, 510.3
+==============================================  ========================  ================  ===============
+
+Twelve of the 1,074 spares are used, from four groups of channel 1 beside the
+register file and the impulse trunk. The gate's mux keeps its A1 on the
+group's tie-low net, so it gives 0 while CTRL[1] is 1. The gate stands where
+the ``car_impulse`` trunk (the pin buffer and the two repeaters of revision B)
+reaches the pilot extractor, before it divides, and STATUS[5]'s set takes the
+trunk ahead of the gate. The pin net itself is unchanged. The read-data bits
+are muxed at the D pins of ``core_read_data[1]`` and ``[5]``, selected where
+the register file loads its read value and decodes CTRL or STATUS.
+
+The existing nets that gained a pin, with their loads before and after (the
+ECO's second table, run r18; the spares' tie nets only lost pins):
+
+=========================================  ======  =====  ==================================================
+net                                        before  after  role
+=========================================  ======  =====  ==================================================
+``_084503_``                               2       3      low in a CTRL write (holds ``run``)
+``_077126_``                               5       6      low in a STATUS write (holds STATUS[4:0])
+``_061287_``                               4       6      the register file loads its read value
+``_061313_``                               2       3      the address is CTRL
+``net12200``                               2       3      the address is STATUS
+``net10056``                               5       6      an accepted carrier 0 (loads the impulse history)
+``u_regs.access_data[1]``                  4       5      write data bit 1
+``u_regs.access_data[5]``                  2       3      write data bit 5
+``net63774``                               2       2      ``car_impulse`` trunk: its two loads moved behind
+                                                          the gate, which and the STATUS set take it now
+``_061356_``, ``_085472_``                 1       1      read data bits 1 and 5, now into the read muxes
+``clknet_leaf_138_clk_pin51465``           7       8      ungated clk leaf of CTRL[1]'s flop
+``clknet_leaf_152_clk_pin51465``           6       7      ungated clk leaf of STATUS[5]'s flop
+``net49940``, ``net51632``                 2, 4    3, 5   branches of the ``rst_n`` reset tree
+``net34676``, ``net48708``                 6, 6    7, 7   branches of the scan-enable tree
+``u_regs.core_read_data[9]``,              3, 3    3, 3   scan links: both flops join chain 2 (808 to 810
+``u_pex.current_sequence[7]``                             flops), after these registers
+=========================================  ======  =====  ==================================================
+
+No net passes the fanout limit of 8, no new wire needed a spare inverter pair,
+and hold on the new scan links holds by routing alone (0.174 ns at the fast
+corner in the ECO's own timing). Sign-off finds no antenna violation, and the
+stricter antenna deck on revision C's GDS found none either.
+
+Masks. ``make masks`` compares revision B's GDS with revision C's layer by
+layer and fails if anything beyond Metal1 to Metal5 and Via1 to Via4 changes
+(run r18):
+
+================  ======  =============  ============  ============  ===============
+layer             GDS     shapes in B    shapes in C   XOR polygons  XOR area (um2)
+================  ======  =============  ============  ============  ===============
+Metal2            10/0    7,364,374      7,364,445     171           117.6
+Via1              19/0    5,598,405      5,598,417     60            1.9
+Via2              29/0    2,802,861      2,802,877     210           7.5
+Metal3            30/0    3,188,353      3,188,465     122           401.1
+Via3              49/0    1,366,085      1,366,126     71            2.6
+Via4              66/0    611,478        611,516       76            2.7
+Metal4            50/0    565,969        566,088       71            133.8
+Metal5            67/0    228,633        228,688       37            508.6
+================  ======  =============  ============  ============  ===============
+
+Of 34 layers compared, these 8 change, so the order for revision C is the
+masks of Metal2 to Metal5 and Via1 to Via4; Metal1 and every base layer are
+those of revision B. ``make masks-fault`` compares revision A's GDS with
+revision B's, where cells were added, and must fail naming the active and
+gate layers (it does: Activ, GatPoly, Cont, pSD and NWell change).
+
 Spare cells
 ===========
 
@@ -294,5 +393,8 @@ The chip integrator should know what the block's checks leave out.
 - The stricter antenna deck (``make antenna-strict``) ran once on each
   revision's GDS of run r16, on the block alone. It cannot see the chip's
   wires on the pins, which the LEF's antenna figures are for.
-- No spare cell has been used by an ECO yet, so the way of connecting them
-  that the floorplan document gives has not been tried on this block.
+- Revision C used 12 spares. The other 1,062 have not carried a change.
+- Sign-off's RTL comparison of revision C reads the two new registers under
+  their spare names, so they are listed in its configuration as registers
+  that the layout holds under other names, and what they feed rests on its
+  random runs; ``make eco-c-equiv`` proves that part in full.

@@ -291,12 +291,219 @@ fully taken, and a dither that steps only on written updates. The two lost reset
 symbols with n < Dy, which have no pairs, and every read of ``impulse_suppress`` is for a tag
 that was loaded at that symbol's own carrier 0.
 
+Revision C
+==========
+
+Revision C's RTL is revision B's with the patch ``eco/revc_rtl.patch``, built by ``make
+revc-rtl`` into ``build/che_c/rtl``. The model takes revision C as a switch (``make_cases.py
+--revision C``): CTRL has the writable mask 0x0003, a host's clear writes 0x3F, STATUS[5] is
+set by every accepted carrier 0 with the flag whatever CTRL[1], and everything else sees the
+flag AND NOT CTRL[1] (the impulse history, the suppression and the warm restart). Revision A's
+and B's traces are byte for byte those of the model before the change.
+
+``make cases-c`` writes revision C's traces into ``build/cases_c`` from
+``tests/cases/revc/`` and revision B's cases, and needs ``build/cases`` and
+``build/cases_b``. A case may name another revision's trace that it must equal (``equal A
+workload``, ``equal B``, by default revision B's of the same name). The generator then
+compares its own trace with that file, the stimulus and ``est_*`` cycle for cycle and the host
+transfers with CTRL[1] and STATUS[5] masked, and writes a line into both trace files that makes
+the bench open the other revision's file itself and check the RTL's ``est_*`` and reads against
+it, with the same masks. A reference that cannot be read, ends early or has cycles left over
+fails the run. ``make cases-c-fault`` runs revision A's workload with CTRL[1] left at 0 in its
+CTRL writes, and the comparison must fail (it does, at trace cycle 27,678); the bench on those
+traces fails against revision A's file with 454,389 mismatches from clk cycle 28,592.
+
+The bench keeps twelve runs, the sign-off command's maximum:
+
+========  =================================================================================
+run       what it covers
+========  =================================================================================
+workload  revision B's flagged workload with CTRL[1] at 0, checked against revision B's
+          own trace, STATUS[5] masked (C3)
+impulse   revision A's full workload with every CTRL write 0x0003 and random flags,
+          checked against revision A's own trace with CTRL[1] and STATUS[5] masked (C1);
+          then revision B's impulse case with CTRL[1] at 0; the one-carrier example with
+          CTRL[1] = 1, which gives 500, 575 and 531 (C1); stop with 0x0002 and start with
+          0x0003, and a plain ``run 1`` (0x0001) in symbol 114 after which the suppression
+          returns from symbol 116 (C2); CTRL[1] set between flagged symbols, so that symbol
+          118 is still suppressed by the flag in the history and 120 writes again; CTRL[1]
+          set and cleared while every cycle is a flagged carrier 0; STATUS[5] cleared alone,
+          set, kept by a write of 0xFFFF to PN_SEED, cleared in mid-symbol and during a
+          flagged burst, and each reset alone: ``reg_rst_n`` keeps both bits, ``rst_n`` clears
+          them (C3)
+others    the other ten runs of revision A, each checked against revision B's trace of
+          the same case (in regs, which writes CTRL 0xFFFF, CTRL[1] is masked too)
+========  =================================================================================
+
+The clock crossing fixes no cycle for a register write, so the ports cannot show that a
+set of STATUS[5] wins over a clear in the same cycle. The proof ``impulse_bits`` (``make
+formal-revc``, in CI) takes that rule, with the rest of the two bits' rules, on the register
+file: CTRL[1] takes bit 1 of every CTRL write and holds otherwise, STATUS[5] is set at every
+flagged carrier 0 whatever a clear in the same cycle, a 1 written to it clears it, ``rst_n``
+clears both, and a CTRL or STATUS read returns the bits of the access cycle. PDR proves it
+from any state; the cover task reaches a set and a clear in one cycle; and the task
+``clear_wins`` on a copy whose clear wins fails in step 1, as it must.
+
+==================================  =====================  ==========
+figure, revision C (run r18)        measured               bar
+==================================  =====================  ==========
+lines                               100%                   90%
+branches                            99.26%                 90%
+mutants over all modules            27 of 30 (90%)         85%
+mutants in control logic            19 of 20 (95%)         70%
+==================================  =====================  ==========
+
+The three branches not reached are revision B's (the test-mode arm of ``che_reset_sync`` and
+two arms of ``che_store``). The lines of the patch were also mutated by hand: the impulse run
+catches 15 of 16. The survivor, a clear that wins over a set in the same cycle, is the case
+that the ports cannot time, and ``impulse_bits`` fails on it.
+
+Mutant survivors of revisions A, B and C
+=======================================
+
+Why two runs on the same RTL give different scores
+--------------------------------------------------
+
+The draw itself does not change. The sign-off command takes its 30 mutants
+over all modules and its 20 in control logic from the text of each expression,
+with a fixed seed, so every run on this RTL draws the same mutants with the
+same numbers. What changes is the verdict on mutant 13, the lost reset of
+``u_pex.u_trigger.pair_offset0``. A mutant that a proof shows to change no
+output is replaced by the next one drawn. A mutant that is still undecided when
+the proof's time limit runs out counts as a survivor.
+
+The proof of mutant 13 is a PDR run under a limit of 27 s of CPU time, and it
+needs nearly all of it. The search is the same in every run of revision A,
+frame for frame, and only its speed differs:
+
+====================  ==========================  ==================================
+run of revision A     PDR at the same step        verdict on mutant 13
+====================  ==========================  ==================================
+full run after r17    16.6 s, proved at 22.3 s    equivalent, replaced by mutant 30
+                                                  (caught), 27 of 30
+r17                   21.2 s, then stopped        survivor, 26 of 30
+r18, analysis run     15.3 s, proved at 21.5 s    equivalent, 27 of 30
+====================  ==========================  ==================================
+
+So revision A gives 90% when the proof runs fast enough and 86.7% when it does
+not. In r17 the same search took about 27% more CPU time, which depends on what
+else the machine runs, and the limit stopped it. Revision B's proof of mutant
+13 takes a longer search that no run has finished (it was stopped at 19.4 to
+23.4 s, in frames 11 to 16), so revision B gives 26 of 30 (86.7%) in every
+clean run. Control logic gives 19 of 20 (95%) in every run of both revisions.
+
+A second cause showed up in the analysis of run r18. The mutant check reads
+``build/cases_b`` while it runs. When another job rewrote that folder, one run
+met a trace cut short (``trace ends without its end line``), and the command
+counted that as a catch of mutant 8. That run gave 27 of 30 for revision B,
+and a rerun with the folder left alone gave 26 of 30. No mutant check should
+run while ``make cases`` or ``make cases-b`` writes the traces.
+
+Survivors
+---------
+
+The same survivors appear in every run of both revisions: mutants 0, 3 and 8
+of the draw over all modules, mutant 101 of the control draw, and mutant 13
+when its proof runs out of time. None of them can be caught by a test, so no
+case was added. None of them changes a port that the interface description
+fixes, for the reasons in the table and below.
+
+======  ===================  ==========================================  ================================
+number  module               mutation                                    why no test catches it
+======  ===================  ==========================================  ================================
+0       ``che_trigger``      ``virtual_weight`` never reset              equivalent, flushed before use
+3       ``che_freq_interp``  ``~select_fill[w]`` stuck at 1 in           equivalent, never meets a pair
+                             ``u_lane2.u_fi.pick_same``                  with estimates
+8       ``che_store``        ``~drain | push`` stuck at 0 in             equivalent, the buffer never
+                             ``u_lane1.u_store.second_valid``            holds two writes
+13      ``che_trigger``      ``pair_offset0`` never reset                equivalent, read only through
+                                                                         a closed clock gate
+101     ``che_regs``         ``access_address <= 10'h20f`` stuck at 1    only the acknowledge time can
+                             in ``coef_hit``                             change, and the interface
+                                                                         bounds it without fixing it
+======  ===================  ==========================================  ================================
+
+Mutant 0. ``virtual_weight`` is a four-stage shift register with no enable,
+read only as ``virtual_weight[5]`` together with ``virtual_bearing[5]``, which
+is reset. That bit can be 1 only four clock edges after ``tail_bearing``, and
+none of those edges can fall in a reset, or the bearing would be cleared. The
+same four edges load every stage of ``virtual_weight``, so its stale contents
+are gone before any read, with or without a clock edge during the reset. The
+``weight`` task of ``lost_reset`` proves this again in a few seconds, and its
+task ``weight_unguarded`` fails in step 1, as it must.
+
+Mutant 13. ``pair_offset0`` is loaded on every edge from ``output3_offset0``,
+which is reset, and is read only by the operand selects of both interpolators.
+Their operands load on the gated clock, whose enable comes only from reset
+flops, so the one cycle after a reset in which the register can still hold an
+old value never reaches an operand. The ``offset`` task of ``lost_reset``
+proves this, and ``offset_stuck`` fails in step 3. The argument needs
+``scan_en`` low, which holds in functional mode.
+
+Mutant 3. The stuck term adds the old window entry to an operand only in a
+cycle in which the first pilot of a symbol fills the chosen window. The
+``prove`` task of ``fill_window`` shows that no pair with estimates meets a
+fill of its own window, and ``tap_pipeline`` shows that the combiner keeps
+only the operands registered for its own pair. In the eleven runs of revision
+A the term differs in 8 cycles of 250 window fills, and in the twelve runs of
+revision B in 18 cycles of 436, none of them with a pair with estimates. No
+kept estimate comes from those cycles' operands.
+
+Mutant 8. The term acts only while the write buffer holds two entries. The
+``buffer_bound`` task proves for the pilot store and lane 2's store that the
+buffer never holds two, for every carrier stream and register setting. Lane
+1's store gets the same read and write requests as lane 2's. The task passes
+on revision B's RTL too, with ``car_impulse`` free in every cycle, and
+``keep_writes`` fails with two entries in the pilot store's buffer, as it
+must. In the bench runs the three stores take 534,051 writes in revision A and
+793,321 in revision B, about 37% of them through the buffer, and the buffer
+never holds a write for a second cycle.
+
+Mutant 101. The mutant sends addresses 0x210 to 0x3FF down the coefficient
+path, where they hit no staging tap, COMMIT or table entry, so reads still
+return 0 and writes change nothing. The only change is one more clk cycle
+between the access and the acknowledge on the clk side (1 cycle without the
+mutant and 2 with it, for each of the 1,488 such accesses of the regs run). At
+the specified periods this cycle never moves ``reg_ack``. Five clk periods
+equal two reg_clk periods, so the acknowledge of either path is sampled by the
+same reg_clk edge whatever the phase. At the bench's phase of reg_clk against
+clk and at ten others, every one of these transfers raised ``reg_ack`` at the
+same reg_clk edge with and without the mutant. With a slower clk the mutant
+would delay ``reg_ack`` by one reg_clk cycle, which is still inside the bound
+of 8 cycles that the interface description gives under Register port. A test
+could only catch it by fixing that time, and the interface leaves it free.
+
+Revision C draws the same mutants from revision B's RTL with its patch. Its
+run in r18 caught 27 of 30 (90%) and 19 of 20 (95%): the proof of mutant 13
+finished in time there, and the survivors are mutants 0, 3, 8 and 101 with
+the reasons above. No drawn mutant lies in the new logic but ``car_impulse``
+stuck at 1, which the impulse run catches.
+
+What was run for this analysis (run r18)
+----------------------------------------
+
+* The mutant check of both revisions on the frozen RTL, twice for revision B.
+* The proofs ``lost_reset`` (``offset`` and ``weight``), ``fill_window``
+  (``prove`` and ``buffer_bound``) and ``tap_pipeline``, with their tasks that
+  must fail, on revision A. ``fill_window`` (``prove`` and ``buffer_bound``)
+  also ran on a copy of ``tb/formal`` with revision B's RTL.
+* The bench runs of both revisions with counters bound into the stores, the
+  interpolators and the register port. The counters were not added to the
+  project.
+* The regs run with mutant 101 applied by hand, at the bench's phase of
+  reg_clk and at ten others, and the three reset runs with it. All of them
+  pass.
+
+The other mutants were not applied by hand. The counts above come from the
+traces that the committed model writes.
+
 Not covered yet
 ===============
 
-Revision B's gate-level runs, capture in test mode, the
-shift-mode reset length, a STATUS clear in the same cycle as an event and a
-register write in the cycle of a carrier 0 (the clock crossing fixes no cycle
-for either). The sign-off command's gate-level runs of the bench pass on the
+Revision B's and C's gate-level runs, capture in test mode, the
+shift-mode reset length, a clear of STATUS[4:0] in the same cycle as an event
+and a register write in the cycle of a carrier 0 at the ports (the clock
+crossing fixes no cycle for either; STATUS[5]'s rule is proved on the
+register file by ``impulse_bits``). The sign-off command's gate-level runs of the bench pass on the
 synthesized and the routed netlist (r06), and scan shift is covered by the
 scan shift run above, with the reset held off.
