@@ -32,3 +32,19 @@ che_b,setup_slack_ns,0.152585
 che_b,synth_cells,117043
 che_b,timed_endpoints,75287
 che_b,wire_length_um,1.09777e+07
+che_c,bench_carriers_per_cycle,1.9999
+che_c,bench_latency_cycles,10
+che_c,bench_latency_worst_cycles,17
+che_c,cell_area_um2,2.09497e+06
+che_c,core_area_um2,6.76759e+06
+che_c,die_area_um2,6.88675e+06
+che_c,excepted_endpoints,22372
+che_c,exceptions,8
+che_c,hold_slack_ns,0.066551
+che_c,max_delays_ns,8
+che_c,period_ns,8
+che_c,power_mw,158.121
+che_c,setup_slack_ns,0.152585
+che_c,synth_cells,117456
+che_c,timed_endpoints,75299
+che_c,wire_length_um,1.09804e+07
