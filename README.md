@@ -15,7 +15,11 @@ revision B's routed database, built from the spare cells alone.
 
 ![revision C: the nets whose pins the metal-only ECO changed, run r18](runs/r18_changes.png)
 
-**Status.** RELEASE_STATUS
+**Status.** Release 1.1 (commit 58ee972) is the hand-off of revisions A and
+B. Revision C is built and checked (run r18, at 2f50f77): its sign-off passed
+every check but the decks, which ran only in the clean release run r19 of
+revisions A, B and C started at 2d7c766; release 1.2 is not declared until
+that run gives SIGNOFF PASS for all three.
 
 What revision C is (run r18, on the layout of release 1.1):
 
@@ -98,7 +102,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | nets that gained a pin | fanout <= 8 | - | - | 16 existing nets, largest 8 loads (a clk leaf of 7) | r18, `make eco-c` |
 | global-route overflow | none before detailed routing | 5,873 tracks on 4,181 gcell edges (pending) | incremental route only | incremental route only | r16 |
 | router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r16, r18 |
-| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | RELEASE_DRC | r17, r19 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | not yet run in a whole run, LVS pass (r18) | r17, r19 |
 | static IR drop | <= 3% per rail | 0.21% (2.56 mV) | 0.22% (2.64 mV) | 0.22% (2.64 mV) | r17, r18 |
 | power on the workload | - | 154.96 mW | 158.11 mW | 158.12 mW | r16, r18 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | 1.9999 | bench, workload run |
@@ -128,7 +132,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | `make eco` | revision B: the RTL patch in `eco/`, its synthesis and the ECO on revision A's routed database |
 | `make eco-c` | revision C: its RTL patch on revision B's, its synthesis, and the metal-only ECO from the spares on revision B's routed database, with the tables of spares used and nets that gained a pin |
 | `make eco-c-equiv`, `make eco-c-scan-sim`, `make check-floorplan-c`, `make masks`, `make formal-revc`, `make picture-c` | revision C's proofs and checks: equivalence with its RTL, scan shift, the chains on its database, the masks that change against revision B, the proof of the two register bits, and the pictures of the changed nets; each has a fault target that must fail |
-| `make signoff` | the three revisions to GDS with every own check (revision C's mask fault included), then the model comparison of each and the whole sign-off run of each, each whatever the others give (`make release` took RELEASE_TIME in r19) |
+| `make signoff` | the three revisions to GDS with every own check (revision C's mask fault included), then the model comparison of each and the whole sign-off run of each, each whatever the others give (`make release` of A and B took 88 minutes in r17) |
 | `make release` | the same with the release bars, under which an open item fails |
 | `make views`, `make views-b`, `make views-c` | the hand-off views of each revision, read back (revision C's with its ECO edits, script and tables) |
 | `make compare-views` | each corner's timing model against the routed block, port by port (`VIEW_SOURCE=build/che_b` or `build/che_c` for revisions B and C) |
