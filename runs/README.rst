@@ -34,6 +34,7 @@ r15    a0c47f9   release     +0.196 s   0.0       +0.056 s  2,975       0     2.
 r16    b6ba0c2   sign-off    +0.153 s   0.0       +0.067 s  4,181       0     2.094         r16_boundary_cells.rst
 r17    58ee972   release     +0.153 s   0.0       +0.067 s  4,181       0     2.094         r17_release.rst
 r18    2d7c766   ECO, C      +0.153 s   0.0       +0.067 s  -           0 r   2.095         r18_revision_c_eco.rst
+r19    2f50f77   release     +0.153 s   0.0       +0.067 s  4,181       0     2.095         r19_release.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -55,6 +56,8 @@ r17 rebuilt both revisions from a clean checkout with the release bars and
 repeats r16 figure for figure.
 r18 made revision C from r16's revision B by the metal-only ECO. Its
 sign-off runs left out the decks (DRC and LVS passed in the release run).
+r19 rebuilt the three revisions from a clean checkout with the release bars
+and repeats r16 and r18 figure for figure (revision C shown in its row).
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.

@@ -15,11 +15,18 @@ revision B's routed database, built from the spare cells alone.
 
 ![revision C: the nets whose pins the metal-only ECO changed, run r18](runs/r18_changes.png)
 
-**Status.** Release 1.1 (commit 58ee972) is the hand-off of revisions A and
-B. Revision C is built and checked (run r18, at 2f50f77): its sign-off passed
-every check but the decks, which ran only in the clean release run r19 of
-revisions A, B and C started at 2d7c766; release 1.2 is not declared until
-that run gives SIGNOFF PASS for all three.
+**Status.** Release 1.2 is commit 2f50f77: revisions A, B and C. From a
+clean checkout with an empty build folder and home, `make release` built the
+three revisions (revision C by the metal-only ECO on revision B's routed
+database), ran every own check and gave SIGNOFF PASS under the release bars
+for revision A (30 checks), revision B (31) and revision C (31, the frozen
+database with its base layers and the goals of no cell added, removed,
+resized or moved included), in 138 minutes (run r19). The build was started
+at 2d7c766 and moved on to 2f50f77, which adds only revision C's recorded
+figures, before the sign-off runs began. It repeats runs r16 and r18 byte for
+byte, so revisions A and B are release 1.1's. CI on a clean clone of 2f50f77
+passed in 40 minutes. The commits after 2f50f77 change only documents, run
+records and the table of tools.
 
 What revision C is (run r18, on the layout of release 1.1):
 
@@ -78,9 +85,9 @@ byte for byte.
 
 ## Targets and results
 
-Figures are sign-off's from run r16 (revisions A and B, repeated by the
-release runs r17 and r19) and run r18 (revision C), unless a row names
-another run. "s" marks sign-off's figure, "f" the flow's last timing.
+Figures are sign-off's from run r16 (revisions A and B) and run r18
+(revision C), which the release run r19 repeats figure for figure, unless a
+row names another run. "s" marks sign-off's figure, "f" the flow's last timing.
 
 | target | specification | revision A | revision B | revision C | source |
 |---|---|---|---|---|---|
@@ -93,7 +100,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | macro clock lead | 0.4 to 0.8 ns before the registers | 0.63 ns at the slow corner, routed | clock tree frozen | clock tree frozen, two sinks added | r16 |
 | register clock spread, slow corner | - | 0.376 ns routed (0.161 ns after the tree), open | clock tree frozen | clock tree frozen | r16 |
 | pin nets | <= 100 um and 30 fF, one cell besides diodes | 29.6 um and 21.21 fF at most (`reg_clk`) | the same | the same | r16, r18, `make port-nets` |
-| timing models against the routed block | within 25 ps of optimism | +1.8 ps at most, every port and corner | +1.8 ps at most | within +25 ps, every port and corner | r16, r18, `make compare-views` |
+| timing models against the routed block | within 25 ps of optimism | +1.8 ps at most, every port and corner | +1.8 ps at most | +1.8 ps at most | r16, r18, `make compare-views` |
 | antenna figures in the LEF | on every signal pin | 376 of 376 pins | 376 of 376 pins | 376 of 376 pins | `make check-views` |
 | stricter antenna deck | listed | 0 violations | 0 violations | 0 violations (44 minutes) | r16, r18, `make antenna-strict` |
 | spare cells | about 1% of the instances | 1,074 spares and 358 tie cells in 179 groups (1.0%) | the same, unused | 12 used, 1,062 left | r16, r18 |
@@ -102,7 +109,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | nets that gained a pin | fanout <= 8 | - | - | 16 existing nets, largest 8 loads (a clk leaf of 7) | r18, `make eco-c` |
 | global-route overflow | none before detailed routing | 5,873 tracks on 4,181 gcell edges (pending) | incremental route only | incremental route only | r16 |
 | router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r16, r18 |
-| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | not yet run in a whole run, LVS pass (r18) | r17, r19 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | r19 |
 | static IR drop | <= 3% per rail | 0.21% (2.56 mV) | 0.22% (2.64 mV) | 0.22% (2.64 mV) | r17, r18 |
 | power on the workload | - | 154.96 mW | 158.11 mW | 158.12 mW | r16, r18 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | 1.9999 | bench, workload run |
@@ -110,7 +117,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (pending `latency_literal`) | 17 | 17 | bench, workload run |
 | outline | 2:1, <= 6,887,000 um2 | 3,695.52 x 1,863.54 um, 6,886,749 um2 | frozen | frozen | r16 |
 | cells | <= 200,000 | 117,973 synthesized, 141,945 placed | 117,043 synthesized, 141,992 placed | 117,456 synthesized (RTL), 141,992 placed | r16, r18 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% or 90% by run, and 95% (survivors answered) | 86.7% and 95% | 90% and 95% | r17, r18 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (86.7% in r17) and 95%, survivors answered | 86.7% and 95% | 90% and 95% | r19 |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.3% branches | 100% lines, 99.26% branches | r17, r18 |
 | equivalence with the RTL | proved | proved (`make equiv`) | proved (`make eco-equiv`) | proved (`make eco-c-equiv`) | CI |
 | scan shift, 16 chains | every chain shifts | pass on the routed netlist | pass (chain 2 now 808 flops) | pass (chain 2 now 810 flops); chain 15 held to reg_clk flops | CI |
@@ -132,7 +139,7 @@ another run. "s" marks sign-off's figure, "f" the flow's last timing.
 | `make eco` | revision B: the RTL patch in `eco/`, its synthesis and the ECO on revision A's routed database |
 | `make eco-c` | revision C: its RTL patch on revision B's, its synthesis, and the metal-only ECO from the spares on revision B's routed database, with the tables of spares used and nets that gained a pin |
 | `make eco-c-equiv`, `make eco-c-scan-sim`, `make check-floorplan-c`, `make masks`, `make formal-revc`, `make picture-c` | revision C's proofs and checks: equivalence with its RTL, scan shift, the chains on its database, the masks that change against revision B, the proof of the two register bits, and the pictures of the changed nets; each has a fault target that must fail |
-| `make signoff` | the three revisions to GDS with every own check (revision C's mask fault included), then the model comparison of each and the whole sign-off run of each, each whatever the others give (`make release` of A and B took 88 minutes in r17) |
+| `make signoff` | the three revisions to GDS with every own check (revision C's mask fault included), then the model comparison of each and the whole sign-off run of each, each whatever the others give (`make release` took 138 minutes in r19, with DRC about 28 minutes for each revision) |
 | `make release` | the same with the release bars, under which an open item fails |
 | `make views`, `make views-b`, `make views-c` | the hand-off views of each revision, read back (revision C's with its ECO edits, script and tables) |
 | `make compare-views` | each corner's timing model against the routed block, port by port (`VIEW_SOURCE=build/che_b` or `build/che_c` for revisions B and C) |
