@@ -47,6 +47,6 @@ were run again alone (``--only power,ir``, 15 minutes): both pass, with
 157.6 mW on revision B's workload and a static drop of 0.19% (2.30 mV).
 Revision B therefore has no SIGNOFF PASS from one whole run yet.
 
-eqcheck proves the ECO's netlist equal to revision B's RTL (``make
+The equivalence checker proves the ECO's netlist equal to revision B's RTL (``make
 eco-equiv``), and the scan shift passes on all 16 chains. No register stage
 was added and the arbiter loops lost at most 21 ps.

@@ -32,9 +32,9 @@ fails.
   hold +0.174 ns (the new scan link into spare_channel1_04_flop)
   the ECO step took 32 s at 8 threads
 
-  eqcheck rtl    EQUIVALENT (RTL against synthesis), 31 s
-  eqcheck layout EQUIVALENT (synthesis against the layout, register by register), 6 s
-  eco-c-equiv-fault: NOT-EQUIVALENT, the gate's select named as the suspect
+  make eco-c-equiv: RTL against synthesis equal (31 s), synthesis against the
+                    layout equal register by register (6 s)
+  make eco-c-equiv-fault: the difference found, the gate's select named as its place
   SCAN PASS: 16 chains, 874 shifts of 40 ns (chain 2: 810 flops)
   PASS scan: ... 12110 flops in all, 177 spare flops idle, stitched:
        spare_channel1_04_flop in 2 spare_channel1_05_flop in 2
