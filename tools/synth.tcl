@@ -34,7 +34,12 @@ set_keep_registers
 set_tie_cells -per_port
 
 read_rtl -top che {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/che_func.sdc
+# the functional constraints: a grade's own file, or those of revisions A, B and C
+set func_sdc constraints/che_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc $::env(FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # The inner stages change nothing in the netlist. They guide the equivalence check.
 file delete -force $out_dir/stages
