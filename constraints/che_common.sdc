@@ -67,10 +67,11 @@ set_input_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] $test_inputs
 set_input_delay {*}$clk_edge -min 0.0 $test_inputs
 
 # clk and reg_clk are asynchronous. Every crossing runs flop to flop behind a
-# handshake, so it is bounded by one clk period instead of being cut.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# handshake, so it is bounded by one functional clk period instead of being
+# cut: max_delay_bound, which each mode's file sets.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same bound from reg_clk into clk
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # no hold relation exists between the two clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # nor from reg_clk into clk
@@ -79,7 +80,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The resets are asserted asynchronously and have no clock at the pin, so
 # their paths to the synchronizers (and in test mode to every register) get
 # the same bound as a crossing.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # their release is synchronized, so no hold check applies
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

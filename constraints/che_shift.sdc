@@ -3,6 +3,9 @@
 set clk_period 40.0
 set reg_clk_period 40.0
 set test_value 1
+# crossings and asynchronous resets: one functional clk period, as in
+# functional mode
+set max_delay_bound 8.0
 
 # during shift every port gets 40% of its clock, as the test ports do in both modes
 set car_input_max [expr {0.4 * $clk_period}]
