@@ -3,6 +3,19 @@
 include tools/tools.mk
 include tools/fourstate.mk
 
+# the files that a design description lists
+read_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# A grade (GRADE=che_133) is the same flow with inputs of its own: its design
+# description (the RTL), its constraints (the period) and its settings file,
+# all set in grade/GRADE.mk, and a build folder of its own. Without GRADE the
+# flow builds revision A, and revisions B and C grow from it by their ECOs.
+
+GRADE ?=
+ifneq ($(GRADE),)
+include grade/$(GRADE).mk
+endif
+
 BUILD_DIR ?= build/che
 DESIGN_JSON ?= design.json
 CONFIG ?= signoff/che.toml
@@ -12,9 +25,19 @@ export BUILD_DIR PLATFORM_DIR THREADS
 
 B := $(BUILD_DIR)
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-SDC_FILES := constraints/che_func.sdc constraints/che_shift.sdc constraints/che_common.sdc
+# revision A's RTL, which revisions B and C patch
+RTL_FILES := $(call read_files,design.json)
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+# revision A's constraints, which revisions B and C keep
+BASE_SDC_FILES := constraints/che_func.sdc constraints/che_shift.sdc constraints/che_common.sdc
+FUNC_SDC ?= constraints/che_func.sdc
+SHIFT_SDC ?= constraints/che_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/che_common.sdc
 SETTINGS := flow/settings.tcl
+GRADE_SETTINGS ?=
+SETTINGS_FILES := $(SETTINGS) $(GRADE_SETTINGS)
+# what the flow's scripts read of a grade; empty for revisions A, B and C
+FLOW_ENV := FUNC_SDC=$(FUNC_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS)
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 .PHONY: synth floorplan place cts route gds final clock-report early check-floorplan check-floorplan-fault picture congestion clean FORCE
@@ -43,12 +66,12 @@ define run_logged
 endef
 
 # synthesis
-$(B)/synth.inputs: $(RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl $(SDC_FILES) FORCE
-	$(if $(RTL_FILES),,$(error no RTL files listed in $(DESIGN_JSON)))
+$(B)/synth.inputs: $(SYNTH_RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl $(SDC_FILES) FORCE
+	$(if $(SYNTH_RTL_FILES),,$(error no RTL files listed in $(DESIGN_JSON)))
 	$(call hash_inputs,$(SYNTH_VERSION))
 
 $(B)/synth.v: $(B)/synth.inputs
-	$(call run_logged,$(SYNTH) tools/synth.tcl $(B) $(RTL_FILES),synth)
+	$(call run_logged,$(FLOW_ENV) $(SYNTH) tools/synth.tcl $(B) $(SYNTH_RTL_FILES),synth)
 
 # The SRAM's Liberty gives A_DOUT's capacitance limit in farads under a pF
 # unit, so it reads as zero and repair buffers every read bit in vain. The
@@ -81,64 +104,64 @@ $(RC_RULES): $(PLATFORM_DIR)/rcx_patterns.rules
 	mv $@.new $@
 
 # floorplan, scan swap, power grid and placement
-$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/floorplan.odb $(B)/floorplan.def &: $(B)/floorplan.inputs
-	$(call run_logged,$(PNR) flow/floorplan.tcl,floorplan)
+	$(call run_logged,$(FLOW_ENV) $(PNR) flow/floorplan.tcl,floorplan)
 
-$(B)/scan.inputs: $(B)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+$(B)/scan.inputs: $(B)/floorplan.odb flow/scan_swap.tcl $(SETTINGS_FILES) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/scan.odb: $(B)/scan.inputs
-	$(call run_logged,$(PNR) flow/scan_swap.tcl,scan_swap)
+	$(call run_logged,$(FLOW_ENV) $(PNR) flow/scan_swap.tcl,scan_swap)
 
-$(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS) FORCE
+$(B)/pdn.inputs: $(B)/scan.odb flow/pdn.tcl $(SETTINGS_FILES) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/pdn.odb: $(B)/pdn.inputs
-	$(call run_logged,$(PNR) flow/pdn.tcl,pdn)
+	$(call run_logged,$(FLOW_ENV) $(PNR) flow/pdn.tcl,pdn)
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/pin_cells.tcl flow/spares.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/pin_cells.tcl flow/spares.tcl flow/fences.tcl flow/reset_tree.tcl flow/clock_gate_clones.tcl flow/routing_layers.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
-	$(call run_logged,$(PNR) flow/place.tcl,place)
+	$(call run_logged,$(FLOW_ENV) $(PNR) flow/place.tcl,place)
 	@cat $(B)/reports/place_summary.txt
 
 # clock trees, with timing repaired on propagated clocks at the slow and fast corners
-$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/pin_cells.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
+$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/pin_cells.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs
-	$(call run_logged,$(PNR) flow/cts.tcl,cts)
+	$(call run_logged,$(FLOW_ENV) $(PNR) flow/cts.tcl,cts)
 	@cat $(B)/reports/cts_summary.txt $(B)/reports/cts_clock.txt
 
 # routing: global route and its repair, detailed route, then fill, checks and the final views
-ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) $(RC_RULES)
+ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) $(RC_RULES)
 
 $(B)/route_global.inputs: $(B)/cts.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/route_global.odb: $(B)/route_global.inputs
-	$(call run_logged,ROUTE_STEP=global $(PNR) flow/route.tcl,route_global)
+	$(call run_logged,ROUTE_STEP=global $(FLOW_ENV) $(PNR) flow/route.tcl,route_global)
 
 $(B)/route_detail.inputs: $(B)/route_global.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/route_detail.odb: $(B)/route_detail.inputs
-	$(call run_logged,ROUTE_STEP=detail $(PNR) flow/route.tcl,route_detail)
+	$(call run_logged,ROUTE_STEP=detail $(FLOW_ENV) $(PNR) flow/route.tcl,route_detail)
 
 $(B)/final.inputs: $(B)/route_detail.odb $(ROUTE_INPUTS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final_slow.spef $(B)/final_fast.spef &: $(B)/final.inputs
-	$(call run_logged,ROUTE_STEP=final $(PNR) flow/route.tcl,route_final)
+	$(call run_logged,ROUTE_STEP=final $(FLOW_ENV) $(PNR) flow/route.tcl,route_final)
 	@cat $(B)/reports/route_summary.txt
 
 # clock arrivals at the registers and the SRAMs on the routed, extracted design
 clock-report: $(B)/final.odb
-	$(call run_logged,CLOCK_STAGE=final $(PNR) flow/clock_report.tcl,clock_report)
+	$(call run_logged,CLOCK_STAGE=final $(FLOW_ENV) $(PNR) flow/clock_report.tcl,clock_report)
 	@cat $(B)/reports/final_clock.txt
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
@@ -180,19 +203,19 @@ check-floorplan-fault: $(B)/placed.def
 # layout pictures, placed and routed
 picture: $(B)/placed.png $(B)/final.png
 
-$(B)/placed.png $(B)/final.png: $(B)/%.png: $(B)/%.def flow/picture.tcl $(SETTINGS)
-	$(call run_logged,PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_$*)
+$(B)/placed.png $(B)/final.png: $(B)/%.png: $(B)/%.def flow/picture.tcl $(SETTINGS_FILES)
+	$(call run_logged,PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -no_splash -exit flow/picture.tcl,picture_$*)
 	test -s $@
 
 # congestion maps of the global route after placement and after the tree
 congestion: $(B)/congestion.png $(B)/route_congestion.png
 
-$(B)/congestion.png: $(B)/placed.odb flow/congestion.tcl $(SETTINGS)
-	$(call run_logged,CONGESTION_STAGE=place $(PNR) flow/congestion.tcl,congestion)
+$(B)/congestion.png: $(B)/placed.odb flow/congestion.tcl $(SETTINGS_FILES)
+	$(call run_logged,CONGESTION_STAGE=place $(FLOW_ENV) $(PNR) flow/congestion.tcl,congestion)
 	test -s $@
 
-$(B)/route_congestion.png: $(B)/route_global.odb flow/congestion.tcl $(SETTINGS)
-	$(call run_logged,CONGESTION_STAGE=route $(PNR) flow/congestion.tcl,route_congestion)
+$(B)/route_congestion.png: $(B)/route_global.odb flow/congestion.tcl $(SETTINGS_FILES)
+	$(call run_logged,CONGESTION_STAGE=route $(FLOW_ENV) $(PNR) flow/congestion.tcl,route_congestion)
 	test -s $@
 
 clean:
@@ -207,3 +230,7 @@ include ports.mk
 include antenna.mk
 include tools/scan.mk
 include tools/equiv.mk
+include grade/grade.mk
+include grade/supply.mk
+include grade/path_groups.mk
+include grade/bench_sweep.mk

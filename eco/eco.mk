@@ -29,7 +29,7 @@ endef
 # revision B's RTL through the synthesis script of revision A
 revb-synth: $(REVB_DIR)/synth.v
 
-$(REVB_DIR)/synth.inputs: $(REVB_RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+$(REVB_DIR)/synth.inputs: $(REVB_RTL_FILES) tools/synth.tcl $(BASE_SDC_FILES) FORCE
 	$(call hash_inputs,$(SYNTH_VERSION))
 
 $(REVB_DIR)/synth.v: $(REVB_DIR)/synth.inputs
@@ -61,7 +61,7 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/start.txt $(ECO_DIR)/target.txt $(ECO_DIR)/diff
 # edits, placement, clock and scan, repair, routing and fill on revision A's database
 ECO_INPUTS := $(REVA_DIR)/final.odb $(REVA_DIR)/final_slow.spef $(REVA_DIR)/final_fast.spef \
 	$(REVA_DIR)/views/rcx_max.rules $(REVA_DIR)/views/rcx_min.rules $(REVA_DIR)/scan_chains.txt $(ECO_DIR)/edits.tcl flow/eco.tcl \
-	flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) \
+	flow/fences.tcl flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(BASE_SDC_FILES) \
 	$(REVA_DIR)/views/$(SRAM)_slow_1p08V_125C.lib $(REVA_DIR)/views/$(SRAM)_fast_1p32V_m55C.lib
 
 $(REVB_DIR)/eco.inputs: $(ECO_INPUTS) FORCE

@@ -64,7 +64,7 @@ endef
 .PHONY: revc-synth eco-c
 revc-synth: $(REVC_DIR)/synth.v
 
-$(REVC_DIR)/synth.inputs: $(REVC_RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+$(REVC_DIR)/synth.inputs: $(REVC_RTL_FILES) tools/synth.tcl $(BASE_SDC_FILES) FORCE
 	$(call hash_inputs,$(SYNTH_VERSION))
 
 $(REVC_DIR)/synth.v: $(REVC_DIR)/synth.inputs
@@ -74,7 +74,7 @@ $(REVC_DIR)/synth.v: $(REVC_DIR)/synth.inputs
 # changed nets only
 ECO_C_INPUTS := $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVB_DIR)/scan_chains.txt \
 	$(REVA_DIR)/views/rcx_max.rules $(REVA_DIR)/views/rcx_min.rules eco/revc_edits.tcl flow/eco_c.tcl \
-	flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(SDC_FILES) \
+	flow/routing_layers.tcl tools/route_hooks.tcl $(SETTINGS) $(BASE_SDC_FILES) \
 	$(REVA_DIR)/views/$(SRAM)_slow_1p08V_125C.lib $(REVA_DIR)/views/$(SRAM)_fast_1p32V_m55C.lib
 
 $(REVC_DIR)/eco.inputs: $(ECO_C_INPUTS) FORCE

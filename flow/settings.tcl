@@ -14,7 +14,11 @@ set slow_libs [list \
   $build/views/${sram_cell}_slow_1p08V_125C.lib]
 set rc_script $platform/setRC.tcl
 set extraction_rules [dict create slow $build/views/rcx_max.rules fast $build/views/rcx_min.rules]
+# the functional constraints: a grade's own file, or those of revisions A, B and C
 set func_sdc constraints/che_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc $::env(FUNC_SDC)
+}
 
 # floorplan: the outline fixed at RTL freeze (57% of the frozen RTL's area, 2:1)
 set site CoreSite
@@ -85,3 +89,9 @@ set gap_metal2_adjustment 0.15
 
 # pictures
 set map_resolution 2.5
+
+# A grade's settings file (the Makefile's GRADE_SETTINGS) changes some of the
+# settings above and adds its own. Without one, revisions A, B and C are built.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
