@@ -291,6 +291,17 @@ dict for {net -} $write_leaves {
 set sram_clock_lead 0.5
 set sram_early_limit 0.3
 set sram_late_limit 0.1
+# A grade's settings may give some SRAMs a lead of their own, taken from the
+# read-data and address paths of each bank (sram_clock_leads: instance name to
+# lead in ns). The others keep sram_clock_lead.
+proc sram_target {sram} {
+  global register_mean sram_clock_lead sram_clock_leads
+  set lead $sram_clock_lead
+  if {[info exists sram_clock_leads] && [dict exists $sram_clock_leads [$sram getName]]} {
+    set lead [dict get $sram_clock_leads [$sram getName]]
+  }
+  expr {$register_mean - $lead}
+}
 # Two SRAMs may share a feed, since some channels have no other net early enough.
 set sram_feed_share 2
 set branch_cell sg13g2_buf_16
@@ -353,7 +364,7 @@ proc window_miss {offset margin} {
 }
 
 proc choose_feed {branch used} {
-  global candidates target excess sram_feed_share leaf_size
+  global candidates excess sram_feed_share leaf_size
   lassign $branch sram buffer place
   set best ""
   foreach candidate $candidates {
@@ -361,7 +372,7 @@ proc choose_feed {branch used} {
     if {[dict exists $used $net] && [llength [dict get $used $net]] >= $sram_feed_share} continue
     if {[sink_count $net] >= $leaf_size && [[$buffer findITerm A] getNet] ne $net} continue
     set length [distance $place [center $driver]]
-    set offset [expr {$arrival + [branch_estimate $length] + [dict get $excess $sram] - $target}]
+    set offset [expr {$arrival + [branch_estimate $length] + [dict get $excess $sram] - [sram_target $sram]}]
     set miss [window_miss $offset 0.05]
     set cost [expr {$miss > 0 ? 1e9 * $miss + $length : $length}]
     if {$best eq "" || $cost < [lindex $best 1]} {
@@ -380,7 +391,8 @@ proc connect_feed {branch candidate} {
   lassign $candidate net driver
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
-    set old [[$input getNet] getName]
+    # the used feeds are kept by net, as dict lappend below keeps them
+    set old [$input getNet]
     dict set used $old [lsearch -all -inline -not -exact [dict get $used $old] $sram]
     $input disconnect
   }
@@ -410,7 +422,7 @@ for {set round 0} {$round < 12} {incr round} {
     set feed_arrival [pin_arrival [get_pins [$buffer getName]/A] slow]
     lappend lengths [expr {double([distance $place [center $buffer]]) / $dbu / 1000.0}]
     lappend delays [expr {$arrival - $feed_arrival}]
-    if {[window_miss [expr {$arrival - $target}] 0.0] > 0} {
+    if {[window_miss [expr {$arrival - [sram_target $sram]}] 0.0] > 0} {
       lappend misses $branch
       puts "round $round: [$sram getName] clock at [format %.3f $arrival] ns, feed [[[$buffer findITerm A] getNet] getName] at [format %.3f $feed_arrival] ns"
     }
