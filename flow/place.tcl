@@ -385,6 +385,18 @@ global_placement -timing_driven -incremental -density $place_density
 foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
+
+# A grade's settings may build the clk domain's reset below its test-mode mux
+# as one balanced buffer tree, before the repairs.
+if {[info exists reset_tree_source]} {
+  source [file join [file dirname [info script]] reset_tree.tcl]
+  set reset_tree_summary [reset_tree_build]
+}
+# and clone clock gates beside their registers
+if {[info exists clock_gate_clones]} {
+  source [file join [file dirname [info script]] clock_gate_clones.tcl]
+  set clock_gate_summary [clone_clock_gates]
+}
 write_db $build/place_global.odb
 
 # slew, capacitance and fanout (IHP's limit of 8) on the placed wires
@@ -424,6 +436,12 @@ tee -quiet -file $reports/place_cells.txt {report_cell_usage -verbose}
 set summary [open $reports/place_summary.txt w]
 puts $summary "flow setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]]"
 puts $summary "flow hold wns [format %.3f [worst_slack -min]] tns [format %.3f [total_negative_slack -min]]"
+if {[info exists reset_tree_summary]} {
+  puts $summary $reset_tree_summary
+}
+if {[info exists clock_gate_summary]} {
+  puts $summary $clock_gate_summary
+}
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
