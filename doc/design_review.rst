@@ -277,3 +277,58 @@ fixed as stated.
      - medium
      - A pin budget for every net that gains a pin (at most 7 before the change); clock, reset and scan-enable pins join branches with room beside the spare; long wires repeated by spare inverter pairs, hold by routing or spare inverters, antennas by layer changes.
      - ``make eco-c``: the table of every net that gained a pin with its loads before and after (none above 8, no repeater needed); revision C sign-off: electrical, slack in both modes at every corner, antenna, frozen with base layers; ``make antenna-strict`` on revision C's GDS
+
+The 133 MHz grade
+=================
+
+The plan of the 133 MHz grade (specification, section The 133 MHz grade
+(che_133)) was reviewed by one reviewer who had no part in it, with the
+requirements, the grade's limits and the project as built at release 1.2. The
+reviewer looked for failures in operation, at limits and mode changes, and
+against the budgets. Each finding was checked against the specification, the
+constraints and the run records that it cites, and the plan was fixed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - In shift mode ``test_mode`` takes each reset from its pin through the test-mode mux to every register, and the common constraints bound that path by set_max_delay in both modes. The path that had +0.179 ns against 8.0 ns in run r16 (``rst_n`` to the RESET_B pin of ``u_lane2.u_fi.u_sum_re0.product[6][6]``) comes to about -0.32 ns against 7.5 ns. The plan had budgeted only the release in the functional mode.
+     - high
+     - One balanced buffered reset tree below the test-mode mux, with the wire from the pin buffer to the mux counted, and the flow's second setup repair with ``test_mode`` at 1 kept. The specification states the bound for both modes.
+     - the grade's sign-off (``signoff/che_133.toml``): recovery in func and in shift at the slow corner, both at 0 or above; the flow's setup repair with ``test_mode`` at 1
+   * - G2
+     - Section Resets makes the pair sampled at the third clk edge after ``rst_n`` rises the first one accepted, and the reset runs send carrier 0 at exactly that edge. A register stage per region in the reset distribution loses that carrier 0, so the locked bench fails, and a second stage in some regions only lets the regions leave reset on different edges.
+     - medium
+     - No register stage in the reset distribution. Its timing is met by the reset tree of G1.
+     - the locked bench's runs reset_clk and reset_both and every run of revision C at ``+period_ns=7.5``, which sign-off takes from the grade's design description, on the RTL (bench) and on the synthesized and final netlists (gatesim), in the grade's sign-off
+   * - G3
+     - Run r12 found that twice the spacing on the clock trunks made the register spread worse (0.304 and 0.331 ns against 0.279 ns) and the global route's overflow too (2,782 to 3,686 tracks more). The spread comes from the gated trunks of the coefficient rows along the bottom channel, so the plan's wider, double-spaced trunk rule would break its own bar of 5,873 tracks.
+     - medium
+     - Each coefficient row's clock gate cloned beside its registers, so that the enable travels and not the gated clock. The tree is built with the slow corner's parasitics, and a wider rule is used only outside the bottom channel. Where the spread and routing conflict, routing holds and the spread is recorded.
+     - the grade's run, judged at global route and again routed: register spread by ``make GRADE=che_133 clock-report`` at 0.20 ns or less, and global-route overflow at 5,873 tracks or less; where they conflict, routing holds and the spread is recorded
+   * - G4
+     - The grade's changes are layout settings (the reset tree, the clock gate clones, the trunk rules, the macro lead per bank and the placement of the grant logic), and the common constraints wrote the 8.0 ns bound in three places. Applied to every build, they would change revision A's layout, and revision B's ECO and revision C's edits, which name revision B's spare cells, would no longer rebuild release 1.2.
+     - medium
+     - The flow takes the period, the RTL and a settings file of the grade as inputs, and without them builds revisions A, B and C as in release 1.2. The bound is the variable ``max_delay_bound`` in ``che_common.sdc``, 8.0 ns in the mode files of A, B and C and 7.5 ns in the grade's.
+     - ``make release``: the DEF and GDS of revisions A, B and C compared with those of release 1.2 (the release's digest check); the bound as a variable in ``che_common.sdc``
+   * - G5
+     - The drop-in covers the TopMetal1 supply pins and their feed points, but sign-off's frozen check is not known to compare supply pins, and the feed-point list is written from whatever grid is built. A changed grid could pass unseen, and IR drop would then be judged at the grade's own feed points.
+     - low
+     - A comparison of the grade's LEF supply pins and feed-point list with revision C's.
+     - ``make supply-compare``: the grade's LEF supply pins and feed-point list against revision C's, with no difference; its fault target ``make supply-compare-fault``
+
+The reviewer recomputed these and found them to hold: 7.26 ns after the
+uncertainty on clk, 4.06 ns inside the block for the carriers and 3.66 ns for
+the estimates, and an outline of 6,886,749 um2 within the limit. The grade's
+limits differ from the 125 MHz ones only in the clk period and the bound. At
+7.5 ns the bench still meets its handshake limits, and the SRAM read path
+(about 7.04 ns with derating) fits with a macro clock lead of 0.4 ns or more.
+Every slack at 7.5 ns was scaled from release 1.2's figures, and fast-corner
+hold after the macro lead is set again, the equivalence of a recoded arbiter
+and a wider non-default rule were not checked, for want of a run.

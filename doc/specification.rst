@@ -663,3 +663,137 @@ revision B's database keeps ports, pins, pin order, outline, placement, base
 layers and the clock tree, the two new sinks excepted, and its goals allow no
 cell added, removed, resized or moved. The integration notes list the spares
 used, the nets that gained a pin and the masks that change.
+
+The 133 MHz grade (che_133)
+===========================
+
+The grade ``che_133`` is revision C's function laid out again for a main
+clock of 7.5 ns (133 MHz), for hosts whose FFT runs faster than 125 MHz. It
+is a drop-in for release 1.2, the hand-off of revisions A, B and C at 8.0 ns,
+so a chip's top can take either block without a change. The grade is signed
+off as a level of its own, ``che_133``, in the modes func and shift with the
+clocks clk and reg_clk.
+
+What the grade keeps
+--------------------
+
+At the boundary the grade is revision C. It has the same ports, pin shapes
+and pin order, the same outline of 3,695.52 x 1,863.54 um, and the same
+TopMetal1 supply pins, fed at the points that the integration notes give in
+section Power. The fifteen macros stand where the floorplan document places
+them, and the pin cells are those of section Block boundary. Sign-off holds
+the ports, pins, pin order and outline frozen against revision C's routed
+database, and ``make supply-compare`` compares the grade's LEF supply pins
+and feed-point list with revision C's. Together they show the drop-in.
+
+The function is revision C's, cycle for cycle. That covers the ``est_*``
+outputs and the register reads, with the relations to revisions A and B that
+section Revision C states. Two carriers are taken per cycle, L0 is as section
+Latency against the 16-cycle budget gives it (FIGURE latency_cycles 10), and
+each arbiter's loop, from its grant to the macro pins and to the write-buffer
+occupancy that it reads in the next cycle, still closes in one cycle. The
+testbench and its expected traces are revision C's and are not changed. Only
+the bench's clock period is set to 7.5 ns.
+
+The reset release keeps the rule of section Resets. After ``rst_n`` rises,
+the internal clk reset is released after the second rising clk edge, and the
+first pair that can be accepted is the one sampled at the third edge. The
+reset distribution below the synchronizer therefore takes no register stage.
+A stage would move that pair to the fourth edge, and a stage in some regions
+only would let the regions leave reset on different edges. The reset net is
+instead built as one balanced buffered tree below the test-mode mux. The
+minimum reset lengths stay at 60 ns in functional mode and 120 ns in shift
+mode, because reg_clk is still the slower clock in both.
+
+Clocks and budgets
+------------------
+
+Setup is checked at the slow corner (1.08 V, 125 C), and hold at the slow and
+the fast corner.
+
+=========  ========  ========  ===========  ===========
+clock      func      shift     setup        hold
+                               uncertainty  uncertainty
+=========  ========  ========  ===========  ===========
+clk        7.5 ns    40.0 ns   0.24 ns      0.05 ns
+reg_clk    20.0 ns   40.0 ns   0.60 ns      0.05 ns
+=========  ========  ========  ===========  ===========
+
+A register-to-register path on clk has 7.5 - 0.24 = 7.26 ns in func, 0.5 ns
+less than the 8.0 - 0.24 = 7.76 ns of release 1.2. A path on reg_clk keeps
+20.0 - 0.6 = 19.4 ns.
+
+The port budgets keep their times. They count from the mean clock arrival at
+the registers, as the integration notes describe in section Port timing, and
+the time left inside the block is the period less the budget and the setup
+uncertainty. Inputs are driven by an sg13g2_buf_4 and the clock pins by an
+sg13g2_buf_8. The ``est_*`` pins carry 30 fF in both modes and every other
+output 10 fF.
+
+=====  ==================================  =======  =============  ===================
+mode   ports                               clock    budget         left inside
+=====  ==================================  =======  =============  ===================
+func   ``car_*``, input                    clk      3.2 ns         7.5 - 3.2 - 0.24
+                                                                   = 4.06 ns
+func   ``est_*``, output                   clk      3.6 ns         7.5 - 3.6 - 0.24
+                                                                   = 3.66 ns
+func   ``reg_*``, input and output         reg_clk  10.0 ns        20.0 - 10.0 - 0.6
+                                                                   = 9.4 ns
+func   ``scan_en``, ``test_mode``, scan    clk      40%, 3.0 ns    7.5 - 3.0 - 0.24
+       chains 0 to 14                                              = 4.26 ns
+func   scan chain 15                       reg_clk  40%, 8.0 ns    20.0 - 8.0 - 0.6
+                                                                   = 11.4 ns
+shift  ``car_*``, ``est_*``, test ports,   clk      40%, 16.0 ns   40.0 - 16.0 - 0.24
+       scan chains 0 to 14                                         = 23.76 ns
+shift  ``reg_*``, scan chain 15            reg_clk  40%, 16.0 ns   40.0 - 16.0 - 0.6
+                                                                   = 23.4 ns
+=====  ==================================  =======  =============  ===================
+
+The crossings between clk and reg_clk, and the paths from ``rst_n`` and
+``reg_rst_n``, are bounded by set_max_delay of one functional clk period,
+7.5 ns, in both modes, with the hold check cut, as section Clocks describes
+for 8.0 ns. In shift mode ``test_mode`` takes each reset from its pin through
+the test-mode mux to the reset pin of every register of its domain. That
+whole path, including the wire from the pin buffer to the mux, must therefore
+arrive within 7.5 ns, although both clocks run at 40 ns. In functional mode
+the release from the synchronizer's last stage is a recovery check within one
+clk period.
+
+Changes from release 1.2
+------------------------
+
+* The main clock period and the bound on crossings and asynchronous resets
+  are 7.5 ns instead of 8.0 ns.
+* The grade has constraint files of its own,
+  ``constraints/che_133_func.sdc`` and ``constraints/che_133_shift.sdc``.
+  Like the files of revisions A, B and C they set the mode's periods and
+  budgets and then read ``che_common.sdc``, which holds every constraint that
+  the modes share. There the bound is the variable ``max_delay_bound``, which
+  each mode's file sets, to 8.0 ns for revisions A, B and C and to 7.5 ns for
+  the grade.
+* The grade has a layout of its own, in a build folder of its own. It keeps
+  release 1.2's floorplan, pin cells, spare plan and power grid, and is
+  placed, given its clock tree and routed again. The flow takes the period,
+  the RTL and a settings file of the grade as inputs. Without them it builds
+  revisions A, B and C as in release 1.2.
+* Where a report names a path, the RTL may be restructured, for example by
+  duplicated registers, recoded selections or precomputed terms. Such changes
+  stand in files of the grade's own, which replace revision C's files of the
+  same name, and each restructured unit is proved equivalent to revision C's.
+
+The layout is planned around the paths whose depth the function and the
+floorplan fix. Each arbiter's grant logic is placed at its bank pins in the middle
+channel, and the macros' clock lead is set again per bank from the read-data
+and address paths at 7.5 ns. The coefficient selection registers are
+duplicated per lane and placed at their operands. Each coefficient row's
+clock gate is cloned beside its registers, so that the enable travels to the
+row rather than the gated clock. The clock tree is built with the slow
+corner's parasitics, and a wider routing rule for its trunks is used only
+outside the bottom channel. The register spread on clk is to be 0.20 ns or
+less routed, by ``make clock-report``. The global route must be no worse than
+release 1.2's (5,873 tracks over the adjusted capacity), and the detailed
+route clean. Where the spread and the routing conflict, routing holds and the
+spread is recorded.
+
+No layout of the grade has been built yet, so this section gives no slack or
+other figure of it.
