@@ -55,15 +55,41 @@ proc reset_tree_build {} {
   if {[llength $source] != 1} {
     error "reset tree: [llength $source] instances named $reset_tree_source"
   }
+  # through any buffers that placement put behind it, which go: their loads
+  # move back to the last stage's own net
+  set q_net [[$source findITerm Q] getNet]
   set muxes {}
-  foreach iterm [[[$source findITerm Q] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    if {[[$load getMaster] findMTerm CLK] ne "NULL"} continue
-    lappend muxes $load
+  set nets [list $q_net]
+  set chain {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match {sg13g2_buf_*} [[$load getMaster] getName]]} {
+          lappend chain $load
+          lappend next [[$load findITerm X] getNet]
+        } elseif {[[$load getMaster] findMTerm CLK] eq "NULL"} {
+          lappend muxes $load
+        }
+      }
+    }
+    set nets $next
   }
   if {[llength $muxes] != 1} {
-    error "reset tree: [$source getName] feeds [llength $muxes] cells besides registers, not one mux"
+    error "reset tree: [$source getName] feeds [llength $muxes] cells besides registers and buffers, not one mux"
+  }
+  foreach buffer $chain {
+    set net [[$buffer findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $q_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
   set mux [lindex $muxes 0]
   set root [lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
