@@ -18,7 +18,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build/placed.odb
-read_sdc $func_sdc
+read_flow_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
@@ -479,7 +479,7 @@ detailed_placement
 write_db $build/cts_tree.odb
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
-read_sdc $func_sdc
+read_flow_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 

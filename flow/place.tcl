@@ -9,7 +9,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build/pdn.odb
-read_sdc $func_sdc
+read_flow_sdc
 
 # The flow leaves the test inputs free, so that scan_en gets its buffer tree and
 # the shift paths (scan data, and the reset pins to every register in test mode)

@@ -24,7 +24,7 @@ foreach lib $fast_libs {
 }
 read_db $build/[dict get $inputs $step].odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
@@ -85,7 +85,7 @@ proc read_corner_parasitics {prefix} {
     write_spef ${prefix}_$corner.spef
     read_spef -corner $corner ${prefix}_$corner.spef
   }
-  read_sdc $func_sdc
+  read_flow_sdc
   dict for {corner rules} $extraction_rules {
     read_spef -corner $corner ${prefix}_$corner.spef
   }

@@ -90,6 +90,18 @@ set gap_metal2_adjustment 0.15
 # pictures
 set map_resolution 2.5
 
+# The layout's constraints: the functional SDC and, for a grade, false paths
+# from the inputs that its settings name as static (flow_static_inputs). The
+# flow leaves the test inputs free, and sign-off holds test_mode by case
+# analysis in both modes, so paths from it are never timed there.
+proc read_flow_sdc {} {
+  global func_sdc flow_static_inputs
+  read_sdc $func_sdc
+  if {[info exists flow_static_inputs]} {
+    set_false_path -from [get_ports $flow_static_inputs]
+  }
+}
+
 # A grade's settings file (the Makefile's GRADE_SETTINGS) changes some of the
 # settings above and adds its own. Without one, revisions A, B and C are built.
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {

@@ -15,3 +15,7 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_clones {u_coef.gen_row*.u_row_gate.u_cell u_coef.u_stage_gate.u_cell}
 set clock_gate_clone_span 150.0
 set clock_gate_clone_group 16
+
+# test_mode only selects the resets' source; both modes hold it constant, so
+# the layout's timing repair leaves paths from it alone (read_flow_sdc).
+set flow_static_inputs {test_mode}
