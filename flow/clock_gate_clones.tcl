@@ -10,6 +10,7 @@
 # group keeps the gate, and each other group gets a clone of it at its centre.
 # Every clone takes the gate's clock, enable and test enable, so the enable
 # travels to the group and the tree reaches each group's gate as one sink.
+# A clone joins its gate's fence.
 
 proc clone_center {iterms} {
   set xs {}
@@ -75,6 +76,10 @@ proc clone_clock_gates {} {
     foreach group [lrange $groups 1 end] {
       incr index
       set clone [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+      # a clone stays in its gate's fence, which sort_fences leaves to gates
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $clone
+      }
       foreach pin {CLK GATE SCE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
