@@ -19,3 +19,6 @@ set clock_gate_clone_group 16
 # test_mode only selects the resets' source; both modes hold it constant, so
 # the layout's timing repair leaves paths from it alone (read_flow_sdc).
 set flow_static_inputs {test_mode}
+set reset_tree_pin rst_n
+set reset_tree_repeat_um 250.0
+set reset_tree_repeater sg13g2_buf_8
