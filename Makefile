@@ -130,7 +130,7 @@ $(B)/placed.odb $(B)/placed.def &: $(B)/place.inputs
 	@cat $(B)/reports/place_summary.txt
 
 # clock trees, with timing repaired on propagated clocks at the slow and fast corners
-$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/pin_cells.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) FORCE
+$(B)/cts.inputs: $(B)/placed.odb flow/cts.tcl flow/pin_cells.tcl flow/clock_report.tcl flow/fences.tcl flow/routing_layers.tcl tools/cts_hooks.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) $(FAST_VIEWS) $(RC_RULES) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb $(B)/cts.def &: $(B)/cts.inputs

@@ -30,7 +30,7 @@ $(VIEWS_DIR)/layout.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS) 
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(VIEWS_DIR)/model/che_abstract.lef $(VIEWS_DIR)/che.v $(VIEWS_DIR)/che.pg.v &: $(VIEWS_DIR)/layout.inputs
-	$(call run_logged,VIEW_STEP=layout VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_layout)
+	$(call run_logged,VIEW_STEP=layout VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(FLOW_ENV) $(PNR) flow/views.tcl,$(VIEW_LOG)_layout)
 
 # every signal pin with the gate and diffusion area on its net
 $(VIEWS_DIR)/che.lef: $(VIEWS_DIR)/model/che_abstract.lef $(VIEW_SOURCE)/final.def flow/lef_antenna.py \
@@ -40,7 +40,7 @@ $(VIEWS_DIR)/che.lef: $(VIEWS_DIR)/model/che_abstract.lef $(VIEW_SOURCE)/final.d
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, because the model would count the driver into every arc.
-$(VIEWS_DIR)/model/che_func.sdc: constraints/che_func.sdc
+$(VIEWS_DIR)/model/che_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	{ echo "# Written by make views: a copy of $<"; cat $<; } > $@
 
@@ -62,7 +62,7 @@ $(VIEWS_DIR)/corner_%.inputs: $(VIEW_SOURCE)/final.odb flow/views.tcl $(SETTINGS
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(VIEWS_DIR)/che_%.lib $(VIEWS_DIR)/che_%.spef $(VIEWS_DIR)/model/che_%_ideal_clock.lib: $(VIEWS_DIR)/corner_%.inputs
-	$(call run_logged,VIEW_STEP=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
+	$(call run_logged,VIEW_STEP=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(FLOW_ENV) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
 
 # The reset pins taken from the ideal clock model must come out the same when
 # taken again from a copy of the slow model, and the step must fail once on
@@ -99,8 +99,10 @@ reset-arcs-fault: $(VIEWS_DIR)/che_slow.lib $(VIEWS_DIR)/model/che_slow_ideal_cl
 $(VIEWS_DIR)/mode_%.inputs: $(VIEWS_DIR)/che_slow.spef flow/views.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
+# each mode from its own file: revision A's, or the grade's
 $(VIEWS_DIR)/che_%.sdc: $(VIEWS_DIR)/mode_%.inputs
-	$(call run_logged,VIEW_STEP=mode VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
+	$(call run_logged,VIEW_STEP=mode VIEW_MODE=$* VIEW_MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(FLOW_ENV) $(PNR) flow/views.tcl,$(VIEW_LOG)_$*)
 
 # every view read back against the ports of the netlist
 CHECK_VIEWS = python3 flow/check_views.py --netlist $(VIEWS_DIR)/che.v
@@ -146,7 +148,7 @@ compare-views: $(COMPARE_TABLES)
 $(COMPARE_DIR)/ports_%.txt: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call run_logged,COMPARE_CORNER=$* COMPARE_TABLE=$@ VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) flow/compare_views.tcl,$(VIEW_LOG)_compare_$*)
+	$(call run_logged,COMPARE_CORNER=$* COMPARE_TABLE=$@ VIEWS_DIR=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) $(FLOW_ENV) $(PNR) flow/compare_views.tcl,$(VIEW_LOG)_compare_$*)
 
 # The check must fail once on a copy of the slow table without est_valid and
 # once on a copy whose car_valid hold difference lies 10 ps beyond the bound.

@@ -139,6 +139,14 @@ foreach port {clk reg_clk} {
   puts "$port pin buffer [$buffer getName] fixed beside its pin"
 }
 
+# A grade's settings may have the tree built on one corner's extraction rules
+# (cts_extraction_rules), up to the SRAM branches; the repairs then go back to
+# the platform's wire estimates.
+if {[info exists cts_extraction_rules]} {
+  source [file join [file dirname [info script]] .. tools cts_hooks.tcl]
+  estimate_from_extraction_rules [dict get $extraction_rules $cts_extraction_rules]
+}
+
 # trees of clk and reg_clk
 set leaf_size 8
 set tree_skew 0.15
@@ -291,6 +299,10 @@ dict for {net -} $write_leaves {
 set sram_clock_lead 0.5
 set sram_early_limit 0.3
 set sram_late_limit 0.1
+# a grade's settings may narrow the window (sram_clock_window: early, late)
+if {[info exists sram_clock_window]} {
+  lassign $sram_clock_window sram_early_limit sram_late_limit
+}
 # A grade's settings may give some SRAMs a lead of their own, taken from the
 # read-data and address paths of each bank (sram_clock_leads: instance name to
 # lead in ns). The others keep sram_clock_lead.
@@ -460,6 +472,11 @@ foreach branch $branches {
   set_dont_touch [get_cells [list [$buffer getName] [$driver getName]]]
   set feed [[$buffer findITerm A] getNet]
   puts "[$sram getName] clock from [$feed getName], [format %.3f [pin_arrival [get_pins [$sram getName]/A_CLK] slow]] ns"
+}
+
+# the platform's wire estimates again, for the repairs
+if {[info exists cts_extraction_rules]} {
+  source $rc_script
 }
 
 # fences back, with the new cells that stand in them

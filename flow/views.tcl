@@ -189,6 +189,6 @@ if {$step eq "mode"} {
   read_db $source/final.odb
   read_spef $views/che_slow.spef
   set ::clock_tree_built 1
-  read_sdc [file join constraints che_$mode.sdc]
+  read_sdc $::env(VIEW_MODE_SDC)
   write_sdc $views/che_$mode.sdc
 }

@@ -14,3 +14,46 @@ $(B)/rtl.done: $(REVC_DIR)/rtl.done $(GRADE_OWN_RTL)
 $(SYNTH_RTL_FILES): $(B)/rtl.done ;
 
 endif
+
+# The 133 MHz grade's layout, own checks and sign-off, from the top without
+# GRADE: each step runs in a make of its own with GRADE=che_133. The routed
+# picture, the congestion map, the worst paths by group and the clock
+# arrivals go with the run records; the comparisons with revision C (supply
+# pins and feed points) need revision C's views, which make signoff builds.
+GRADE_133 = $(MAKE) GRADE=che_133
+CONFIG_133 ?= signoff/che_133.toml
+
+.PHONY: grade-133 signoff-133 check-feed-points-133 feed-points-133
+
+grade-133:
+	$(GRADE_133) final
+	$(GRADE_133) picture congestion clock-report
+	$(GRADE_133) path-groups PATH_GROUPS_STAGE=route_global
+	$(GRADE_133) path-groups PATH_GROUPS_STAGE=final
+
+# the feed points of the grade's power grid, for its sign-off, and the check
+# that the committed file is that of the current grid
+FEED_POINTS_133 = python3 flow/feed_points.py --def build/che_133/placed.def --pitch 100 --offset 50 \
+  --workload "test=workload,cases=cases_c"
+
+feed-points-133:
+	$(FEED_POINTS_133) -o signoff/che_133.power.toml
+
+check-feed-points-133:
+	@mkdir -p build/che_133/check
+	$(FEED_POINTS_133) -o build/che_133/check/che_133.power.toml
+	cmp build/che_133/check/che_133.power.toml signoff/che_133.power.toml
+
+signoff-133: cases-c
+	$(MAKE) grade-133
+	$(GRADE_133) scan-sim SCAN_DB=build/che_133/final.odb
+	$(GRADE_133) check-floorplan check-feed-points-133
+	$(GRADE_133) equiv
+	$(GRADE_133) views check-views
+	$(GRADE_133) port-nets
+	$(GRADE_133) bench-sweep
+	$(MAKE) supply-compare
+	@status=0; \
+	$(GRADE_133) compare-views || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(CONFIG_133) || status=1; \
+	exit $$status

@@ -22,3 +22,28 @@ set flow_static_inputs {test_mode}
 set reset_tree_pin rst_n
 set reset_tree_repeat_um 250.0
 set reset_tree_repeater sg13g2_buf_8
+
+# The clock tree built and balanced on the slow corner's extraction rules up to
+# the SRAM branches (finding G3), and the SRAM clock leads per bank, each half
+# the difference of its input and read-data setup slacks added to the lead it
+# had in run r20's second attempt (reports/final_sram_leads.txt of that run),
+# kept between 0.35 and 0.9 ns, within a narrower window of the branches.
+set cts_extraction_rules slow
+set sram_clock_window {0.15 0.1}
+set sram_clock_leads {
+  u_lane1.u_store.u_bank0.u_macro 0.64
+  u_lane1.u_store.u_bank1.u_macro 0.73
+  u_lane1.u_store.u_bank2.u_macro 0.90
+  u_lane1.u_store.u_bank3.u_macro 0.90
+  u_lane1.u_store.u_bank4.u_macro 0.82
+  u_lane2.u_store.u_bank0.u_macro 0.35
+  u_lane2.u_store.u_bank1.u_macro 0.65
+  u_lane2.u_store.u_bank2.u_macro 0.90
+  u_lane2.u_store.u_bank3.u_macro 0.70
+  u_lane2.u_store.u_bank4.u_macro 0.67
+  u_pex.u_store.u_bank0.u_macro 0.73
+  u_pex.u_store.u_bank1.u_macro 0.83
+  u_pex.u_store.u_bank2.u_macro 0.90
+  u_pex.u_store.u_bank3.u_macro 0.72
+  u_pex.u_store.u_bank4.u_macro 0.68
+}
