@@ -117,7 +117,7 @@ define equiv_inputs
 endef
 
 equiv-inputs: $(EQUIV_ODB) $(B)/synth.v
-	$(call equiv_inputs,$(EQUIV_DIR),$(B),$(RTL_FILES),$(EQUIV_ODB))
+	$(call equiv_inputs,$(EQUIV_DIR),$(B),$(SYNTH_RTL_FILES),$(EQUIV_ODB))
 
 # Only exit 0 is a pass. A real difference can also end as 2, no answer.
 equiv: equiv-inputs
