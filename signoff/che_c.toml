@@ -61,17 +61,12 @@ reason = "reg_clk-domain reset pin, synchronized in its own domain"
 # The ECO cannot rename cells, so the two new registers keep their spare
 # names in the layout. The project's own proof (make eco-c-equiv) pairs them
 # with the RTL's by the ECO's table and proves the layout register by register.
+# With them unpaired, the comparison also leaves the interpolators' product
+# registers unpaired and fails on what they feed; signoff/pending holds that
+# item, with what was seen, and make eco-c-equiv stands in for it.
 [[retimed]]
 registers = ["u_regs.impulse_off", "u_regs.impulse_status"]
 reason = "held by the spare flops spare_channel1_05_flop (CTRL[1]) and spare_channel1_04_flop (STATUS[5]), which a metal-only change cannot rename"
-
-# With those two unpaired, the comparison no longer pairs the interpolators'
-# product registers, which synthesis names by row and column and the RTL by a
-# flat index (it pairs them in revisions A and B). make eco-c-equiv proves
-# them register by register.
-[[retimed]]
-registers = ["u_lane1.u_fi.u_sum_*.product*", "u_lane2.u_fi.u_sum_*.product*"]
-reason = "the multiplier rows' product registers, named by row and column in the netlist and by a flat index in the RTL"
 
 # Revision C is a metal-only ECO on revision B's routed database. Ports, pins,
 # the outline, placement, the base layers (cells and fill) and the clock tree
