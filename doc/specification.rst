@@ -776,24 +776,50 @@ Changes from release 1.2
   placed, given its clock tree and routed again. The flow takes the period,
   the RTL and a settings file of the grade as inputs. Without them it builds
   revisions A, B and C as in release 1.2.
-* Where a report names a path, the RTL may be restructured, for example by
-  duplicated registers, recoded selections or precomputed terms. Such changes
-  stand in files of the grade's own, which replace revision C's files of the
-  same name, and each restructured unit is proved equivalent to revision C's.
+* The COMMIT handshake. In revisions A, B and C a COMMIT takes two clk
+  cycles more than any other access: it enters the wait state, copies in the
+  next cycle and signals the end in the one after. At some phases of reg_clk
+  against clk its acknowledge then comes one reg_clk cycle later than the
+  bound of the interface document (section Register port), and the locked
+  bench fails all of its runs at 7.5 ns on revision C's RTL. In the grade a
+  COMMIT that finds no symbol in flight (``busy`` low) copies the staging row
+  in its access cycle, into the row that the written data names, and ends as a
+  staging write does, one clk cycle after the access. A COMMIT that waits for
+  a draining symbol, and a COMMIT with CTRL.run = 1, behave as before. The
+  rows take the same values as in revision C, one clk cycle sooner, at a time
+  when no symbol reads them, so every ``est_*`` output stays cycle for cycle
+  revision C's and every register read returns revision C's value. The change stands in the grade's own
+  ``che_coef_table.sv``; being a change of timing in the handshake, it is not
+  equal to revision C's unit and is covered by the locked bench instead
+  (every run at 7.5 ns, and ``make bench-sweep`` over 11 periods from 7.5 to
+  8.0 ns).
+* No unit is restructured for timing. The selection of the coefficient rows,
+  which the first trial named (run r20), met once the reset tree and the clock
+  gate clones had moved the congestion out of its way.
 
-The layout is planned around the paths whose depth the function and the
-floorplan fix. Each arbiter's grant logic is placed at its bank pins in the middle
-channel, and the macros' clock lead is set again per bank from the read-data
-and address paths at 7.5 ns. The coefficient selection registers are
-duplicated per lane and placed at their operands. Each coefficient row's
-clock gate is cloned beside its registers, so that the enable travels to the
-row rather than the gated clock. The clock tree is built with the slow
-corner's parasitics, and a wider routing rule for its trunks is used only
-outside the bottom channel. The register spread on clk is to be 0.20 ns or
-less routed, by ``make clock-report``. The global route must be no worse than
-release 1.2's (5,873 tracks over the adjusted capacity), and the detailed
-route clean. Where the spread and the routing conflict, routing holds and the
-spread is recorded.
+The layout keeps release 1.2's floorplan, pin cells, spare plan and power grid.
+What differs, each set in the grade's settings file:
 
-No layout of the grade has been built yet, so this section gives no slack or
-other figure of it.
+* The clk domain's reset below its test-mode mux is one balanced tree of
+  buffers, four levels of up to eight loads, with the synchronizer and its
+  mux at the centre of the registers. Branches longer than 250 um get
+  repeaters, so do the branches from the ``rst_n`` pin's buffer to the mux
+  and the synchronizer, and the tree is kept from timing repair. No register
+  stage is added, so the reset rule above holds.
+* Each coefficient row's clock gate, and the staging row's, has clones beside
+  its registers, one for each group of about 15, in the gate's fence; the
+  enable travels to the clones, and the gated clock runs only inside a
+  group.
+* The layout's own timing takes ``test_mode`` as static, since both modes
+  hold it constant; revision A's flow times and repairs paths from it.
+* Lane 2's bank 0 is clocked 0.35 ns ahead of the registers' mean, the other
+  banks 0.5 ns as in release 1.2, from the read-data and input slacks of each
+  bank at 7.5 ns.
+
+Tried and not kept (run r20): a tree built and balanced on the slow corner's
+extraction rules, which routed to a larger register spread; larger leads for
+the banks whose read data asked for them, which no branch of the tree could
+reach; a tighter bound on the tree's skew, which gave the same tree; and the
+tree's non-default rule on every level above the leaves, which routed to a
+larger spread and more overflow. The register spread stays 0.209 ns routed,
+over the plan's 0.20 ns, and is recorded as open.

@@ -23,27 +23,22 @@ set reset_tree_pin rst_n
 set reset_tree_repeat_um 250.0
 set reset_tree_repeater sg13g2_buf_8
 
-# The clock tree built and balanced on the slow corner's extraction rules up to
-# the SRAM branches (finding G3), and the SRAM clock leads per bank, each half
-# the difference of its input and read-data setup slacks added to the lead it
-# had in run r20's second attempt (reports/final_sram_leads.txt of that run),
-# kept between 0.35 and 0.9 ns, within a narrower window of the branches.
-set cts_extraction_rules slow
-set sram_clock_window {0.15 0.1}
+# The SRAM clock leads per bank, each half the difference of its input and
+# read-data setup slacks added to the lead that it had in run r20's second
+# attempt (reports/final_sram_leads.txt of that run). Only lane 2's bank 0 asked
+# for less than the default 0.5 ns (0.31 ns, its inputs at +0.169 ns). The
+# others asked for 0.64 to 1.25 ns, which the branches cannot give: the
+# earliest feeds with a branch come 0.4 to 0.8 ns before the registers' mean,
+# so they keep the default.
+# A tree built on the slow extraction rules (cts_extraction_rules slow, the
+# third attempt) routed to a register spread of 0.332 ns against 0.217 ns on
+# the platform's wire estimates, and is not used.
 set sram_clock_leads {
-  u_lane1.u_store.u_bank0.u_macro 0.64
-  u_lane1.u_store.u_bank1.u_macro 0.73
-  u_lane1.u_store.u_bank2.u_macro 0.90
-  u_lane1.u_store.u_bank3.u_macro 0.90
-  u_lane1.u_store.u_bank4.u_macro 0.82
   u_lane2.u_store.u_bank0.u_macro 0.35
-  u_lane2.u_store.u_bank1.u_macro 0.65
-  u_lane2.u_store.u_bank2.u_macro 0.90
-  u_lane2.u_store.u_bank3.u_macro 0.70
-  u_lane2.u_store.u_bank4.u_macro 0.67
-  u_pex.u_store.u_bank0.u_macro 0.73
-  u_pex.u_store.u_bank1.u_macro 0.83
-  u_pex.u_store.u_bank2.u_macro 0.90
-  u_pex.u_store.u_bank3.u_macro 0.72
-  u_pex.u_store.u_bank4.u_macro 0.68
 }
+
+# The register spread routed 0.209 ns in run r20's fourth attempt, the ungated
+# tree's own registers over 0.22 ns of latest arrivals. A tighter -max_skew of
+# 0.10 ns gave the same tree, and every level above the leaves on the tree's
+# non-default rule (-apply_ndr full) routed to 0.227 ns with 5,876 tracks of
+# overflow, so neither is used and the spread is recorded.
