@@ -234,3 +234,4 @@ include grade/grade.mk
 include grade/supply.mk
 include grade/path_groups.mk
 include grade/bench_sweep.mk
+include grade/digests.mk

@@ -98,6 +98,14 @@ test: cases
 	$(MAKE) masks
 	$(MAKE) views-c
 	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVC_DIR)
+	$(MAKE) check-digests check-digests-fault supply-compare-fault bench-sweep-fault
+	$(MAKE) GRADE=che_133 build/che_133/rtl.done bench-sweep
+	signoff run $(CONFIG_133) --only design,bench
+	$(MAKE) GRADE=che_133 final clock-report
+	$(MAKE) GRADE=che_133 path-groups path-groups-fault
+	$(MAKE) GRADE=che_133 equiv
+	$(MAKE) GRADE=che_133 views check-views port-nets
+	$(MAKE) supply-compare check-feed-points-133
 
 # The whole sign-off of the three revisions from a clean build, with our own
 # checks of the routed design: scan shift, four-state simulation, clock
@@ -105,7 +113,9 @@ test: cases
 # the timing models against the block. Revision B is the ECO on revision A's
 # database, and revision C the metal-only ECO on revision B's, with its mask
 # comparison. The model comparisons and the three sign-off runs come last,
-# each whatever the others give, and make fails if any does. It runs outside CI.
+# each whatever the others give, then the digests of the three layouts against
+# release 1.2's and the 133 MHz grade's build, checks and sign-off (make
+# signoff-133), and make fails if any does. It runs outside CI.
 SIGNOFF_FLAGS ?= -j 12
 
 signoff: cases
@@ -133,6 +143,8 @@ signoff: cases
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG_B) || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG_C) || status=1; \
+	$(MAKE) check-digests || status=1; \
+	$(MAKE) signoff-133 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # The release: the same build and the three sign-off runs with the release bars,

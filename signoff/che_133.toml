@@ -1,0 +1,68 @@
+# The 133 MHz grade: revision C's function laid out again with a 7.5 ns main
+# clock, pin for pin with revision C
+include = ["signoff/che_133.limits.toml", "signoff/che_133.power.toml"]
+design = "grade/che_133/design.json"
+
+[files]
+synth = "build/che_133/synth.v"
+def = "build/che_133/final.def"
+gds = "build/che_133/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/che_133_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/che_133_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+
+# register port handshake across clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_forward", "u_regs.core_acknowledge"]
+reason = "the forwarded request and the returned acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_write", "u_regs.port_address", "u_regs.port_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
+reason = "loaded when a request starts and held while the forwarded request is high; taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "held while the acknowledge is high; taken when the synchronized acknowledge rises"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage_first", "u_reset_clk.stage_last", "u_regs.u_core_reset_sync.stage_first", "u_regs.u_core_reset_sync.stage_last"]
+modes = ["func"]
+reason = "clk-domain reset pin, synchronized in the clk domain and again in the reg_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_reg.stage_first", "u_reset_reg.stage_last"]
+modes = ["func"]
+reason = "reg_clk-domain reset pin, synchronized in its own domain"
+
+# A drop-in for revision C: its ports, pin shapes, pin order and outline are
+# those of revision C's routed database. The supply pins and feed points are
+# compared with revision C's by make supply-compare.
+[frozen]
+start = "build/che_c/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces revision C in a chip's top without a change there"
