@@ -359,7 +359,7 @@ catches 15 of 16. The survivor, a clear that wins over a set in the same cycle, 
 that the ports cannot time, and ``impulse_bits`` fails on it.
 
 Mutant survivors of revisions A, B and C
-=======================================
+========================================
 
 Why two runs on the same RTL give different scores
 --------------------------------------------------
@@ -497,6 +497,50 @@ What was run for this analysis (run r18)
 The other mutants were not applied by hand. The counts above come from the
 traces that the committed model writes.
 
+The 133 MHz grade
+=================
+
+The grade runs revision C's cases and the locked bench unchanged; sign-off
+gives the bench +period_ns=7.5 from the grade's design description
+(``grade/che_133/design.json``), and runs it on the RTL and, in its gatesim
+check, on the synthesized and the final netlist (review finding G2, with the
+runs reset_clk and reset_both among them).
+
+On revision C's RTL the bench fails every run at 7.5 ns with ``no reg_ack 9
+reg_clk cycles after a write of 0x020``. A COMMIT takes two clk cycles more
+than any other access, and at some phases of reg_clk against clk its
+acknowledge comes one reg_clk cycle later than the interface document's bound
+(section Register port). ``make bench-sweep`` runs the unchanged bench's
+workload, commit and regs runs at 11 periods from 7.5 to 8.0 ns on a given
+RTL and fails if any run fails or ends without a verdict:
+
+============  ==========================================  ===============
+RTL           periods (ns) at which a run fails            runs passing
+============  ==========================================  ===============
+revision C    7.5, 7.6, 7.65, 7.75, 7.8, 7.85, 7.9, 7.95   14 of 33
+the grade     none                                        33 of 33
+============  ==========================================  ===============
+
+Revision C (and A and B, whose COMMIT is the same) pass at 8.0 ns by the phase
+of the two clocks in the bench. The same lateness can meet a host on a chip
+whose clocks drift against each other; it is listed under Not covered yet.
+``make bench-sweep-fault`` runs revision C's RTL at 7.5 ns and must fail with
+that message (in CI).
+
+The grade's ``che_coef_table.sv`` copies a COMMIT that finds no symbol in
+flight in its access cycle (specification, section The 133 MHz grade
+(che_133)). It is not equal to revision C's unit, by design: the rows take the
+same values one clk cycle sooner and the acknowledge comes two cycles sooner.
+No other unit differs. The bench covers the change: every run of revision C's
+cases at 7.5 ns checks the ``est_*`` outputs cycle for cycle and every
+register read against revision C's traces, and the commit run writes COMMIT
+with and without a symbol in flight and with CTRL.run = 1. ``make GRADE=che_133
+equiv`` proves the grade's final netlist equal to the grade's RTL.
+
+The formal proofs in ``tb/formal`` run on revision A's units and revision C's
+register file, which the grade shares; none was run on the grade's
+``che_coef_table.sv``.
+
 Not covered yet
 ===============
 
@@ -507,3 +551,9 @@ crossing fixes no cycle for either; STATUS[5]'s rule is proved on the
 register file by ``impulse_bits``). The sign-off command's gate-level runs of the bench pass on the
 synthesized and the routed netlist (r06), and scan shift is covered by the
 scan shift run above, with the reset held off.
+
+A COMMIT in revisions A, B and C is acknowledged up to one reg_clk cycle
+later than the interface document's bound at some phases of the two clocks
+(``make bench-sweep`` on revision C's RTL, section The 133 MHz grade). The
+releases' benches pass at 8.0 ns, where the phase in the bench hides it; those
+revisions stay as released, and the grade corrects it in its own unit.
