@@ -235,3 +235,4 @@ include grade/supply.mk
 include grade/path_groups.mk
 include grade/bench_sweep.mk
 include grade/digests.mk
+include docs.mk

@@ -65,6 +65,7 @@ check-slack-fault: $(B)/placed.def
 # CI: function checks on the RTL, the flow at full size through routing, the
 # equivalence proof, early sign-off of the placed design, and our own checks
 test: cases
+	$(MAKE) docs-check docs-check-fault
 	$(MAKE) noise-test
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) formal-quick

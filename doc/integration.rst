@@ -16,15 +16,15 @@ core at (9.60, 11.34) to (3,685.92, 1,852.20) um. The 376 signal pins are on
 Metal2 on the south edge and on Metal3 on the west and east edges, the north
 edge has none, and the block uses no TopMetal2. The LEF abstract of ``make views`` has the exact shapes.
 
-=====  ====================================================  ======  ====
+=====  ====================================================  ======= ====
 edge   pins                                                  layer   bits
-=====  ====================================================  ======  ====
+=====  ====================================================  ======= ====
 west   ``car_*`` beside column P's middle channel            Metal3  72
 east   ``est_*``: transmitter 1 to the north, the sum and    Metal3  221
        sideband in the middle, transmitter 2 to the south
 south  ``clk``, ``rst_n``, ``reg_*`` (``reg_clk`` and         Metal2  83
        ``reg_rst_n`` among them), ``test_mode``, ``scan_*``
-=====  ====================================================  ======  ====
+=====  ====================================================  ======= ====
 
 Behind every pin the chip sees one cell on a short wire. Each signal input
 drives one sg13g2_buf_2 with an sg13g2_antennanp diode beside it, each signal
@@ -281,9 +281,9 @@ the edits, the script and both tables below in ``handoff/eco``.
 
 The spares used, from the ECO's table (run r18):
 
-==============================================  ========================  ================  ===============
-function                                        spare                     cell              place (um)
-==============================================  ========================  ================  ===============
+==============================================  =========================== ================  ===============
+function                                        spare                       cell              place (um)
+==============================================  =========================== ================  ===============
 impulse gate: ``car_impulse`` AND NOT CTRL[1]   ``spare_channel1_04_mux2``  sg13g2_mux2_1     825.1, 510.3
 CTRL[1] next state                              ``spare_channel1_05_mux2``  sg13g2_mux2_1     980.6, 510.3
 CTRL[1] register                                ``spare_channel1_05_flop``  sg13g2_sdfrbp_1   985.4, 510.3
@@ -296,7 +296,7 @@ CTRL read select, inverted                      ``spare_channel1_06_nand2`` sg13
 read data bit 1                                 ``spare_channel1_06_mux2``  sg13g2_mux2_1     1,136.2, 510.3
 STATUS read select, inverted                    ``spare_channel1_07_nand2`` sg13g2_nand2_2    1,281.6, 510.3
 read data bit 5                                 ``spare_channel1_07_mux2``  sg13g2_mux2_1     1,291.7, 510.3
-==============================================  ========================  ================  ===============
+==============================================  =========================== ================  ===============
 
 Twelve of the 1,074 spares are used, from four groups of channel 1 beside the
 register file and the impulse trunk. The gate's mux keeps its A1 on the

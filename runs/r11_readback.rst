@@ -32,9 +32,9 @@ extracted detailed routes:
   func extracted slow setup wns -0.178 tns -0.827
   func extracted fast hold wns 0.055 tns 0.000
 
-=============================================  ================  ================
+=============================================  ================= ================
 figure, frozen outline, 6 threads              without (aaba680)  r11
-=============================================  ================  ================
+=============================================  ================= ================
 global route over adjusted capacity            4,569 / 3,532     1,930 / 1,453
 (tracks / edges), after the tree
 the same after the global route's repair       4,670 / 3,735     4,639 / 2,583
@@ -43,7 +43,7 @@ setup WNS, slow, extracted routes (ns)         +0.635            -0.178
 hold WNS, fast, extracted routes (ns)          +0.082            +0.055
 synthesized cells                              117,973           117,058
 router DRC after detailed routing              0                 0
-=============================================  ================  ================
+=============================================  ================= ================
 
 The change was not kept, and the RTL stays as it was. It cuts the first
 global route's overflow at the cause, but the repair of the reset on the

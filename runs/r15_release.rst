@@ -1,5 +1,5 @@
 r15: release 1.0, both revisions from a clean checkout
-=====================================================
+======================================================
 
 Release 1.0 is commit a0c47f9. A fresh clone of it, with an empty build
 folder and an empty home, ran ``make signoff``: the flow at 6 threads, every

@@ -73,14 +73,14 @@ not tried.
 Pin nets before and after
 =========================
 
-==========================  =====================  =====================
+==========================  ====================== =====================
 figure                      release 1.0 (r13)      r16
-==========================  =====================  =====================
+==========================  ====================== =====================
 longest pin net             1,993.9 um reg_addr[5]  29.6 um reg_clk
 largest pin capacitance     385.5 fF reg_addr[5]   21.21 fF reg_clk
 ports over 100 um or 30 fF  152 of 376             0
 clk / reg_clk pin net       628 / 933 um           21.5 / 29.6 um
-==========================  =====================  =====================
+==========================  ====================== =====================
 
 ``make port-nets`` on release 1.0's layout failed on 152 ports, as the bound
 requires, and passes here.

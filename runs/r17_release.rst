@@ -1,5 +1,5 @@
 r17: release 1.1, both revisions from a clean checkout with the release bars
-===========================================================================
+============================================================================
 
 A fresh clone of b6ba0c2, with an empty build folder and an empty home, ran
 ``make release``: the flow at 8 threads, every own check, the ECO, the model

@@ -1,5 +1,5 @@
 r18: revision C, a metal-only change from the spare cells
-========================================================
+=========================================================
 
 Revision C adds CTRL[1] (``impulse_off``), which gates the impulse flag for
 every load behind its pin, and STATUS[5] (``impulse``), which records every

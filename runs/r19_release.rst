@@ -1,5 +1,5 @@
 r19: release 1.2, revisions A, B and C from a clean checkout with the release bars
-=================================================================================
+==================================================================================
 
 A fresh clone of 2d7c766, with an empty build folder and an empty home, ran
 ``make release``: the flow at 8 threads, every own check, revision B's ECO,
@@ -44,9 +44,9 @@ with a CI run of the same commit beside it for its first 40 minutes.
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS che_c: 31 passed; not applicable: rebuilt, levels, faults
 
-============================================  ================  ================  ================
+===========================================  ================= ================= =================
 figure                                        A                 B                 C
-============================================  ================  ================  ================
+===========================================  ================= ================= =================
 verdict, make release (--release)             PASS (30)         PASS (31)         PASS (31)
 setup WNS, slow (ns)                          +0.153            +0.153            +0.153
 hold WNS, fast (ns)                           +0.067            +0.067            +0.067
@@ -63,7 +63,7 @@ spares used                                   -                 -               
 nets routed again                             -                 -                 42 (sign-off's count)
 masks changed against the start              -                 base layers       Metal2-5, Via1-4
 mutants, all / control                        90% / 95%         86.7% / 95%       90% / 95%
-============================================  ================  ================  ================
+===========================================  ================= ================= =================
 
 Revision A's mutant score is 90% here and 86.7% in r17, and revision B's
 86.7%, for the reason given in the verification document (Mutant
