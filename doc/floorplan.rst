@@ -123,13 +123,13 @@ south  ``clk``, ``rst_n``, ``reg_*``, ``test_mode``, ``scan_*``
 Each pin has its own cells beside it, so that the chip sees one gate and a
 short wire at every input and one driver at every output.
 
-==================  ==============================================================
-pins                cells at the pin
-==================  ==============================================================
-signal inputs       one sg13g2_buf_2 and one sg13g2_antennanp diode
-signal outputs      one sg13g2_buf_2 driving the pin
+====================  ==============================================================
+pins                  cells at the pin
+====================  ==============================================================
+signal inputs         one sg13g2_buf_2 and one sg13g2_antennanp diode
+signal outputs        one sg13g2_buf_2 driving the pin
 ``clk``, ``reg_clk``  one sg13g2_buf_16, the root of the clock tree, and a diode
-==================  ==============================================================
+====================  ==============================================================
 
 The input and output buffers and the diodes are placed before the first
 global placement, at the free sites nearest their pin, and fixed there.
@@ -191,14 +191,14 @@ outputs are left open. That makes 1,074 spares and 358 tie cells, 1.0% of
 the block's 141,000 instances and about 0.03 mm2. The number of groups in an
 area follows its size, and they stand in rows of equal count.
 
-=============  ======  ==========================================
+=============  ======= ==========================================
 area           groups  place
-=============  ======  ==========================================
+=============  ======= ==========================================
 strip          10      the input strip, west of column P
 channel0       26      the bottom channel, east of the strip
 channel1 to 4  17 each the channels between the macro rows
 east           75      the east region
-=============  ======  ==========================================
+=============  ======= ==========================================
 
 The spares are created after the first global placement, once the scan
 chains are stitched, and are fixed in place before the placement is run
@@ -223,6 +223,37 @@ logic cones does not see them. Revision C is built from the spares alone:
 12 of them in groups 04 to 07 of channel 1, beside the register file and the
 end of the ``car_impulse`` trunk, take its logic, and its two flops join
 ungated clk leaves and scan chain 2 (integration notes, Revision C).
+
+The 133 MHz grade
+=================
+
+The grade (specification, section The 133 MHz grade (che_133)) keeps the
+floorplan, pin cells, spare plan and power grid above, and its settings file
+(``grade/che_133/settings.tcl``) changes three things in the layout:
+
+- The clk domain's reset. After the incremental placement, the buffers behind
+  the synchronizer's test-mode mux go, and the 11,070 reset pins are split in
+  halves by place into groups of eight; each group gets a buffer at its
+  centre, and the buffers are grouped again up to the mux, in four levels
+  (sg13g2_buf_4, buf_8, then buf_16). The synchronizer's two stages and the
+  mux move to the registers' centre, about (2,440, 765) um. A branch longer
+  than 250 um gets sg13g2_buf_8 repeaters at that spacing, and so do the
+  branches from the ``rst_n`` pin's buffer on the south edge to the mux, the
+  synchronizer and its other loads: 207 repeaters in all. The tree is kept
+  from timing repair (``flow/reset_tree.tcl``). In revision A repair had
+  strung buffers along the reset net by slack, up to 25 deep.
+- The coefficient rows' clock gates. Each of the 17 row gates and the staging
+  gate gets seven clones, one for each group of about 15 registers, split by
+  place, each at its group's centre and in its gate's fence in the bottom
+  channel (``flow/clock_gate_clones.tcl``). The enable goes to all eight, and
+  the gated clock stays inside a group.
+- The SRAM clock lead of lane 2's bank 0 is 0.35 ns, where its inputs had the
+  least slack; the other banks keep 0.5 ns (``flow/sram_leads.tcl`` reads
+  each bank's input and read-data slacks on the routed design).
+
+The layout's own timing takes ``test_mode`` as static, since both modes hold
+it constant; with the mux at the centre, paths from that pin on the south
+edge had drawn the repairs.
 
 Power grid
 ==========
