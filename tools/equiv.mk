@@ -83,11 +83,15 @@ define equiv_rtl_job
 	  "hints: ['in/stages']" >> $(1)/rtl.yaml
 endef
 
+# A grade's layout clones the coefficient rows' clock gates beside their
+# registers, so its job lets paired registers take copies of clock gates.
+EQUIV_LAYOUT_KEYS := $(if $(GRADE),"cloned_gates: allow")
+
 define equiv_layout_job
 	$(call equiv_job,$(1),layout)
 	printf '%s\n' \
 	  "input_paths: ['in/synth.v', 'in/net.v']" \
-	  "registers: paired" >> $(1)/layout.yaml
+	  "registers: paired" $(EQUIV_LAYOUT_KEYS) >> $(1)/layout.yaml
 endef
 
 # run a job in the given folder, leaving the exit code in status
