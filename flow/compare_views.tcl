@@ -62,6 +62,28 @@ set_propagated_clock [all_clocks]
 apply_derates $variation
 
 set flat [port_slacks]
+
+# A max delay from a reset pin also ends where case analysis blocks its path,
+# at the data input of the test-mode mux (an internal path endpoint with no
+# check), which times nothing in the mode and which no timing model holds. An
+# input's setup slack on the flat design is taken over paths that end at a
+# register's or macro's data or asynchronous pin or at an output, where that
+# lies over 1 ps above the slack through the port.
+set check_pins [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]]
+set retaken {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] ne "input"} continue
+  set name [get_full_name $port]
+  lassign [dict get $flat $name] setup hold
+  if {$setup eq ""} continue
+  set paths [find_timing_paths -from $port -to $check_pins -path_delay max -sort_by_slack -group_path_count 1]
+  set checked [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+  if {$checked ne "" && abs($checked) < 1e6 && $checked - $setup > 0.001} {
+    dict set flat $name [list $checked $hold]
+    lappend retaken "$name [format %.4f $setup] -> [format %.4f $checked]"
+  }
+}
+puts "input setup taken at check pins for [llength $retaken] ports: [join $retaken {, }]"
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach pin [get_property $clock sources] {
