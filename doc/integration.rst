@@ -370,6 +370,48 @@ metal alone. The floorplan document gives the plan, the names by area and
 group, and how an ECO connects them. Sign-off reads them as ordinary cells
 and needed no entry for them. The spare flops are in no scan chain.
 
+The 133 MHz grade
+=================
+
+The grade ``che_133`` (specification, section The 133 MHz grade (che_133))
+takes revision C's place in a chip whose clk runs at 7.5 ns. ``make
+GRADE=che_133 final views`` builds it into ``build/che_133`` and writes its
+views into ``build/che_133/handoff``, the same files as above. What a top
+sees of it:
+
+- The same ports, pin shapes, pin order and outline as revision C: sign-off
+  holds them frozen against revision C's routed database. Its LEF supply pins
+  (VDD 48 and VSS 49 TopMetal1 stripes) and its feed points (912 and 882) are
+  revision C's, by ``make supply-compare``. The same fifteen macros stand in
+  the same places.
+- clk at 7.5 ns in the functional mode, reg_clk and scan shift unchanged.
+  Port budgets keep their times; the crossings and resets are bounded by
+  7.5 ns. The views' SDC files carry these, from the grade's constraint
+  files.
+- Clock insertion delay on the grade's layout, from ``make GRADE=che_133
+  clock-report`` (registers' earliest to latest, midway between early and
+  late), run r20:
+
+  =========  ======  ============  ===============
+  clock      corner  mean, ns      registers, ns
+  =========  ======  ============  ===============
+  clk        slow    2.113         2.021 to 2.230
+  clk        fast    0.934         0.896 to 1.019
+  reg_clk    slow    0.971         0.966 to 0.979
+  reg_clk    fast    0.446         0.441 to 0.452
+  =========  ======  ============  ===============
+
+  These are about 0.16 ns later at the slow corner than revision C's, so a
+  top that balanced its flops to revision C must take them again.
+- The SRAMs are clocked 0.35 ns (lane 2, bank 0) and about 0.5 ns (the
+  others) ahead of the registers, inside the block.
+- A COMMIT that finds no symbol in flight is acknowledged as soon as a
+  staging write, two clk cycles sooner than in revision C; every other
+  transfer, every reset rule and every ``est_*`` output is revision C's.
+- The timing models are the grade's own, one per corner, each checked
+  against the routed block port by port (``make GRADE=che_133
+  compare-views``, within 25 ps of optimism).
+
 What was not run
 ================
 
