@@ -35,6 +35,8 @@ SHIFT_SDC ?= constraints/che_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/che_common.sdc
 SETTINGS := flow/settings.tcl
 GRADE_SETTINGS ?=
+# other files that a grade's settings name
+GRADE_INPUTS ?=
 SETTINGS_FILES := $(SETTINGS) $(GRADE_SETTINGS)
 # what the flow's scripts read of a grade; empty for revisions A, B and C
 FLOW_ENV := FUNC_SDC=$(FUNC_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS)
@@ -104,7 +106,7 @@ $(RC_RULES): $(PLATFORM_DIR)/rcx_patterns.rules
 	mv $@.new $@
 
 # floorplan, scan swap, power grid and placement
-$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS_FILES) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS_FILES) $(GRADE_INPUTS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/floorplan.odb $(B)/floorplan.def &: $(B)/floorplan.inputs

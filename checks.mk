@@ -100,6 +100,7 @@ test: cases
 	$(MAKE) views-c
 	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVC_DIR)
 	$(MAKE) check-digests check-digests-fault supply-compare-fault bench-sweep-fault
+	$(MAKE) check-grade-pins check-grade-pins-fault
 	$(MAKE) GRADE=che_133 build/che_133/rtl.done bench-sweep
 	signoff run $(CONFIG_133) --only design,bench
 	$(MAKE) GRADE=che_133 final clock-report

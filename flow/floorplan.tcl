@@ -146,7 +146,41 @@ lassign $register_port_x from to
 set_io_pin_constraint -pin_names [concat [ports_matching $ports {^reg_}] {scan_in[15] scan_out[15]}] \
   -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $from * $core_width}] [expr {$core_x0 + $to * $core_width}]]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A grade that must keep another layout's pins takes them from its table
+# (pin_table, written by flow/pin_table.py): each signal pin gets that
+# layout's shape, layer and placement status, in place of the placer's.
+if {[info exists pin_table]} {
+  set tech [ord::get_db_tech]
+  set placed 0
+  set handle [open $pin_table]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 7} {
+      error "$pin_table: cannot read '$line'"
+    }
+    lassign $line name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "$pin_table: no port $name or no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+    incr placed
+  }
+  close $handle
+  set signal_ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+  if {$placed != $signal_ports} {
+    error "$pin_table places $placed pins, the design has $signal_ports signal ports"
+  }
+  puts "pins from $pin_table: $placed"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # record
 set die_area [expr {$die_width * $die_height}]

@@ -57,3 +57,28 @@ signoff-133: cases-c
 	$(GRADE_133) compare-views || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(CONFIG_133) || status=1; \
 	exit $$status
+
+# The grade's pin table must be revision C's pins as its routed DEF has them,
+# and the check must fail on a copy of that DEF with one pin moved 1 mm
+# along its edge.
+PIN_TABLE_CHECK := build/che_c/check/pins
+
+.PHONY: grade-pins check-grade-pins check-grade-pins-fault
+
+grade-pins:
+	python3 flow/pin_table.py --def build/che_c/final.def -o grade/che_133/pins.txt
+
+check-grade-pins:
+	@mkdir -p $(PIN_TABLE_CHECK)
+	python3 flow/pin_table.py --def build/che_c/final.def -o $(PIN_TABLE_CHECK)/pins.txt
+	cmp $(PIN_TABLE_CHECK)/pins.txt grade/che_133/pins.txt
+
+check-grade-pins-fault:
+	@mkdir -p $(PIN_TABLE_CHECK)
+	sed '/^    - car_im0\[0\] + NET/,/PLACED/s/+ PLACED ( 360 \([0-9]*\) ) N ;/+ PLACED ( 360 1\1 ) N ;/' \
+	  build/che_c/final.def > $(PIN_TABLE_CHECK)/moved.def
+	test $$(diff build/che_c/final.def $(PIN_TABLE_CHECK)/moved.def | grep -c '^>') -eq 1
+	python3 flow/pin_table.py --def $(PIN_TABLE_CHECK)/moved.def -o $(PIN_TABLE_CHECK)/moved_pins.txt
+	sed -i 's|$(PIN_TABLE_CHECK)/moved.def|build/che_c/final.def|' $(PIN_TABLE_CHECK)/moved_pins.txt
+	! cmp -s $(PIN_TABLE_CHECK)/moved_pins.txt grade/che_133/pins.txt
+	diff $(PIN_TABLE_CHECK)/moved_pins.txt grade/che_133/pins.txt | grep '^< car_im0\[0\] '
