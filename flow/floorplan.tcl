@@ -169,7 +169,8 @@ if {[info exists pin_table]} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus $status
+    # DEF's FIXED is the database's FIRM
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     incr placed
   }
   close $handle
