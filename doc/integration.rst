@@ -390,21 +390,23 @@ sees of it:
   files.
 - Clock insertion delay on the grade's layout, from ``make GRADE=che_133
   clock-report`` (registers' earliest to latest, midway between early and
-  late), run r20:
+  late), run r20, attempt 7:
 
   =========  ======  ============  ===============
   clock      corner  mean, ns      registers, ns
   =========  ======  ============  ===============
-  clk        slow    2.113         2.021 to 2.230
-  clk        fast    0.934         0.896 to 1.019
-  reg_clk    slow    0.971         0.966 to 0.979
-  reg_clk    fast    0.446         0.441 to 0.452
+  clk        slow    1.925         1.813 to 2.175
+  clk        fast    0.880         0.822 to 1.058
+  reg_clk    slow    0.913         0.903 to 0.921
+  reg_clk    fast    0.427         0.422 to 0.434
   =========  ======  ============  ===============
 
-  These are about 0.16 ns later at the slow corner than revision C's, so a
-  top that balanced its flops to revision C must take them again.
-- The SRAMs are clocked 0.35 ns (lane 2, bank 0) and about 0.5 ns (the
-  others) ahead of the registers, inside the block.
+  The clk mean is within 25 ps of revision C's (1.950 ns slow, 0.856 ns
+  fast, by the same report), and its registers spread over 0.362 ns against
+  0.376 ns (slow); the earliest and latest registers differ, so a top that
+  balances its own flops against the block should take these figures.
+- The SRAMs are clocked ahead of the registers inside the block (0.66 ns on
+  average, routed; lane 2's bank 0 aimed at 0.35 ns, the others at 0.5 ns).
 - A COMMIT that finds no symbol in flight is acknowledged as soon as a
   staging write, two clk cycles sooner than in revision C; every other
   transfer, every reset rule and every ``est_*`` output is revision C's.

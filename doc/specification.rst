@@ -821,5 +821,10 @@ extraction rules, which routed to a larger register spread; larger leads for
 the banks whose read data asked for them, which no branch of the tree could
 reach; a tighter bound on the tree's skew, which gave the same tree; and the
 tree's non-default rule on every level above the leaves, which routed to a
-larger spread and more overflow. The register spread stays 0.209 ns routed,
-over the plan's 0.20 ns, and is recorded as open.
+larger spread and more overflow. The register spread is 0.362 ns routed
+(0.154 ns on the tree's estimate), over the plan's 0.20 ns, and is recorded
+as open.
+
+* The signal pins are revision C's, shape for shape, from a table that
+  ``flow/pin_table.py`` writes from revision C's routed DEF; the pin placer's
+  own choice depends on the netlist.

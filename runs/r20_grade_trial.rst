@@ -52,6 +52,9 @@ trial                                                       glob route  -2.341  
 5            4, with the tree's skew bound at 0.10 ns       routed      +0.176    +0.052    -           0.209
 6            4, with the non-default rule on every level    glob route  -0.322    -         5,876       -
 6                                                           routed      +0.260    +0.067    -           0.227
+7            4, with revision C's pins from a table         tree        +0.455    +0.051    -           0.154 e
+7                                                           glob route  +0.161    -         3,297       -
+7                                                           routed      +0.088    +0.061    -           0.362
 ===========  =============================================  ==========  ========  ========  ==========  =========
 
 c: congested gcells at placement. e: on parasitics estimated from the
@@ -149,7 +152,39 @@ same tree (135 ps of its own skew, 67 ps allowed for routing) and the layout
 came out byte for byte attempt 4's. Attempt 6 put the tree's non-default rule
 on every level above the leaves: the spread grew to 0.227 ns and the global
 route to 5,876 tracks over the adjusted capacity, more than release 1.2's.
-Neither is kept. The grade's settings are attempt 4's. Built twice from them
-at 9dcdc0f and later commits, in two checkouts, the routed DEF came out byte
-for byte the same, with attempt 4's figures. The spread of 0.209 ns is
-recorded as open.
+Neither is kept. Built twice from attempt 4's settings at 9dcdc0f and later
+commits, in two checkouts, the routed DEF came out byte for byte the same.
+
+Attempt 7, the grade's layout. Sign-off's frozen check on attempt 4 found 228
+signal pins moved against revision C's and 59 out of order: the pin placer's
+choice depends on the netlist. The grade's floorplan now takes revision C's
+signal pins shape for shape from a table (``grade/che_133/pins.txt``, written
+by ``flow/pin_table.py`` from revision C's routed DEF, ``make
+check-grade-pins``), and the frozen check passes. With clk's pin back at
+revision C's place every group still meets 7.5 ns routed:
+
+::
+
+  group (routed, extracted)           slack    worst path
+  arbiter loops                       +0.426   u_pex.u_store.head_valid -> P bank 0 A_BM[37]
+  reset release, func                 +2.613   u_reset_clk.stage_last -> u_coef.gen_row[3].row_taps[63] RESET_B
+  reset from the pin, shift           +1.173   rst_n -> u_coef.gen_row[12] gate
+  coefficient selection               +0.088   select_row1[0] -> u_coef.lane1_taps1[7]
+  coefficient table to operands       +0.189   lane2_taps0[85] -> u_sum_re0.product[7][26]
+  SRAM read data                      +0.269   lane 2 bank 1 A_DOUT[15] -> read_data[15]
+  carrier inputs                      +0.383   car_index[2] -> u_pex.current_sequence[4]
+  estimate outputs                    +1.669   u_comb.est_index[6] -> est_index[6]
+  register port                       +6.741
+  all of clk                          +0.088   (the selection path above)
+  clk registers, slow, routed         1.813 to 2.175 ns, spread 0.362 ns (0.154 ns after the tree)
+  SRAM lead, slow, routed             0.660 ns on average
+  router violations 0, antenna violations 0, wiring faults 0, unrouted nets 0
+
+but the register spread, 0.154 ns on the tree's estimate, routed to 0.362 ns.
+By what drives their clock, the registers' latest arrivals were: the ungated
+tree's 1.903 to 2.264 ns, lane 1's and lane 2's interpolator gates 1.939 to
+1.998 and 1.961 to 2.056 ns, and the clock gate clones' groups 2.06 to
+2.28 ns. The interpolator gates' 5,568 registers now come early and the
+bottom channel's clones late, where in attempt 4 they lay together; the tree
+is balanced on estimates that routing does not keep for the gated branches.
+The spread is recorded as open (``grade_register_spread``).
