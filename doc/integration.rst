@@ -390,14 +390,17 @@ sees of it:
   files.
 - Clock insertion delay on the grade's layout, from ``make GRADE=che_133
   clock-report`` (registers' earliest to latest, midway between early and
-  late), run r20, attempt 7:
+  late), run r20, attempt 7, and at the typical corner the mean from
+  sign-off's clock check (run r21):
 
   =========  ======  ============  ===============
   clock      corner  mean, ns      registers, ns
   =========  ======  ============  ===============
   clk        slow    1.925         1.813 to 2.175
+  clk        typ     1.260
   clk        fast    0.880         0.822 to 1.058
   reg_clk    slow    0.913         0.903 to 0.921
+  reg_clk    typ     0.602
   reg_clk    fast    0.427         0.422 to 0.434
   =========  ======  ============  ===============
 

@@ -35,6 +35,8 @@ r16    b6ba0c2   sign-off    +0.153 s   0.0       +0.067 s  4,181       0     2.
 r17    58ee972   release     +0.153 s   0.0       +0.067 s  4,181       0     2.094         r17_release.rst
 r18    2d7c766   ECO, C      +0.153 s   0.0       +0.067 s  -           0 r   2.095         r18_revision_c_eco.rst
 r19    2f50f77   release     +0.153 s   0.0       +0.067 s  4,181       0     2.095         r19_release.rst
+r20    81fb0bc   route, 133  +0.088     0.0       +0.061    3,297       0 r   2.107         r20_grade_trial.rst
+r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       -     2.107         r21_grade_signoff.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -61,3 +63,8 @@ and repeats r16 and r18 figure for figure (revision C shown in its row).
 
 The WNS of r01 is synthesis's slack by ideal clocks and fan-out wires before
 any repair, in parentheses because no layout stands behind it.
+r20 laid out the 133 MHz grade at 7.5 ns: a trial with revision C's RTL and
+release 1.2's flow, then six attempts, each judged at the global route and
+routed; the row is attempt 7, the grade's layout. Its times are at 7.5 ns.
+r21 ran the grade's own checks and sign-off without the decks on r20's
+layout; its RTL comparison failed (pending, 'tool:').

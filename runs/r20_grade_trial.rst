@@ -188,3 +188,11 @@ tree's 1.903 to 2.264 ns, lane 1's and lane 2's interpolator gates 1.939 to
 bottom channel's clones late, where in attempt 4 they lay together; the tree
 is balanced on estimates that routing does not keep for the gated branches.
 The spread is recorded as open (``grade_register_spread``).
+
+Pictures of attempt 7, committed with this record: the routed layout
+(``r20_grade_routed.png``) and the congestion of its global route after the
+tree (``r20_grade_congestion.png``, red horizontal and blue vertical edges
+over the adjusted capacity), both from ``make GRADE=che_133 picture
+congestion`` in run r21's build. The overflow sits in the bottom channel
+under columns H1 and H2, where the coefficient rows and their read-back run,
+as in release 1.2.

@@ -48,3 +48,19 @@ che_c,setup_slack_ns,0.152585
 che_c,synth_cells,117456
 che_c,timed_endpoints,75299
 che_c,wire_length_um,1.09804e+07
+che_133,bench_carriers_per_cycle,1.9999
+che_133,bench_latency_cycles,10
+che_133,bench_latency_worst_cycles,17
+che_133,cell_area_um2,2.10716e+06
+che_133,core_area_um2,6.76759e+06
+che_133,die_area_um2,6.88675e+06
+che_133,excepted_endpoints,22624
+che_133,exceptions,8
+che_133,hold_slack_ns,0.083733
+che_133,max_delays_ns,7.5
+che_133,period_ns,7.5
+che_133,power_mw,169.317
+che_133,setup_slack_ns,0.095743
+che_133,synth_cells,118467
+che_133,timed_endpoints,75551
+che_133,wire_length_um,1.08407e+07
