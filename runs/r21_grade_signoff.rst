@@ -59,3 +59,12 @@ and revision C share, and revisions A and B lack, is revision C's RTL. A run of
 revision C's check with ``patience = 4`` ended the same way (2,499 s), so the
 time limits do not explain it. Both items are pending with reasons that start
 with 'tool:', and ``make GRADE=che_133 equiv`` stands in for the grade's.
+
+The decks ran afterwards in a run of their own outside the release bars
+(``--only drc,lvs``): LVS passed, 10 of 10 items, in 1,829 s, with the SRAMs
+as the kit's black boxes. DRC, with the kit's extra rules that a run outside
+the release bars takes, had not ended when this record was written.
+
+CI on a clean clone of fbdbeff passed in 40 minutes: it rebuilt revisions A, B
+and C with their DEF and GDS equal to run r19's (``make check-digests``), and
+the grade's routed DEF byte for byte this run's.

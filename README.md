@@ -30,10 +30,11 @@ name):
   description, its constraint files with clk at 7.5 ns and the bound on
   crossings and resets as the variable `max_delay_bound`, and its settings
   file) and builds it in `build/che_133`. Without them it builds revisions A,
-  B and C as in release 1.2: a rebuild in the development build gave their
-  routed DEF byte for byte and their GDS equal but for the stream dates
-  (`make check-digests` against run r19's digests, in CI and in `make
-  release`).
+  B and C as in release 1.2: CI on a clean clone of fbdbeff (40 minutes)
+  rebuilt them with their routed DEF byte for byte run r19's and their GDS
+  equal but for the stream dates (`make check-digests` against run r19's
+  digests, in CI and in `make release`). The same CI run built the grade's
+  routed DEF byte for byte that of run r21.
 - The locked bench failed every run at 7.5 ns on revision C's RTL: a COMMIT
   is acknowledged one reg_clk cycle too late at some phases of the two
   clocks. The grade's own `che_coef_table.sv` copies a COMMIT that finds no
@@ -59,7 +60,9 @@ name):
 - Sign-off of the grade without the decks (run r21): every group passes but
   that RTL comparison; setup +0.096 ns, hold +0.084 ns, shift +1.179 ns, IR
   drop 0.23%, 169.3 mW on the workload at 7.5 ns, ports, pins, pin order and
-  outline frozen against revision C. DRC and LVS of the grade have not run.
+  outline frozen against revision C. LVS of the grade passes (10 of 10
+  items, in a run of the decks alone outside the release bars); its DRC with
+  the kit's extra rules had not ended when this was written.
 
 What revision C is (run r18, on the layout of release 1.1):
 
@@ -161,7 +164,7 @@ decks, at commit 81fb0bc) and run r20, attempt 7 (the flow's). "s" marks sign-of
 | nets that gained a pin | fanout <= 8 | - | - | 16 existing nets, largest 8 loads (a clk leaf of 7) | - | r18, `make eco-c` |
 | global-route overflow | none before detailed routing | 5,873 tracks on 4,181 gcell edges (pending) | incremental route only | incremental route only | 3,297 tracks (pending row of A, B and C; below their 5,873) | r16 |
 | router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r16, r18 |
-| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | not run yet | r19 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | LVS pass; DRC not finished (run of the decks alone) | r19, r21 |
 | static IR drop | <= 3% per rail | 0.21% (2.56 mV) | 0.22% (2.64 mV) | 0.22% (2.64 mV) | 0.23% (2.77 mV) | r17, r18 |
 | power on the workload | - | 154.96 mW | 158.11 mW | 158.12 mW | 169.32 mW at 7.5 ns | r16, r18 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | 1.9999 | 1.9999 | bench, workload run |
