@@ -788,8 +788,8 @@ Changes from release 1.2
   a draining symbol, and a COMMIT with CTRL.run = 1, behave as before. The
   rows take the same values as in revision C, one clk cycle sooner, at a time
   when no symbol reads them, so every ``est_*`` output stays cycle for cycle
-  revision C's and every register read returns revision C's value. The change stands in the grade's own
-  ``che_coef_table.sv``; being a change of timing in the handshake, it is not
+  revision C's and every register read returns revision C's value. The
+  change stands in the grade's own ``che_coef_table.sv``; being a change of timing in the handshake, it is not
   equal to revision C's unit and is covered by the locked bench instead
   (every run at 7.5 ns, and ``make bench-sweep`` over 11 periods from 7.5 to
   8.0 ns).
@@ -812,6 +812,9 @@ What differs, each set in the grade's settings file:
   group.
 * The layout's own timing takes ``test_mode`` as static, since both modes
   hold it constant; revision A's flow times and repairs paths from it.
+* The signal pins are revision C's, shape for shape, from a table that
+  ``flow/pin_table.py`` writes from revision C's routed DEF; the pin placer's
+  own choice depends on the netlist.
 * Lane 2's bank 0 is clocked 0.35 ns ahead of the registers' mean, the other
   banks 0.5 ns as in release 1.2, from the read-data and input slacks of each
   bank at 7.5 ns.
@@ -824,7 +827,3 @@ tree's non-default rule on every level above the leaves, which routed to a
 larger spread and more overflow. The register spread is 0.362 ns routed
 (0.154 ns on the tree's estimate), over the plan's 0.20 ns, and is recorded
 as open.
-
-* The signal pins are revision C's, shape for shape, from a table that
-  ``flow/pin_table.py`` writes from revision C's routed DEF; the pin placer's
-  own choice depends on the netlist.
