@@ -36,7 +36,7 @@ r17    58ee972   release     +0.153 s   0.0       +0.067 s  4,181       0     2.
 r18    2d7c766   ECO, C      +0.153 s   0.0       +0.067 s  -           0 r   2.095         r18_revision_c_eco.rst
 r19    2f50f77   release     +0.153 s   0.0       +0.067 s  4,181       0     2.095         r19_release.rst
 r20    81fb0bc   route, 133  +0.088     0.0       +0.061    3,297       0 r   2.107         r20_grade_trial.rst
-r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       -     2.107         r21_grade_signoff.rst
+r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       0     2.107         r21_grade_signoff.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each

@@ -61,9 +61,16 @@ time limits do not explain it. Both items are pending with reasons that start
 with 'tool:', and ``make GRADE=che_133 equiv`` stands in for the grade's.
 
 The decks ran afterwards in a run of their own outside the release bars
-(``--only drc,lvs``): LVS passed, 10 of 10 items, in 1,829 s, with the SRAMs
-as the kit's black boxes. DRC, with the kit's extra rules that a run outside
-the release bars takes, had not ended when this record was written.
+(``--only drc,lvs``): LVS passed, 10 of 10 items, in 1,829 s, and DRC passed,
+3 of 3 items, in 4,907 s with the kit's extra rules that a run outside the
+release bars takes (density not checked), both with the SRAMs as the kit's
+black boxes:
+
+::
+
+  PASS  lvs          10 of 10 items passed, 1829 s
+  PASS  drc          3 of 3 items passed, 4907 s
+          note: density was not checked
 
 CI on a clean clone of fbdbeff passed in 40 minutes: it rebuilt revisions A, B
 and C with their DEF and GDS equal to run r19's (``make check-digests``), and

@@ -60,9 +60,9 @@ name):
 - Sign-off of the grade without the decks (run r21): every group passes but
   that RTL comparison; setup +0.096 ns, hold +0.084 ns, shift +1.179 ns, IR
   drop 0.23%, 169.3 mW on the workload at 7.5 ns, ports, pins, pin order and
-  outline frozen against revision C. LVS of the grade passes (10 of 10
-  items, in a run of the decks alone outside the release bars); its DRC with
-  the kit's extra rules had not ended when this was written.
+  outline frozen against revision C. In a run of the decks alone outside the
+  release bars, the grade's DRC passes (3 of 3 items, the kit's extra rules
+  included, density not checked, 82 minutes) and so does its LVS (10 of 10).
 
 What revision C is (run r18, on the layout of release 1.1):
 
@@ -164,7 +164,7 @@ decks, at commit 81fb0bc) and run r20, attempt 7 (the flow's). "s" marks sign-of
 | nets that gained a pin | fanout <= 8 | - | - | 16 existing nets, largest 8 loads (a clk leaf of 7) | - | r18, `make eco-c` |
 | global-route overflow | none before detailed routing | 5,873 tracks on 4,181 gcell edges (pending) | incremental route only | incremental route only | 3,297 tracks (pending row of A, B and C; below their 5,873) | r16 |
 | router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r16, r18 |
-| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | LVS pass; DRC not finished (run of the decks alone) | r19, r21 |
+| sign-off DRC and LVS | clean | 0 violations (density rules not run), LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations (extra rules run, density not), LVS pass; decks alone | r19, r21 |
 | static IR drop | <= 3% per rail | 0.21% (2.56 mV) | 0.22% (2.64 mV) | 0.22% (2.64 mV) | 0.23% (2.77 mV) | r17, r18 |
 | power on the workload | - | 154.96 mW | 158.11 mW | 158.12 mW | 169.32 mW at 7.5 ns | r16, r18 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | 1.9999 | 1.9999 | bench, workload run |
