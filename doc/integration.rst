@@ -444,4 +444,9 @@ The chip integrator should know what the block's checks leave out.
 - Sign-off's RTL comparison of revision C reads the two new registers under
   their spare names, so they are listed in its configuration as registers
   that the layout holds under other names, and what they feed rests on its
-  random runs; ``make eco-c-equiv`` proves that part in full.
+  random runs; ``make eco-c-equiv`` proves that part in full. With its
+  default draw of sampled points the comparison leaves the interpolators'
+  product registers of revision C and of the grade unpaired, and fails on
+  the adder registers that they feed; with another draw it passes (run r22).
+  The project's own proofs (``make eco-c-equiv``, ``make GRADE=che_133
+  equiv``) prove those registers in full.

@@ -37,6 +37,7 @@ r18    2d7c766   ECO, C      +0.153 s   0.0       +0.067 s  -           0 r   2.
 r19    2f50f77   release     +0.153 s   0.0       +0.067 s  4,181       0     2.095         r19_release.rst
 r20    81fb0bc   route, 133  +0.088     0.0       +0.061    3,297       0 r   2.107         r20_grade_trial.rst
 r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       0     2.107         r21_grade_signoff.rst
+r22    83843e6   RTL check   -          -         -         -           -     -             r22_rtl_pairing.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -68,3 +69,6 @@ release 1.2's flow, then six attempts, each judged at the global route and
 routed; the row is attempt 7, the grade's layout. Its times are at 7.5 ns.
 r21 ran the grade's own checks and sign-off without the decks on r20's
 layout; its RTL comparison failed (pending, 'tool:').
+r22 ran sign-off's RTL comparison alone on revisions B and C, variants of
+their RTL and the grade's floorplan netlist, with the default and two other
+draws, to find why revision C's product registers go unpaired.

@@ -61,10 +61,10 @@ reason = "reg_clk-domain reset pin, synchronized in its own domain"
 # The ECO cannot rename cells, so the two new registers keep their spare
 # names in the layout. The project's own proof (make eco-c-equiv) pairs them
 # with the RTL's by the ECO's table and proves the layout register by register.
-# The comparison also leaves the interpolators' product registers unpaired
-# and fails on what they feed, with revision C's RTL whatever the netlist;
-# signoff/pending holds that item, with what was seen, and make eco-c-equiv
-# stands in for it.
+# With its default draw of sampled points the comparison also leaves the
+# interpolators' product registers unpaired and fails on what they feed; with
+# another draw it pairs them and passes (run r22). signoff/pending holds that
+# item, with what was seen, and make eco-c-equiv stands in for it.
 [[retimed]]
 registers = ["u_regs.impulse_off", "u_regs.impulse_status"]
 reason = "held by the spare flops spare_channel1_05_flop (CTRL[1]) and spare_channel1_04_flop (STATUS[5]), which a metal-only change cannot rename"

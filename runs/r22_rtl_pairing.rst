@@ -1,0 +1,79 @@
+r22: why sign-off's RTL comparison leaves the product registers unpaired
+=========================================================================
+
+Runs of ``signoff run CONFIG --only rtl`` (signoff 1.6d), each with its own
+output folder, on the development builds of revisions B and C (byte for byte
+run r19's layouts) and on the grade's floorplan, at commit 83843e6. Each run
+took 12 to 21 minutes. The check's ``points.txt`` and notes were read for
+each; the variants of the RTL lived outside the project and are described
+here.
+
+What the check reads
+--------------------
+
+The check's folder holds its three readings of the RTL (``read_slang``
+twice, ``read_verilog`` once, which stops on ``che_store.sv``), the reading
+of the layout's netlist and its random runs. It reads no synthesized
+netlist: a run of revision C with ``--only equiv,rtl`` (equivalence with the
+synthesized netlist first, passing in 95 s) ends the RTL comparison exactly
+as a run of it alone does. Revision C's synthesized netlist and how it is
+made therefore do not bear on this item. Its product registers are named as
+revision B's (``u_sum_im0.product[9][0]`` and so on in both).
+
+Both readings name a product bit by a flat index (``product[195]``), the
+netlists by tap and bit (``product[6][27]``); the check pairs such renamed
+registers itself. In revision B it pairs all 2,240 of them, and 1,921 of
+them rest on its random runs; in revision C its ``points.txt`` lists the
+2,240 on each side as only in the RTL or only in the netlist, 504 adder
+registers (``sum_row``, ``carry_row``) as unmatched, and five more that the
+spare flops reach (two bits of ``u_regs.core_read_data``, two of
+``u_pex.impulse_suppress``, one of ``u_pex.impulse_history``).
+
+The runs
+--------
+
+=====  ==============================================================  =========================================================
+run    what was compared                                               result
+=====  ==============================================================  =========================================================
+C      revision C's layout against its RTL                             fails: 509 of 9,868 differ, 2,242 unpaired on each side
+C1     the same, the top-level wire of CTRL[1] renamed in the RTL      the same (the RTL's register takes the new wire's name)
+C2     the same, ``[[retimed]]`` naming CTRL[1]'s register as the      the same
+       RTL's reading calls it (``impulse_off``)
+C3     revision C, equivalence and RTL comparison in one run           equivalence passes; the RTL comparison as in C
+B      revision B's layout against its RTL                             passes, 7 of 7 items
+B1     revision B's layout against revision B's RTL with revision      fails: 506 of 9,868 differ, the products unpaired
+       C's register file (the two new registers reach only the
+       read-back)
+B2     revision B's layout against revision B's RTL with two wires     fails: 504 of 9,868 differ, the 2,240 products unpaired
+       added in ``che.sv``: CTRL[1] tied to 0 and the impulse flag
+       gated by it (the same function as revision B)
+G      the grade's floorplan netlist (synthesized, no scan, no         fails: 504 of 9,870 differ, the products unpaired
+       cloned clock gates) against the grade's RTL
+S1     revision C as in C, ``--seed 1``                                fails: 508 of 9,867 differ, 2,242 unpaired on each side
+S7     revision C as in C, ``--seed 7``                                passes, 7 of 7 items; 2,022 of 40,663 points rest on the
+                                                                       random runs, as in revision B
+BS1    revision B as in B, ``--seed 1``                                fails: 504 of 9,868 differ, the 2,240 products unpaired
+GS7    the grade as in G, ``--seed 7``                                 fails as in G
+=====  ==============================================================  =========================================================
+
+With ``--seed 7`` the check's last note reads "nothing fails under the
+pending row che_c:rtl:registers in signoff 1.6d: remove the row if its
+fault is mended".
+
+What follows
+------------
+
+Run B2 holds revision B's function and revision B's layout, and differs
+from the passing run B only by two wires in the top level of the RTL; run S7
+passes on revision C's layout and RTL with another draw of the check's
+sampled points, and run BS1 fails on revision B, whose release passed this
+check, with another draw. Whether the check pairs the renamed product
+registers therefore depends on its draw and on parts of the RTL that do not
+reach the interpolators, not on the layout, the synthesized netlist or the
+configuration. The cause lies in the sign-off command. The pass of revisions
+A and B in this check rests on the default draw too; their layouts are proved
+equal to their RTL by ``make equiv`` and ``make eco-equiv``. The pending rows
+``che_c:rtl:registers`` and ``che_133:rtl:registers`` stay, their reasons
+now say this, and ``make eco-c-equiv`` and ``make GRADE=che_133 equiv``
+stand in. The release keeps the command's default draw: a seed picked
+because it passes would not be a sign-off of the design.

@@ -52,11 +52,10 @@ name):
   chains, its LEF supply pins and feed points are revision C's, and its
   views and timing models check against the routed block.
 - Revision C's RTL comparison in sign-off lists only the two registers that
-  the spare flops hold. The product registers came off the list: the command
-  leaves them unpaired with revision C's RTL whatever the netlist, the grade's
-  included, and pending rows whose reasons start with 'tool:' hold the item
-  for revision C and the grade, with the project's own equivalence proofs
-  standing in.
+  the spare flops hold. The product registers came off the list: whether the
+  command pairs them depends on its draw of sampled points (run r22), and
+  pending rows whose reasons start with 'tool:' hold the item for revision C
+  and the grade, with the project's own equivalence proofs standing in.
 - Sign-off of the grade without the decks (run r21): every group passes but
   that RTL comparison; setup +0.096 ns, hold +0.084 ns, shift +1.179 ns, IR
   drop 0.23%, 169.3 mW on the workload at 7.5 ns, ports, pins, pin order and
@@ -99,20 +98,22 @@ Open items in `signoff/pending`, each with its figure and cause:
   estimate out within 16 cycles of its completing carrier (17 at the SP3_2
   symbol tail, 89 at Dx = 32 by count). The goal on L0 is met at 10.
 - `che_c:rtl:registers` and `che_133:rtl:registers`, rows whose reasons
-  start with 'tool:': sign-off's RTL comparison pairs none of the 2,240
-  interpolator product registers (a flat index in its reading of the RTL, row
-  and column in the netlist) and fails on the 504 adder registers that they
-  feed, whenever the RTL is revision C's. It pairs them in revisions A and B,
-  whose product RTL is the same. Revision C's layout, revision B's netlist
-  against revision C's RTL, that RTL without CTRL[1]'s register, a
-  synthesized netlist naming the spare flops as the layout does, a patience
-  of 4, and the grade's own layout, in which every other register pairs by
-  name, all left them unpaired (runs r18 and r21). `make eco-c-equiv` and
-  `make GRADE=che_133 equiv` stand in: they prove each layout equal to its
-  RTL register by register, the product registers included. Outside the
-  release bars the sign-off of revision C and of the grade reads OPEN on this
-  item; under them an open item fails, so `make release` cannot give either
-  SIGNOFF PASS until the command pairs them.
+  start with 'tool:': sign-off's RTL comparison pairs the 2,240 interpolator
+  product registers (a flat index in its reading of the RTL, tap and bit in
+  the netlist) only with some draws of its sampled points (run r22). On
+  revision C it leaves them unpaired with its default draw and with
+  `--seed 1`, and fails on the 504 adder registers that they feed; with
+  `--seed 7` every item passes. Revision B, whose default draw passes,
+  fails in the same way with `--seed 1`. With the default draw it also fails
+  on revision B's own layout once revision B's RTL gains two wires in its
+  top level that keep its function, and on the grade's synthesized netlist
+  (with `--seed 7` too). The
+  check reads no synthesized netlist, so revision C's and how it is made do
+  not bear on it. `make eco-c-equiv` and `make GRADE=che_133 equiv` stand
+  in: they prove each layout equal to its RTL register by register, the
+  product registers included. The release keeps the default draw, and under
+  the release bars an open item fails, so `make release` cannot give
+  revision C or the grade SIGNOFF PASS until the command pairs them.
 - `grade_register_spread`: the grade's clk registers spread over 0.362 ns
   routed by the project's own measure (0.154 ns on the tree's estimate), over
   the plan's 0.20 ns (release 1.2: 0.376 ns). Routing makes the interpolator
