@@ -155,8 +155,9 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Proofs of the interpolator's window selection, of the write buffer's bound,
-# of the stores' read order and of two trigger registers that need no reset,
-# each with a task that must fail. The quick ones also run in CI.
+# of the stores' read order, of the STATUS flags and of two trigger registers
+# that need no reset, each with a task that must fail. The quick ones also run
+# in CI.
 FORMAL_DIR = $(abspath build/formal)
 
 formal-quick:
@@ -170,6 +171,12 @@ formal-quick:
 	patch -s -o $(FORMAL_DIR)/abandon_read/che_pilot_extract.sv rtl/che_pilot_extract.sv tb/formal/faults/abandon_read.patch
 	cd tb/formal && sby -f read_order.sby -d $(FORMAL_DIR)/read_order prove
 	cd tb/formal && sby -f read_order.sby -d $(FORMAL_DIR)/read_order_abandon_read abandon_read; test $$? -eq 2
+	@rm -rf $(FORMAL_DIR)/status_bits_prove $(FORMAL_DIR)/status_bits_cover $(FORMAL_DIR)/status_bits_clear_wins
+	@mkdir -p $(FORMAL_DIR)/status_clear_wins
+	patch -s -o $(FORMAL_DIR)/status_clear_wins/che_regs.sv rtl/che_regs.sv tests/formal/faults/status_clear_wins.patch
+	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_prove prove
+	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_cover set_over_clear
+	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_clear_wins clear_wins; test $$? -eq 2
 
 formal: formal-quick
 	@mkdir -p $(FORMAL_DIR)

@@ -214,6 +214,19 @@ must fail, and it does in step 12, at 16K SP3_4 with a raw-pilot write of
 word 1 held in the buffer. Both run in CI. The same proof was run once on a
 copy of revision B's RTL and passed, but that run is not scripted.
 
+STATUS[4:0] keep the rule that revision C's STATUS[5] follows (interface,
+register map; specification, Revision C): a flag is set by its event whatever
+a clear in the same cycle, a 1 written to it clears it, ``rst_n`` clears every
+flag, and a STATUS read returns the flags of the access cycle. The proof
+``status_bits`` takes these rules on revision A's register file, whose
+STATUS[4:0] lines revisions B and C keep unchanged, with the flags' clock gate
+in the model. PDR proves it from any state in under a second; the cover task
+reaches an event and a clear of the same flag in one cycle; and the task
+``clear_wins``, on a copy whose clear wins (a patch in
+``tests/formal/faults``), fails in step 1, as it must. The proof and its
+patch stand in ``tests/formal``, apart from the bench's folder. All three run in CI
+(``make formal-quick``).
+
 Revision B
 ==========
 
@@ -545,10 +558,10 @@ Not covered yet
 ===============
 
 Revision B's and C's gate-level runs, capture in test mode, the
-shift-mode reset length, a clear of STATUS[4:0] in the same cycle as an event
-and a register write in the cycle of a carrier 0 at the ports (the clock
-crossing fixes no cycle for either; STATUS[5]'s rule is proved on the
-register file by ``impulse_bits``). The sign-off command's gate-level runs of the bench pass on the
+shift-mode reset length, a clear of a STATUS flag in the same cycle as its
+event and a register write in the cycle of a carrier 0 at the ports (the
+clock crossing fixes no cycle for either; the STATUS flags' rule is proved on
+the register file by ``status_bits`` and ``impulse_bits``). The sign-off command's gate-level runs of the bench pass on the
 synthesized and the routed netlist (r06), and scan shift is covered by the
 scan shift run above, with the reset held off.
 

@@ -125,7 +125,9 @@ Also open: revision A's, B's and C's COMMIT is acknowledged one reg_clk
 cycle later than the interface document's bound at some phases of the two
 clocks (`make bench-sweep` on revision C's RTL); their benches pass at 8.0 ns
 by the phase, and those revisions stay as released. The ports cannot show
-STATUS[4:0]'s set over a clear in the same cycle, which no proof covers yet.
+a STATUS flag's set over a clear in the same cycle; the proofs
+`status_bits` (STATUS[4:0], in CI, with a copy whose clear wins failing) and
+`impulse_bits` (STATUS[5]) take that rule on the register file.
 The mutant scores move between runs by one mutant, whose proof inside the
 sign-off command is cut by its time limit in some runs (verification
 document, Mutant survivors); every survivor of A, B and C is answered there,
@@ -178,6 +180,7 @@ decks, at commit 81fb0bc) and run r20, attempt 7 (the flow's). "s" marks sign-of
 | equivalence with the RTL | proved | proved (`make equiv`) | proved (`make eco-equiv`) | proved (`make eco-c-equiv`) | proved (`make GRADE=che_133 equiv`) | CI |
 | scan shift, 16 chains | every chain shifts | pass on the routed netlist | pass (chain 2 now 808 flops) | pass (chain 2 now 810 flops); chain 15 held to reg_clk flops | pass (chains of 801 to 802 flops, chain 15 81 on reg_clk) | CI |
 | the two new register bits | specification, Revision C | - | - | proved on the register file (`impulse_bits`), clear-wins copy fails | revision C's RTL | CI, `make formal-revc` |
+| STATUS[4:0]: a set wins over a clear in the same cycle | interface, STATUS; specification, Revision C | proved on the register file (`status_bits`); clear-wins copy fails | same RTL in the register file | same lines in the register file | same lines in the register file | CI, `make formal-quick` |
 | write buffer never holds two entries | specification's rule for writes across an abandon | proved for every pattern and stream (`buffer_bound`); fails without the rule (`keep_writes`) | same RTL in the stores | same RTL in the stores | same RTL in the stores | CI, `make formal-quick` |
 | no read meets a buffered write | specification, Write schedule | proved by k-induction (`read_order`); fails with an abandoning read (`abandon_read`) | same RTL in the stores | same RTL in the stores | same RTL in the stores | CI, `make formal-quick` |
 | flow timing against sign-off | within about 50 ps | worst setup 0.054 ns pessimistic | - | - | setup 8 ps pessimistic | r16 |
