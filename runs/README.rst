@@ -38,6 +38,7 @@ r19    2f50f77   release     +0.153 s   0.0       +0.067 s  4,181       0     2.
 r20    81fb0bc   route, 133  +0.088     0.0       +0.061    3,297       0 r   2.107         r20_grade_trial.rst
 r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       0     2.107         r21_grade_signoff.rst
 r22    83843e6   RTL check   -          -         -         -           -     -             r22_rtl_pairing.rst
+r23    83843e6   release     +0.096 s   0.0       +0.084 s  3,297       0     2.107         r23_release.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -72,3 +73,7 @@ layout; its RTL comparison failed (pending, 'tool:').
 r22 ran sign-off's RTL comparison alone on revisions B and C, variants of
 their RTL and the grade's floorplan netlist, with the default and two other
 draws, to find why revision C's product registers go unpaired.
+r23 rebuilt the three revisions and the grade from a clean checkout with
+the release bars; the row is the grade's, and revisions A, B and C repeat
+r19 figure for figure. Revision C and the grade failed the release (run
+record).

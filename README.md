@@ -22,9 +22,15 @@ clock, pin for pin with revision C, for hosts whose FFT runs faster.
 **Status.** Release 1.2 is commit 2f50f77: revisions A, B and C, which
 `make release` rebuilt from a clean checkout with SIGNOFF PASS for each under
 the release bars (run r19). Release 1.3, which adds the 133 MHz grade, is
-not declared yet: its clean `make release` of the four configurations has not
-been run. What stands (figures from runs r20 and r21, at the commits they
-name):
+not declared. Its clean `make release` of the four configurations ran at
+83843e6 (run r23, 160 minutes): revisions A and B gave SIGNOFF PASS, their
+layouts and revision C's are run r19's, and the grade's routed DEF is the one
+that CI builds; revision C failed on sign-off's RTL comparison alone, and the
+grade on that comparison and on its mutant check, which could not start one
+of its bench scripts ("Text file busy") and passed when run alone on the same
+build afterwards (86.7% and 95%). The RTL comparison is an open item with a
+'tool:' reason (below), and under the release bars an open item fails. What
+stands (figures from runs r20, r21 and r23, at the commits they name):
 
 - The flow takes a grade's inputs (`make GRADE=che_133`: its design
   description, its constraint files with clk at 7.5 ns and the bound on
@@ -62,6 +68,9 @@ name):
   outline frozen against revision C. In a run of the decks alone outside the
   release bars, the grade's DRC passes (3 of 3 items, the kit's extra rules
   included, density not checked, 82 minutes) and so does its LVS (10 of 10).
+  Under the release bars (run r23) DRC (without the extra rules, as for
+  every release of over 10,000 cells) and LVS pass, and every figure equals
+  run r21's.
 
 What revision C is (run r18, on the layout of release 1.1):
 
@@ -145,7 +154,8 @@ turn on), and the development build gives their layouts byte for byte.
 Figures are sign-off's from run r16 (revisions A and B) and run r18
 (revision C), which the release run r19 repeats figure for figure, unless a
 row names another run. The grade's are from run r21 (sign-off without the
-decks, at commit 81fb0bc) and run r20, attempt 7 (the flow's). "s" marks sign-off's figure, "f" the flow's last timing.
+decks, at commit 81fb0bc) and run r20, attempt 7 (the flow's); the release
+run r23 (83843e6) repeats the figures of all four. "s" marks sign-off's figure, "f" the flow's last timing.
 
 | target | specification | revision A | revision B | revision C | grade che_133 | source |
 |---|---|---|---|---|---|---|
