@@ -438,15 +438,17 @@ The chip integrator should know what the block's checks leave out.
   netlist. No test patterns were generated and no fault coverage was measured,
   and the SRAMs have no test access from the chip.
 - The stricter antenna deck (``make antenna-strict``) ran once on each
-  revision's GDS of run r16, on the block alone. It cannot see the chip's
+  revision's GDS of run r16 and on the grade's of run r23 (no violation), on
+  the block alone. It cannot see the chip's
   wires on the pins, which the LEF's antenna figures are for.
 - Revision C used 12 spares. The other 1,062 have not carried a change.
 - Sign-off's RTL comparison of revision C reads the two new registers under
   their spare names, so they are listed in its configuration as registers
   that the layout holds under other names, and what they feed rests on its
-  random runs; ``make eco-c-equiv`` proves that part in full. With its
-  default draw of sampled points the comparison leaves the interpolators'
-  product registers of revision C and of the grade unpaired, and fails on
-  the adder registers that they feed; with another draw it passes (run r22).
-  The project's own proofs (``make eco-c-equiv``, ``make GRADE=che_133
-  equiv``) prove those registers in full.
+  random runs; ``make eco-c-equiv`` proves that part in full. The netlists
+  name the interpolators' product registers by tap and bit, and the
+  comparison reads a flat index in the RTL; with its default draw of sampled
+  points it leaves them unpaired in revision C and the grade and fails on
+  the adder registers that they feed, and with another draw it passes (run
+  r22). The project's own proofs (``make eco-c-equiv``, ``make
+  GRADE=che_133 equiv``) prove those registers in full.

@@ -4,7 +4,7 @@ r22: why sign-off's RTL comparison leaves the product registers unpaired
 Runs of ``signoff run CONFIG --only rtl`` (signoff 1.6d), each with its own
 output folder, on the development builds of revisions B and C (byte for byte
 run r19's layouts) and on the grade's floorplan, at commit 83843e6. Each run
-took 12 to 21 minutes. The check's ``points.txt`` and notes were read for
+took 5 to 21 minutes. The check's ``points.txt`` and notes were read for
 each; the variants of the RTL lived outside the project and are described
 here.
 
@@ -54,6 +54,11 @@ S7     revision C as in C, ``--seed 7``                                passes, 7
                                                                        random runs, as in revision B
 BS1    revision B as in B, ``--seed 1``                                fails: 504 of 9,868 differ, the 2,240 products unpaired
 GS7    the grade as in G, ``--seed 7``                                 fails as in G
+GR     the grade as in G, its DEF's product registers and their nets   passes, 7 of 7 items, in 366 s; 2,023 of 40,828 points
+       renamed by the flat index that the check reads in the RTL, tap  rest on the random runs
+       0 at the top (``product[6][27]`` as ``product[111]``)
+GW     the same, with tap 0 at the bottom (``product[195]``), a wrong  fails: 2,736 of 12,110 differ, every product and adder
+       mapping
 =====  ==============================================================  =========================================================
 
 With ``--seed 7`` the check's last note reads "nothing fails under the
@@ -63,17 +68,26 @@ fault is mended".
 What follows
 ------------
 
-Run B2 holds revision B's function and revision B's layout, and differs
-from the passing run B only by two wires in the top level of the RTL; run S7
-passes on revision C's layout and RTL with another draw of the check's
-sampled points, and run BS1 fails on revision B, whose release passed this
-check, with another draw. Whether the check pairs the renamed product
-registers therefore depends on its draw and on parts of the RTL that do not
-reach the interpolators, not on the layout, the synthesized netlist or the
-configuration. The cause lies in the sign-off command. The pass of revisions
-A and B in this check rests on the default draw too; their layouts are proved
-equal to their RTL by ``make equiv`` and ``make eco-equiv``. The pending rows
-``che_c:rtl:registers`` and ``che_133:rtl:registers`` stay, their reasons
-now say this, and ``make eco-c-equiv`` and ``make GRADE=che_133 equiv``
-stand in. The release keeps the command's default draw: a seed picked
-because it passes would not be a sign-off of the design.
+The cause has two parts. The project's synthesis names each product bit by
+tap and bit, while the check's reading of the RTL names it by a flat index
+with tap 0 at the top; the names differ, so the check must pair the 2,240
+registers itself. That pairing then depends on the check's draw and on parts
+of the RTL that do not reach the interpolators: run B2 holds revision B's
+function and layout and differs from the passing run B only by two wires in
+the RTL's top level, run S7 passes on revision C with another draw, and run
+BS1 fails on revision B, whose release passed, with another draw. Once the
+netlist carries the names that the check reads (run GR), the comparison
+passes with the default draw, and a wrong mapping fails it (run GW).
+
+Revision C's layout keeps the names of revision A's synthesis, and its DEF
+and GDS stay those of release 1.2, so its netlist cannot be renamed. Its
+item stays pending with a reason that starts with 'tool:', since the command
+does not pair registers that its own documentation counts among those it
+handles, and ``make eco-c-equiv`` stands in. The grade is laid out again, so
+its synthesis can keep the check's names; the flow does not do that yet, and
+the grade's item stays pending as the project's own, with ``make
+GRADE=che_133 equiv`` standing in. The pass of revisions A and B in this
+check rests on the default draw too; ``make equiv`` and ``make eco-equiv``
+prove their layouts equal to their RTL. The release keeps the command's
+default draw: a seed picked because it passes would not be a sign-off of the
+design.

@@ -61,8 +61,9 @@ reason = "reg_clk-domain reset pin, synchronized in its own domain"
 # The ECO cannot rename cells, so the two new registers keep their spare
 # names in the layout. The project's own proof (make eco-c-equiv) pairs them
 # with the RTL's by the ECO's table and proves the layout register by register.
-# With its default draw of sampled points the comparison also leaves the
-# interpolators' product registers unpaired and fails on what they feed; with
+# The layout names the interpolators' product registers by tap and bit, the
+# comparison's reading of the RTL by a flat index, and with its default draw
+# of sampled points it leaves them unpaired and fails on what they feed; with
 # another draw it pairs them and passes (run r22). signoff/pending holds that
 # item, with what was seen, and make eco-c-equiv stands in for it.
 [[retimed]]

@@ -28,8 +28,10 @@ layouts and revision C's are run r19's, and the grade's routed DEF is the one
 that CI builds; revision C failed on sign-off's RTL comparison alone, and the
 grade on that comparison and on its mutant check, which could not start one
 of its bench scripts ("Text file busy") and passed when run alone on the same
-build afterwards (86.7% and 95%). The RTL comparison is an open item with a
-'tool:' reason (below), and under the release bars an open item fails. What
+build afterwards (86.7% and 95%). The RTL comparison is an open item of
+each (below: revision C's with a 'tool:' reason, the grade's with a fix
+found but not yet in its flow), and under the release bars an open item
+fails. What
 stands (figures from runs r20, r21 and r23, at the commits they name):
 
 - The flow takes a grade's inputs (`make GRADE=che_133`: its design
@@ -58,10 +60,13 @@ stands (figures from runs r20, r21 and r23, at the commits they name):
   chains, its LEF supply pins and feed points are revision C's, and its
   views and timing models check against the routed block.
 - Revision C's RTL comparison in sign-off lists only the two registers that
-  the spare flops hold. The product registers came off the list: whether the
-  command pairs them depends on its draw of sampled points (run r22), and
-  pending rows whose reasons start with 'tool:' hold the item for revision C
-  and the grade, with the project's own equivalence proofs standing in.
+  the spare flops hold. The product registers came off the list. Their names
+  in the netlists (tap and bit) are not those that the check reads in the
+  RTL (a flat index), and its own pairing of them depends on its draw of
+  sampled points (run r22); renamed, the grade's netlist passes. Pending rows
+  hold the item for revision C ('tool:', its layout cannot be renamed) and
+  the grade (its flow does not rename them yet), with the project's own
+  equivalence proofs standing in.
 - Sign-off of the grade without the decks (run r21): every group passes but
   that RTL comparison; setup +0.096 ns, hold +0.084 ns, shift +1.179 ns, IR
   drop 0.23%, 169.3 mW on the workload at 7.5 ns, ports, pins, pin order and
@@ -106,23 +111,22 @@ Open items in `signoff/pending`, each with its figure and cause:
 - `latency_literal`: no design at two carriers per cycle brings every
   estimate out within 16 cycles of its completing carrier (17 at the SP3_2
   symbol tail, 89 at Dx = 32 by count). The goal on L0 is met at 10.
-- `che_c:rtl:registers` and `che_133:rtl:registers`, rows whose reasons
-  start with 'tool:': sign-off's RTL comparison pairs the 2,240 interpolator
-  product registers (a flat index in its reading of the RTL, tap and bit in
-  the netlist) only with some draws of its sampled points (run r22). On
-  revision C it leaves them unpaired with its default draw and with
-  `--seed 1`, and fails on the 504 adder registers that they feed; with
-  `--seed 7` every item passes. Revision B, whose default draw passes,
-  fails in the same way with `--seed 1`. With the default draw it also fails
-  on revision B's own layout once revision B's RTL gains two wires in its
-  top level that keep its function, and on the grade's synthesized netlist
-  (with `--seed 7` too). The
-  check reads no synthesized netlist, so revision C's and how it is made do
-  not bear on it. `make eco-c-equiv` and `make GRADE=che_133 equiv` stand
-  in: they prove each layout equal to its RTL register by register, the
-  product registers included. The release keeps the default draw, and under
-  the release bars an open item fails, so `make release` cannot give
-  revision C or the grade SIGNOFF PASS until the command pairs them.
+- `che_c:rtl:registers` ('tool:') and `che_133:rtl:registers`: the
+  layouts' netlists name the 2,240 interpolator product registers by tap and
+  bit, and sign-off's reading of the RTL by a flat index, so the RTL
+  comparison pairs them itself, and it does so only with some draws of its
+  sampled points (run r22). On revision C it leaves them unpaired with its
+  default draw and with `--seed 1`, and fails on the 504 adder registers that
+  they feed; with `--seed 7` every item passes. Revision B, whose default
+  draw passes, fails in the same way with `--seed 1`. With the product
+  registers renamed as the check reads them (tap 0 at the top), the grade's
+  synthesized netlist passes with the default draw, and a wrong mapping
+  fails. Revision C's DEF and GDS stay release 1.2's and cannot be renamed,
+  so its row keeps a 'tool:' reason; the grade's flow does not rename them
+  yet. `make eco-c-equiv` and `make GRADE=che_133 equiv` stand in: they
+  prove each layout equal to its RTL, the product registers included. Under
+  the release bars an open item fails, so `make release` gives neither
+  SIGNOFF PASS until these rows close.
 - `grade_register_spread`: the grade's clk registers spread over 0.362 ns
   routed by the project's own measure (0.154 ns on the tree's estimate), over
   the plan's 0.20 ns (release 1.2: 0.376 ns). Routing makes the interpolator
@@ -170,7 +174,7 @@ run r23 (83843e6) repeats the figures of all four. "s" marks sign-off's figure, 
 | pin nets | <= 100 um and 30 fF, one cell besides diodes | 29.6 um and 21.21 fF at most (`reg_clk`) | the same | the same | 30.1 um and 21.50 fF at most | r16, r18, `make port-nets` |
 | timing models against the routed block | within 25 ps of optimism | +1.8 ps at most, every port and corner | +1.8 ps at most | +1.8 ps at most | pass, within 25 ps | r16, r18, `make compare-views` |
 | antenna figures in the LEF | on every signal pin | 376 of 376 pins | 376 of 376 pins | 376 of 376 pins | 376 of 376 pins | `make check-views` |
-| stricter antenna deck | listed | 0 violations | 0 violations | 0 violations (44 minutes) | not run | r16, r18, `make antenna-strict` |
+| stricter antenna deck | listed | 0 violations | 0 violations | 0 violations (44 minutes) | 0 violations (36 minutes, run r23's GDS) | r16, r18, r23, `make antenna-strict` |
 | spare cells | about 1% of the instances | 1,074 spares and 358 tie cells in 179 groups (1.0%) | the same, unused | 12 used, 1,062 left | 1,074 in 179 groups, as release 1.2's plan | r16, r18 |
 | cells added, removed, resized, moved | metal-only: 0 | - | 86, 39, 0, 0 (125 of 200) | 0, 0, 0, 0; 12 spares, 40 nets routed again (42 as sign-off counts) | - (laid out again) | r16, r18 |
 | masks that change | Metal1 to Metal5, Via1 to Via4 only | - | base layers (cells added) | Metal2 to Metal5, Via1 to Via4 | - (laid out again) | r18, `make masks` |
