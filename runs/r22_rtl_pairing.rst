@@ -86,7 +86,13 @@ does not pair registers that its own documentation counts among those it
 handles, and ``make eco-c-equiv`` stands in. The grade is laid out again, so
 its synthesis can keep the check's names; the flow does not do that yet, and
 the grade's item stays pending as the project's own, with ``make
-GRADE=che_133 equiv`` standing in. The pass of revisions A and B in this
+GRADE=che_133 equiv`` standing in. A trial of the grade's flow from its
+synthesized netlist with the product registers renamed so (a second
+checkout, not kept) gave another layout, since the names order the tools'
+work: the flow's last setup slack +0.057 ns (run r20: +0.088 ns), 3,649
+tracks over the global router's adjusted capacity (3,297), the register
+spread on the tree's estimate 0.154 ns, and a detailed route with no
+violation. Its sign-off was not run. The pass of revisions A and B in this
 check rests on the default draw too; ``make equiv`` and ``make eco-equiv``
 prove their layouts equal to their RTL. The release keeps the command's
 default draw: a seed picked because it passes would not be a sign-off of the
