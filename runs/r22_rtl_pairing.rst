@@ -92,7 +92,11 @@ checkout, not kept) gave another layout, since the names order the tools'
 work: the flow's last setup slack +0.057 ns (run r20: +0.088 ns), 3,649
 tracks over the global router's adjusted capacity (3,297), the register
 spread on the tree's estimate 0.154 ns, and a detailed route with no
-violation. Its sign-off was not run. The pass of revisions A and B in this
+violation. On that routed layout, scan and cloned clock gates included,
+``signoff run signoff/che_133.toml --only rtl,equiv`` passed both checks
+with the default draw (rtl 7 of 7 items in 438 s, 2,021 of 40,828 points
+on the random runs), and noted that nothing fails under the pending row
+``che_133:rtl:registers``. The rest of its sign-off was not run. The pass of revisions A and B in this
 check rests on the default draw too; ``make equiv`` and ``make eco-equiv``
 prove their layouts equal to their RTL. The release keeps the command's
 default draw: a seed picked because it passes would not be a sign-off of the

@@ -122,8 +122,9 @@ Open items in `signoff/pending`, each with its figure and cause:
   registers renamed as the check reads them (tap 0 at the top), the grade's
   synthesized netlist passes with the default draw, and a wrong mapping
   fails. Revision C's DEF and GDS stay release 1.2's and cannot be renamed,
-  so its row keeps a 'tool:' reason; the grade's flow does not rename them
-  yet. `make eco-c-equiv` and `make GRADE=che_133 equiv` stand in: they
+  so its row keeps a 'tool:' reason. The grade's flow does not rename them
+  yet; a trial layout from the renamed netlist (another layout, +0.057 ns in
+  the flow, not signed off) passed the comparison and equivalence checks. `make eco-c-equiv` and `make GRADE=che_133 equiv` stand in: they
   prove each layout equal to its RTL, the product registers included. Under
   the release bars an open item fails, so `make release` gives neither
   SIGNOFF PASS until these rows close.
