@@ -31,18 +31,19 @@ of its bench scripts ("Text file busy") and passed when run alone on the same
 build afterwards (86.7% and 95%). The RTL comparison is an open item of
 each (below: revision C's with a 'tool:' reason, the grade's with a fix
 found but not yet in its flow), and under the release bars an open item
-fails. What
-stands (figures from runs r20, r21 and r23, at the commits they name):
+fails. What stands (figures from runs r20, r21 and r23, at the commits they
+name):
 
 - The flow takes a grade's inputs (`make GRADE=che_133`: its design
   description, its constraint files with clk at 7.5 ns and the bound on
   crossings and resets as the variable `max_delay_bound`, and its settings
   file) and builds it in `build/che_133`. Without them it builds revisions A,
-  B and C as in release 1.2: CI on a clean clone of fbdbeff (40 minutes)
+  B and C as in release 1.2: CI on a clean clone of ea28bb4 (38 minutes)
   rebuilt them with their routed DEF byte for byte run r19's and their GDS
   equal but for the stream dates (`make check-digests` against run r19's
-  digests, in CI and in `make release`). The same CI run built the grade's
-  routed DEF byte for byte that of run r21.
+  digests, in CI and in `make release`), and the grade's routed DEF byte for
+  byte that of runs r21 and r23. The commits after ea28bb4 change only
+  documents, run records and the reasons in `signoff/pending`.
 - The locked bench failed every run at 7.5 ns on revision C's RTL: a COMMIT
   is acknowledged one reg_clk cycle too late at some phases of the two
   clocks. The grade's own `che_coef_table.sv` copies a COMMIT that finds no
