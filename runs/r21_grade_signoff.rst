@@ -14,7 +14,7 @@ Own checks, each passing:
 
   SCAN PASS: 16 chains, 866 shifts of 40 ns
   PASS scan: 16 chains of 802 ... 801 81 flops (chain 15 on reg_clk), 12110 flops in all, 179 spare flops idle
-  eqcheck rtl exit 0, eqcheck layout exit 0 (copies of clock gates allowed)
+  make GRADE=che_133 equiv: the RTL job and the layout job exit 0 (copies of clock gates allowed)
   PASS lef: 376 signal pins with antenna figures; 13 of 13 view checks
   port_nets: 376 ports, longest pin net 30.1 um (car_re1[4]), largest capacitance 21.50 fF (reg_clk)
   SUPPLY PASS: 5 items compared, none differs (VDD 48 and VSS 49 TopMetal1 shapes, 912 and 882 feed points)

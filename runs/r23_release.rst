@@ -43,7 +43,7 @@ r21's. Its own checks passed:
 
   SCAN PASS: 16 chains, 866 shifts of 40 ns
   PASS scan: 16 chains of 802 ... 801 81 flops (chain 15 on reg_clk), 12110 flops in all, 179 spare flops idle
-  eqcheck rtl exit 0, eqcheck layout exit 0
+  make GRADE=che_133 equiv: the RTL job and the layout job exit 0
   PASS lef: 376 signal pins with antenna figures, TopMetal2 free, ...
   port_nets: 376 ports, longest pin net 30.1 um (car_re1[4]), largest capacitance 21.50 fF (reg_clk)
   bench sweep: 33 of 33 runs pass, 7.5 to 8.0 ns
