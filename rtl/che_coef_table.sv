@@ -88,13 +88,17 @@ module che_coef_table #(
   logic            commit_pending;
   logic            commit_copy;
   logic [ROWS-1:0] copy_row;
+  logic [4:0]      copy_select;
 
   assign commit_start = coef_request & coef_write & commit_hit & ~run & (coef_write_data[4:0] <= 5'd16);
-  assign commit_copy = commit_pending & ~busy;
+  // A COMMIT that finds nothing in flight copies in its access cycle, while
+  // the COMMIT register still holds the previous row.
+  assign commit_copy = (commit_start | commit_pending) & ~busy;
+  assign copy_select = commit_start ? coef_write_data[4:0] : commit_row;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      copy_row[r] = commit_copy & (commit_row == 5'(r));
+      copy_row[r] = commit_copy & (copy_select == 5'(r));
     end
   end
 
@@ -104,7 +108,7 @@ module che_coef_table #(
       coef_done <= 1'b0;
       event_reject <= 1'b0;
     end else begin
-      commit_pending <= commit_start | (commit_pending & busy);
+      commit_pending <= (commit_start | commit_pending) & busy;
       coef_done <= (coef_request & ~commit_start) | commit_copy;
       event_reject <= coef_request & coef_write & commit_hit & run;
     end

@@ -1,9 +1,11 @@
 // Register port and register file. The host's four-phase handshake runs on
 // reg_clk, and the forwarded request crosses into the clk domain through a
 // two-flop synchronizer, where the access is captured and performed once and
-// the acknowledge goes back the same way. A copy of rst_n in the reg_clk domain
-// clears the returned acknowledge, so the port acknowledges nothing while the
-// clk domain is in reset and serves the held request afterwards.
+// the acknowledge goes back the same way. The forwarded request falls once the
+// acknowledge is back, so a clk domain leaving reset never sees a finished
+// access. rst_n reaches the reg_clk side only through a synchronizer, and
+// while it is low there the port takes no acknowledge and serves the held
+// request once the clk domain is out of reset.
 module che_regs #(
   parameter int TAPS = 10
 ) (
@@ -12,7 +14,6 @@ module che_regs #(
   input  logic        reg_clock,
   input  logic        reg_reset_n,
   input  logic        core_reset_pin_n,
-  input  logic        test_mode,
   input  logic        scan_enable,
 
   input  logic        reg_req,
@@ -63,8 +64,8 @@ module che_regs #(
   logic [15:0] data_sampled;
   logic        request_forward;
   logic        acknowledge_synced;
-  logic        core_reset_reg_n;
-  logic        acknowledge_reset_n;
+  logic        acknowledge_seen;
+  logic        core_ready;
   logic        core_acknowledge;
   logic [15:0] core_read_data;
   logic        port_write;
@@ -91,33 +92,37 @@ module che_regs #(
   end
 
   // acknowledge from the clk domain
-  che_reset_sync u_core_reset_sync (
-    .clock       (reg_clock),
-    .reset_n_pin (core_reset_pin_n),
-    .test_mode   (test_mode),
-    .reset_n     (core_reset_reg_n)
+  // rst_n is sampled here as data, so that its fall changes no D input
+  // between reg_clk edges. The acknowledge counts only while the clk domain
+  // is seen out of reset; an acknowledge still in its synchronizer when the
+  // reset arrives is dropped, and the held request is served again.
+  che_sync u_core_reset_sync (
+    .clock    (reg_clock),
+    .reset_n  (reg_reset_n),
+    .data_in  (core_reset_pin_n),
+    .data_out (core_ready)
   );
-
-  assign acknowledge_reset_n = reg_reset_n & core_reset_reg_n;
 
   che_sync u_acknowledge_sync (
     .clock    (reg_clock),
-    .reset_n  (acknowledge_reset_n),
+    .reset_n  (reg_reset_n),
     .data_in  (core_acknowledge),
     .data_out (acknowledge_synced)
   );
+
+  assign acknowledge_seen = acknowledge_synced & core_ready;
 
   // handshake
   always_comb begin
     port_next = port_state;
     case (port_state)
       IDLE: begin
-        if (request_sampled & ~acknowledge_synced) begin
+        if (request_sampled & ~acknowledge_seen) begin
           port_next = REQ;
         end
       end
       REQ: begin
-        if (acknowledge_synced) begin
+        if (acknowledge_seen) begin
           port_next = ACK;
         end
       end
@@ -127,7 +132,7 @@ module che_regs #(
         end
       end
       default: begin
-        if (~acknowledge_synced) begin
+        if (~acknowledge_seen) begin
           port_next = IDLE;
         end
       end
@@ -136,6 +141,8 @@ module che_regs #(
 
   // The forwarded request and reg_ack have flops of their own, so that the
   // crossing and the pin are driven glitch-free whatever the state encoding.
+  // The request is forwarded in REQ only: from ACK on the clk side returns to
+  // idle, and a reset there cannot make it perform the access again.
   always_ff @(posedge reg_clock or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
       port_state <= IDLE;
@@ -143,7 +150,7 @@ module che_regs #(
       reg_ack <= 1'b0;
     end else begin
       port_state <= port_next;
-      request_forward <= (port_next == REQ) | (port_next == ACK);
+      request_forward <= port_next == REQ;
       reg_ack <= port_next == ACK;
     end
   end
@@ -157,7 +164,7 @@ module che_regs #(
       port_address <= address_sampled;
       port_data <= data_sampled;
     end
-    if ((port_state == REQ) & acknowledge_synced) begin
+    if ((port_state == REQ) & acknowledge_seen) begin
       reg_rdata <= core_read_data;
     end
   end

@@ -633,7 +633,9 @@ module che_trigger #(
     end
   end
 
-  // a running symbol is in flight from its carrier 0 until its last pair has left this pipeline
-  assign busy = (symbol_active & symbol_run) | (tail_go & tail_run) | (|(queue_valid & queue_run)) | (output2_valid & output2_run) | (output3_valid & output3_run) | (output4_valid & output4_run) | (output5_valid & output5_run) | (output6_valid & output6_run) | output7_run;
+  // A running symbol is in flight from its carrier 0 until its last pair has left this pipeline.
+  // The pair in the input register counts too, because in the cycle of a last or breaking pair
+  // the symbol is no longer active and neither its tail nor its flush has been loaded yet.
+  assign busy = (symbol_active & symbol_run) | (pair_valid & symbol_run) | (abandon & abandon_run) | (tail_go & tail_run) | (|(queue_valid & queue_run)) | (output2_valid & output2_run) | (output3_valid & output3_run) | (output4_valid & output4_run) | (output5_valid & output5_run) | (output6_valid & output6_run) | output7_run;
 
 endmodule

@@ -43,13 +43,20 @@ from = ["u_regs.core_read_data"]
 to = ["u_regs.reg_rdata"]
 reason = "held while the acknowledge is high; taken when the synchronized acknowledge rises"
 
+# the clk-domain reset pin, sampled as data in the reg_clk domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_core_reset_sync.stage_first"]
+reason = "the register port ignores the returned acknowledge while it sees the clk domain in reset"
+
 # resets, asserted asynchronously and released through their synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_clk.stage_first", "u_reset_clk.stage_last", "u_regs.u_core_reset_sync.stage_first", "u_regs.u_core_reset_sync.stage_last"]
+to = ["u_reset_clk.stage_first", "u_reset_clk.stage_last"]
 modes = ["func"]
-reason = "clk-domain reset pin, synchronized in the clk domain and again in the reg_clk domain"
+reason = "clk-domain reset pin, synchronized in the clk domain"
 
 [[crossing]]
 scheme = "reset"
