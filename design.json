@@ -63,7 +63,10 @@
    "+test=reset_reg",
    "+test=reset_both",
    "+test=corners",
-   "+test=abandon"
+   "+test=abandon",
+   "+test=reset_ack",
+   "+test=commit_drain",
+   "+test=commit_phase"
   ]
  },
  "spec": "doc/specification.rst",

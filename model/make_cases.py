@@ -65,6 +65,7 @@ TRANSFER_FIELDS = {
     "x": (3, (5, 6, 7)),
     "h": (4, (6, 7, 8)),
     "y": (2, (4, 5, 6)),
+    "a": (5, (6, 7)),
 }
 
 
@@ -316,6 +317,8 @@ class Case:
         self.ctrl_written = 0
         # cycles after a segment that may land in any cycle that must still carry a carrier 0
         self.burst_tail = 0
+        # running count of the marks that busysweep names
+        self.sweep_marks = 0
         # the trace of another revision that this one must equal: (revision, case name)
         self.reference = None
         self.reference_dirs = {}
@@ -617,6 +620,30 @@ class Case:
                     count += self.host_op(("read", op[6]), reads, writes, quiet)
                     count += self.host_op(("read", other), reads, writes, quiet)
             return count
+        if kind == "xafter":
+            # xafter clk H0 H1 OFFSETS REG VALUE: for every hold h and every cycle c of it, a write
+            # of VALUE to REG from a host that holds reg_req h cycles past reg_ack, with rst_n
+            # falling in the c-th reg_clk cycle after reg_ack rose, at each offset (ns, comma
+            # list) into that cycle; REG is read back after each
+            count = 0
+            for hold in range(int(op[2]), int(op[3]) + 1):
+                for cycle in range(hold + 1):
+                    for offset in op[4].split(","):
+                        count += self.acknowledged_reset(op[1], hold, cycle, int(offset), op[5],
+                                                         op[6], quiet)
+            return count
+        if kind == "commits":
+            # commits FIRST-LAST COUNT: COUNT COMMITs back to back, rows FIRST to LAST in turn
+            first, _, last = op[1].partition("-")
+            first = int(first)
+            last = int(last or first)
+            count = 0
+            for i in range(int(op[2])):
+                count += self.write(cm.COMMIT, first + i % (last - first + 1), writes)
+            return count
+        if kind == "drift":
+            self.host.append("f %d" % int(op[1]))
+            return 0
         if kind == "stage":
             pattern = model.pattern()
             row = coefficient_row(op[1], int(op[2]), pattern.dx, taps, self.rng)
@@ -747,6 +774,33 @@ class Case:
         self.host.append("h %d %d %d %x %d %x %x %x %x %x"
                          % (kind, k, hold, addr, int(value is not None), data, done, served,
                             other_addr, other_data))
+        self.stats["transfers"] += 2
+        return 3
+
+    def acknowledged_reset(self, kind_name, hold, cycle, offset, reg, value, quiet):
+        """A write whose rst_n falls after reg_ack rose, while a slow host still holds reg_req.
+
+        The write is done before the reset, so the register reads its reset value afterwards.
+        """
+        model = self.model
+        kind = KIND_CODES[kind_name]
+        if kind != KIND_CODES["clk"] or not quiet:
+            raise CaseError("a reset after reg_ack needs rst_n alone and a quiet carrier stream")
+        if not 0 <= cycle <= hold or not 1 <= offset <= 17:
+            raise CaseError("the reset falls 1 to 17 ns into one of the hold's cycles")
+        addr = register_address(reg, self.taps)
+        data = int(value, 0) & 0xFFFF
+        if addr == cm.CTRL:
+            data |= self.ctrl_bits
+            self.ctrl_written |= data
+        if addr == cm.STATUS or (cm.reg_field(addr, data, self.taps, model.field_masks) is None):
+            raise CaseError("a reset after reg_ack writes a plain register or COMMIT")
+        if addr == cm.COMMIT and model.busy():
+            raise CaseError("a reset after reg_ack meets a COMMIT that waits")
+        model.reg_write(addr, data)
+        model.reset()
+        after = model.reg_read(addr)
+        self.host.append("a %d %d %d %d %x %x %x" % (kind, hold, cycle, offset, addr, data, after))
         self.stats["transfers"] += 2
         return 3
 
@@ -881,6 +935,96 @@ class Case:
             self.cycle(self.pair_of(symbol, index))
         self.open_symbol = None
 
+    def step_resume(self, tokens):
+        """More pairs of the open partial symbol, after the gaps or host segments in between."""
+        symbol = self.open_symbol
+        if symbol is None:
+            raise CaseError("resume needs a partial symbol before it")
+        remaining = symbol["pattern"].pairs - symbol["next"]
+        count = remaining if tokens[0] == "end" else int(tokens[0])
+        if not 0 < count <= remaining:
+            raise CaseError("resume of %d pairs, %d are left" % (count, remaining))
+        for j in range(symbol["next"], symbol["next"] + count):
+            self.cycle(self.pair_of(symbol, j))
+        symbol["next"] += count
+        if symbol["next"] == symbol["pattern"].pairs:
+            self.open_symbol = None
+
+    def step_busy_sweep(self, tokens):
+        """For every D, a running symbol with a STATUS read of busy requested D cycles before the
+        pair that ends it, so that one of the reads lands in the cycle after that pair.
+
+        odd: an odd index after A pairs, none of them triggered. stop: CTRL.run is written 1
+        before the symbol and 0 at its pair 1, and after A pairs the carrier 0 of a stopped
+        symbol of ten pairs breaks it, so CTRL.run is left at 0. last: the whole symbol, with a
+        gap of G cycles (gap=G) before its last pair. The read must find busy high in every cycle
+        until 40 cycles after that pair. Each D is tried S times (spread=S), with 0 to S - 1 idle
+        cycles before the symbol and the rest after it, so that the pair meets every phase of
+        reg_clk that the two periods allow.
+        """
+        mode = tokens[0]
+        settings, _ = options(tokens[3:])
+        gap = int(settings.get("gap", 12))
+        spread = int(settings.get("spread", 1))
+        model = self.model
+        if mode not in ("odd", "stop", "last"):
+            raise CaseError("unknown busysweep mode %s" % mode)
+        if int(tokens[1]) < 1:
+            raise CaseError("busysweep requests its reads at least one cycle before the pair")
+        trials = [(before, idle) for before in range(int(tokens[1]), int(tokens[2]) + 1)
+                  for idle in range(spread)]
+        for before, idle in trials:
+            # The quiet segment locks the stream to the host's reg_clk, so the idle cycles
+            # that set the phase come after it.
+            if mode == "stop":
+                self.host_segment([["run", "1"]])
+            for _ in range(idle):
+                self.cycle()
+            if not model.regs[cm.CTRL] & 1:
+                raise CaseError("busysweep needs CTRL.run = 1")
+            pattern = model.pattern()
+            pairs = pattern.pairs if mode == "last" else pattern.advance
+            self.sweep_marks += 1
+            look = "sweep%d" % self.sweep_marks
+            done = look + "_done"
+            self.mark_ops[look] = ([["read", "STATUS", "0x100"]], done)
+            marks = []
+            if mode == "stop":
+                self.mark_ops[look + "_stop"] = ([["run", "0"]], look + "_stopped")
+                marks += [(look + "_stop", 1), (look + "_stopped", 41)]
+                if pairs - before <= 41:
+                    raise CaseError("the read of busy must come after the CTRL write")
+            if mode == "last":
+                late = before - gap
+                ending = pairs - 1
+            else:
+                late = before
+                ending = pairs
+            if late > 0:
+                if ending - late < 1:
+                    raise CaseError("the read of busy must come after carrier 0")
+                marks.append((look, ending - late))
+            symbol = self.stream_symbol({}, marks, count=ending)
+            for i in range(gap if mode == "last" else 0):
+                if gap - i == before:
+                    self.fire_mark(look)
+                self.cycle()
+            if mode == "odd":
+                data = tuple(int(v) for v in self.rng.integers(-2048, 2048, 4))
+                self.cycle((2 * pairs + 1, symbol["number"], 0, data))
+            elif mode == "stop":
+                self.stream_symbol({}, [], count=10)
+            else:
+                self.cycle(self.pair_of(symbol, pairs - 1))
+            for _ in range(40):
+                self.cycle()
+            self.fire_mark(done)
+            while not model.idle_outputs():
+                self.cycle()
+            for _ in range(spread - 1 - idle):
+                self.cycle()
+        self.open_symbol = None
+
     def step_junk(self, tokens):
         count = int(tokens[0])
         rng = self.rng
@@ -967,6 +1111,8 @@ class Case:
     #     flag_at=I,J...] (car_impulse high on symbols I, J of the command, counted from 0,
     #     and low on the others)
     #   partial PAIRS [mark=NAME:PAIR flag_at=0], break skip|repeat [more=K], junk COUNT,
+    #   resume PAIRS|end (more pairs of the last partial symbol, its next index first),
+    #   busysweep odd|stop|last D0 D1 [gap=G spread=S] (see step_busy_sweep),
     #   pairs INDEX... [number=L flag_at=I,J...] (one pair a cycle, each index 0 a new symbol,
     #     numbered L if given, with the flag at the I-th and J-th of them)
     #   flat RE [IM] (every pilot carries this sign-removed value, with no noise, until the
@@ -986,9 +1132,12 @@ class Case:
     # done by the next carrier 0), @NAME..LATER (done by mark LATER) or @NAME..quiet:
     #   write REG VALUE, read REG [MASK], rw REG VALUE..., readall, scan read, scan write VALUE,
     #   run 0|1, clear, config KEY=VALUE..., coef sinc|unit|random|zero [rows=A-B],
-    #   stage KIND ROW, commit ROW [drain], pause CYCLES,
+    #   stage KIND ROW, commit ROW [drain], commits FIRST-LAST COUNT, pause CYCLES,
     #   xfer clk|reg|both K REG write VALUE|read, xsweep KIND K0 K1 REG VALUE REG2 VALUE2,
     #   xslow clk K0 K1 H0 H1 REG read|write [VALUE] OTHER VALUE2,
+    #   xafter clk H0 H1 OFFSETS REG VALUE,
+    #   drift PS (every later reg_clk period is 20 ns plus PS picoseconds, so that the phase
+    #     between the clocks drifts),
     #   hold REG write VALUE|read (a transfer that the next carrier-stream reset meets)
     #   anycycle (in a segment after a mark: its writes may land in any cycle up to the
     #     deadline, so every cycle until four cycles after it must carry a carrier 0)
@@ -1019,8 +1168,9 @@ class Case:
                 steps.append(("%s:%d" % (where, number), tokens))
         return steps
 
-    HOST = {"write", "read", "readall", "scan", "commit", "coef", "config", "run", "clear",
-            "pause", "xfer", "xsweep", "xslow", "stage", "hold", "rw", "anycycle"}
+    HOST = {"write", "read", "readall", "scan", "commit", "commits", "coef", "config", "run",
+            "clear", "pause", "xfer", "xsweep", "xslow", "xafter", "stage", "hold", "rw",
+            "anycycle", "drift"}
 
     def run(self):
         steps = self.parse()
@@ -1092,6 +1242,10 @@ class Case:
             self.step_break(args)
         elif command == "pairs":
             self.step_pairs(args)
+        elif command == "busysweep":
+            self.step_busy_sweep(args)
+        elif command == "resume":
+            self.step_resume(args)
         elif command == "junk":
             self.step_junk(args)
         elif command == "idle":

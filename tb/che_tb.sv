@@ -9,6 +9,7 @@ module che_tb;
   real period_ns = 8.0;
   real half_ns = 4.0;
   real reg_phase_ns = 3.1;
+  real reg_drift_ns = 0.0;
   int unsigned timeout_us = 20000;
   bit verbose = 1'b0;
 
@@ -161,13 +162,15 @@ module che_tb;
     end
   end
 
+  // A host trace may lengthen every reg_clk period a little, so that the phase
+  // between the clocks drifts through every value in one run.
   initial begin
     #0.001;
     #(reg_phase_ns);
     forever begin
       reg_clk = 1'b1;
       #10.0 reg_clk = 1'b0;
-      #10.0;
+      #(10.0 + reg_drift_ns);
     end
   end
 
@@ -1077,6 +1080,21 @@ module che_tb;
           void'(ref_transfer(tag, field, theirs));
           held_transfer(int'(field[0]), field[1][9:0], field[2][0], field[3], field[4], field[5]);
         end
+        "a": begin
+          if ($fscanf(reg_fd, "%d %d %d %d %h %h %h", field[0], field[1], field[2], field[3],
+                      field[4], field[5], field[6]) != 7) begin
+            finish_bench("unparsed host reset-after-acknowledge line");
+          end
+          void'(ref_transfer(tag, field, theirs));
+          acknowledged_reset_transfer(int'(field[0]), int'(field[1]), int'(field[2]), int'(field[3]),
+                                      field[4][9:0], field[5], field[6]);
+        end
+        "f": begin
+          if ($fscanf(reg_fd, "%d", field[0]) != 1) begin
+            finish_bench("unparsed host drift line");
+          end
+          reg_drift_ns = real'(int'(field[0])) / 1000.0;
+        end
         "e": begin
           ref_reg_finish();
           host_done = 1'b1;
@@ -1131,7 +1149,7 @@ module che_tb;
         ref_reg_end = 1'b1;
         return 1'b0;
       end
-      if (tag == "i" || tag == "s" || tag == "g") begin
+      if (tag == "i" || tag == "s" || tag == "g" || tag == "f") begin
         void'($fscanf(ref_reg_fd, "%d", n));
       end else if (tag == "e") begin
         ref_reg_end = 1'b1;
@@ -1168,6 +1186,11 @@ module che_tb;
         n = $fscanf(ref_reg_fd, "%d %h %h %h %h %h", theirs[0], theirs[1], theirs[2], theirs[3],
                     theirs[4], theirs[5]);
       end
+      "a": begin
+        count = 7;
+        n = $fscanf(ref_reg_fd, "%d %d %d %d %h %h %h", theirs[0], theirs[1], theirs[2], theirs[3],
+                    theirs[4], theirs[5], theirs[6]);
+      end
       default: begin
         fail($sformatf("unknown line tag %s in the reference host trace", tag));
         ref_reg_end = 1'b1;
@@ -1188,6 +1211,7 @@ module che_tb;
       "x": addr_at = 2;
       "h": addr_at = 3;
       "y": addr_at = 1;
+      "a": addr_at = 4;
       default: addr_at = 0;
     endcase
     for (int i = addr_at + 1; i < count; i++) begin
@@ -1228,7 +1252,7 @@ module che_tb;
         ref_reg_end = 1'b1;
         return;
       end
-      if (tag == "i" || tag == "s" || tag == "g") begin
+      if (tag == "i" || tag == "s" || tag == "g" || tag == "f") begin
         void'($fscanf(ref_reg_fd, "%d", n));
       end else if (tag != "v") begin
         fail("the reference host trace has transfers beyond the end of the case");
@@ -1274,6 +1298,42 @@ module che_tb;
                write ? "write" : "read", addr, done ? "done before the reset" : "served after the reset");
     end
     check_outcome(write, addr, rdata, want);
+  endtask
+
+  // A write from a slow host that holds reg_req hold cycles past reg_ack, with a reset falling
+  // offset_ns into the cycle-th reg_clk cycle after reg_ack rose. The write was done before the
+  // reset, so once the clk domain is out of reset the register reads its reset value (after):
+  // the reset must not make the clk side perform it again.
+  task automatic acknowledged_reset_transfer(input int kind, input int hold, input int cycle,
+                                             input int offset_ns, input logic [9:0] addr,
+                                             input logic [15:0] data, input logic [15:0] after);
+    logic [15:0] rdata;
+    pulses_started++;
+    fork
+      acknowledged_reset_pulse(kind, cycle, offset_ns);
+    join_none
+    transfer(1'b1, addr, data, rdata, ack_limit, 1'b1, hold, addr, data);
+    while (pulses_done < pulses_started) begin
+      @(negedge reg_clk);
+    end
+    if (verbose) begin
+      $display("reset kind %0d %0d ns into cycle %0d after reg_ack, hold %0d: write of 0x%03h",
+               kind, offset_ns, cycle, hold, addr);
+    end
+    check_outcome(1'b1, addr, rdata, after);
+  endtask
+
+  task automatic acknowledged_reset_pulse(input int kind, input int cycle, input int offset_ns);
+    @(posedge reg_ack);
+    repeat (cycle) @(posedge reg_clk);
+    #(real'(offset_ns));
+    note_reset(kind);
+    host_clk_rst = (kind & 1) != 0;
+    host_reg_rst = (kind & 2) != 0;
+    #60.0;
+    host_clk_rst = 1'b0;
+    host_reg_rst = 1'b0;
+    pulses_done++;
   endtask
 
   // a transfer that the n-th reset of the carrier stream meets
@@ -1333,11 +1393,23 @@ module che_tb;
     early_request = 1'b0;
   end
 
+  // Without delays the reg_clk side sees rst_n at the second rising reg_clk edge after it
+  // falls, so the acknowledge of an access performed before the reset may still rise at that
+  // edge or the one before. The transfer is then done before the reset.
+  int edges_in_clk_reset = 0;
+
+  always @(negedge rst_n) begin
+    edges_in_clk_reset = 0;
+  end
+
   always @(posedge reg_clk) begin
     bit clk_in_reset;
     bit request;
     clk_in_reset = !rst_n;
     request = reg_req;
+    if (clk_in_reset) begin
+      edges_in_clk_reset++;
+    end
     if (reg_rst_n) begin
       edges_after_release++;
       if (edges_after_release < 3 && reg_req) begin
@@ -1358,8 +1430,12 @@ module che_tb;
         if (!request) begin
           fail("reg_ack rose without a request");
         end
-        if (clk_in_reset) begin
-          fail("reg_ack rose while the clk domain is in reset");
+        if (clk_in_reset && edges_in_clk_reset > 2) begin
+          fail($sformatf("reg_ack rose at the rising reg_clk edge %0d after rst_n fell, in its reset",
+                         edges_in_clk_reset));
+        end
+        if (clk_in_reset && xfer_active && xfer_hit) begin
+          xfer_done_before = 1'b1;
         end
         if (early_request && edges_after_release < 7) begin
           fail($sformatf("reg_ack rose at the edge %0d after reg_rst_n, before the request it holds could be sampled",
