@@ -184,7 +184,6 @@ foreach port {clk reg_clk} {
 # at most six sinks, so that two more stay within the fanout limit of 8. The
 # registers come from the fan-in of the write-valid nets and of the pilot
 # store's field enable for P.
-set write_request_nets {u_pex.u_store.write_valid u_lane1.u_store.write_valid u_lane2.u_store.write_valid u_pex.stage6_power}
 set write_request_leaf_size 6
 set write_registers [dict create]
 foreach name $write_request_nets {
@@ -214,6 +213,16 @@ foreach name $write_request_nets {
       }
     }
     set nets $next
+  }
+}
+# the hold that placement put on these nets and their drivers ends here
+foreach name $write_request_nets {
+  set net [$block findNet $name]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
+    }
   }
 }
 set write_leaves [dict create]

@@ -399,6 +399,23 @@ if {[info exists clock_gate_clones]} {
 }
 write_db $build/place_global.odb
 
+# The repair may rebuild a gate under a new name, so the write-request nets
+# and their drivers, unless a register drives them, are kept as synthesized
+# for the clock tree stage.
+foreach name $write_request_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "write-request net $name is not in the design"
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # slew, capacitance and fanout (IHP's limit of 8) on the placed wires
 estimate_parasitics -placement
 repair_design

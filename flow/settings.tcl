@@ -75,6 +75,10 @@ set scan_band_height 30.0
 set fences {east {u_lane1.u_fi u_lane2.u_fi u_comb} channel0 {u_coef u_pex.u_store.u_bank0 u_lane1.u_store.u_bank0 u_lane2.u_store.u_bank0}}
 set fenced_registers {east {u_coef.lane1_taps u_coef.lane2_taps}}
 
+# placement: the write-request nets of revision B's flag flops, whose feeding
+# registers the clock tree stage looks up by these names
+set write_request_nets {u_pex.u_store.write_valid u_lane1.u_store.write_valid u_lane2.u_store.write_valid u_pex.stage6_power}
+
 # placement: spare cells, about 1% of the instances in groups of eight, each
 # group's inputs tied low by two tie cells
 set spare_groups 180
