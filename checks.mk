@@ -83,7 +83,7 @@ test: cases
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault check-feed-points
 	$(MAKE) scan-sim scan-sim-fault SCAN_DB=$(B)/final.odb
-	$(MAKE) fourstate
+	$(MAKE) fourstate fourstate-fault
 	$(MAKE) views check-views check-views-fault check-views-antenna-fault lef-antenna-fault reset-arcs-fault
 	$(MAKE) port-nets port-nets-fault
 	$(MAKE) compare-views
@@ -123,7 +123,7 @@ SIGNOFF_FLAGS ?= -j 12
 signoff: cases
 	$(MAKE) final
 	$(MAKE) scan-sim SCAN_DB=$(B)/final.odb
-	$(MAKE) fourstate
+	$(MAKE) fourstate fourstate-fault
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-feed-points
 	$(MAKE) equiv
