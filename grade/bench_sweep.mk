@@ -82,14 +82,20 @@ bench-sweep: $(SWEEP_BENCH)
 	cat $(SWEEP_DIR)/sweep.txt; \
 	test $$failed -eq 0 || { echo "bench sweep failed, see $(SWEEP_DIR)/sweep.txt"; exit 1; }
 
-# Revision C acknowledges a COMMIT one reg_clk cycle late at some phases of the
-# two clocks, and the sweep must fail on it at 7.5 ns.
+# The sweep must fail at 7.5 ns on revision C's RTL with a COMMIT that copies
+# one clk cycle after its access and a forwarded request held through ACK
+# (grade/faults/late_commit.patch). The next request then waits for the
+# acknowledge to fall, and a COMMIT is acknowledged one reg_clk cycle late at
+# some phases of the clocks.
 SWEEP_FAULT_DIR := build/che_c/sweep_fault
+SWEEP_FAULT_RTL = $(patsubst build/che_c/rtl/%,$(SWEEP_FAULT_DIR)/rtl/%,$(call read_files,eco/design_c.json))
 
-bench-sweep-fault:
-	@mkdir -p $(SWEEP_FAULT_DIR)
-	rm -f $(SWEEP_FAULT_DIR)/sweep.txt
-	$(MAKE) -f $(SWEEP_MAKEFILE) bench-sweep SWEEP_RTL="$(call read_files,eco/design_c.json)" SWEEP_TESTS=workload \
+bench-sweep-fault: build/che_c/rtl.done
+	rm -rf $(SWEEP_FAULT_DIR)
+	mkdir -p $(SWEEP_FAULT_DIR)
+	cp -r build/che_c/rtl $(SWEEP_FAULT_DIR)/rtl
+	patch -s -d $(SWEEP_FAULT_DIR)/rtl -p1 < grade/faults/late_commit.patch
+	$(MAKE) -f $(SWEEP_MAKEFILE) bench-sweep SWEEP_RTL="$(SWEEP_FAULT_RTL)" SWEEP_TESTS=workload \
 	  SWEEP_PERIODS=7.5 SWEEP_DIR=$(SWEEP_FAULT_DIR) > $(SWEEP_FAULT_DIR)/fault.log 2>&1; test $$? -ne 0
 	cat $(SWEEP_FAULT_DIR)/sweep.txt
 	grep -q '^7\.5 *workload *FAIL .*no reg_ack 9 reg_clk cycles after a write of 0x020' $(SWEEP_FAULT_DIR)/sweep.txt
