@@ -67,11 +67,23 @@ The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises
 ``reg_req``, holds them until it sees ``reg_ack`` high, then lowers
 ``reg_req``. The block lowers ``reg_ack`` after it samples ``reg_req`` low.
 ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The next
-request may be raised once ``reg_ack`` is low. With both clocks running and
-no reset, ``reg_ack`` rises within 8 reg_clk cycles of ``reg_req`` (12 when a
-reset was released during the transfer), and falls within 3 reg_clk cycles of
-``reg_req`` falling. A COMMIT that waits for a draining symbol is acknowledged
-within one symbol and its tail.
+request may be raised once ``reg_ack`` is low.
+
+With both clocks running at their rated periods (clk 8.0 ns, or 7.5 ns in the
+grade che_133, and reg_clk 20 ns), at any phase between them and with no
+reset, ``reg_ack`` rises within 8 reg_clk cycles of ``reg_req``. They are
+counted from the reg_clk edge after which ``reg_req`` is high to the edge
+after which ``reg_ack`` is high. The bound holds for every access, including
+a COMMIT that finds no running symbol in flight. When a reset was released
+during the transfer, ``reg_ack`` rises within 12 reg_clk cycles, counted from
+the later of ``reg_req`` and the release. ``reg_ack`` falls within 3 reg_clk
+cycles of ``reg_req`` falling. At other clock ratios every transfer still
+completes, but these counts do not apply.
+
+A COMMIT that waits for a draining symbol is acknowledged once that symbol's
+last pair, or the pair that breaks it, has arrived and its tail or
+abandonment flush has left, however long ``car_valid`` stays low before that.
+The port serves no other request until then.
 
 Register map
 ============
@@ -99,9 +111,9 @@ address        name        acc  reset     fields
 Dx code 0 to 7 selects Dx = 3, 4, 6, 8, 12, 16, 24, 32. Dy = 2 for bit 3 = 0
 and 4 for 1. FFT size is 8K for bit 4 = 0 and 16K for 1. Signed fields read
 back sign-extended to 16 bits, and unused bits read 0. A COMMIT of a row above
-16 is acknowledged without a copy, and is rejected like any other COMMIT
-while CTRL.run = 1. COMMIT reads back the last row written to it, rejected
-ones included.
+16 is acknowledged at once without a copy, also while a symbol drains, and is
+rejected like any other COMMIT while CTRL.run = 1. COMMIT reads back the last
+row written to it, rejected ones included.
 
 STATUS bits: [0] order (a symbol broken by an unexpected index), [1] jump
 (``car_symbol`` not previous + 1 at a carrier 0), [2] overflow (a write
@@ -109,8 +121,9 @@ buffer full, unreachable by design), [3] drop (an output pair lost under the
 output-slot rule), [4] reject (COMMIT while CTRL.run = 1), and in revision C
 [5] impulse (an accepted carrier 0 with ``car_impulse`` at 1, whatever
 CTRL.impulse_off). Bit [8] busy reads 1 while a running symbol is in flight,
-and ignores writes. A host clears every flag by writing 0x1F to revisions A
-and B and 0x3F to revision C.
+from its accepted carrier 0 until the last pair of its tail or abandonment
+flush has passed the interpolator, and ignores writes. A host clears every
+flag by writing 0x1F to revisions A and B and 0x3F to revision C.
 
 CTRL.impulse_off (revision C) is 0 after ``rst_n`` and is left as it is by
 ``reg_rst_n``. While it is 1 the block treats ``car_impulse`` as 0 at every
@@ -126,10 +139,18 @@ symbol on. CTRL.impulse_off acts at every accepted carrier 0 after the clk
 cycle of its write, as CTRL.run does. In revision C every CTRL write sets both
 bits, the run and stop writes included, so software writes CTRL by
 read-modify-write: a plain ``run 1`` write of 0x0001 clears impulse_off, and
-the suppression returns from the next carrier 0. BLEND, BOOST, NSHIFT and THRESH act from the clk cycle after the
-write. A write that lands while a running symbol is in flight therefore acts
-on its carriers from an arbitrary point, since the crossing between the clocks
-fixes no cycle. The host changes them between symbols. PN_SEED is read at each
+the suppression returns from the next carrier 0. BLEND, BOOST, NSHIFT and
+THRESH act from the clk cycle after the write. A write that lands while a
+running symbol is in flight therefore acts on its carriers from an arbitrary
+point, and the two fields of BLEND may switch at different pairs, since the
+crossing between the clocks fixes no cycle. The host changes them between
+symbols.
+
+PN_SEED is read at each restart, including the restarts that the host did not
+ask for (STATUS.order, STATUS.jump). After such a restart v runs from PN_SEED
+while the transmitters' sequence runs on, so the estimates stay wrong until
+the host has loaded PN_SEED to match the transmitters and restarted the
+estimator. A single dropped pair in the FFT stream is enough for such a
 restart.
 
 Where requests meet
@@ -138,8 +159,10 @@ Where requests meet
 ==========================================  ======================================================
 case                                        outcome
 ==========================================  ======================================================
-register write in the cycle of a carrier 0  the latched registers take the value from before the
-                                            write. The write acts from the next carrier 0.
+register write in the cycle of a carrier 0  the latched registers, and PN_SEED at a restarting
+                                            carrier 0, take the value from before the write. The
+                                            write acts from the next carrier 0, and PN_SEED's from
+                                            the next restart.
 COMMIT while CTRL.run = 1                   acknowledged at once, no copy, STATUS.reject set
 COMMIT while CTRL.run = 0, symbol draining  acknowledged after the copy, once the tail has left
 COMMIT and a carrier 0 with run = 1         the commit is rejected if CTRL.run reads 1 when the
@@ -154,12 +177,19 @@ read and write on one bank in one cycle     the read goes first, the write waits
 tail of a symbol and new symbol trigger     older pair is output, newer pair is lost, STATUS.drop
 in one cycle
 restart in mid-symbol (unexpected index)    old symbol's untriggered pairs leave with zero values
-``rst_n`` during a register transfer        if ``reg_ack`` is high or ``reg_req`` already low when
-                                            the reset falls, the transfer completes as it was,
-                                            with the data already captured. Otherwise the clk side
-                                            loses the access, ``reg_ack`` stays low until the clk
-                                            domain is out of reset, and the request is then
-                                            served.
+``rst_n`` during a register transfer        the reg_clk side sees the reset at the second rising
+                                            reg_clk edge after ``rst_n`` falls, one edge sooner or
+                                            later when the fall lands in its synchronizer's
+                                            resolution window. At that edge or before,
+                                            ``reg_ack`` can still rise for an access performed
+                                            before the reset, and a write so acknowledged is
+                                            cleared by the reset, as any completed write is. A
+                                            transfer whose ``reg_ack`` is high after that edge,
+                                            or whose ``reg_req`` is already low, completes as it
+                                            was, with the data already captured. Otherwise
+                                            ``reg_ack`` stays low until the clk domain is out of
+                                            reset, and the request is then served, also when the
+                                            clk side performed it before the reset.
 ``reg_rst_n`` during a register transfer    the reg_clk side returns to IDLE and ``reg_ack`` is
                                             low. If ``reg_req`` was already low the transfer is
                                             done. A write that the clk side has already performed
@@ -168,7 +198,9 @@ restart in mid-symbol (unexpected index)    old symbol's untriggered pairs leave
                                             data loaded afresh. A request that is high when the
                                             reset ends is a new request, so the host holds it,
                                             with its address and data, until it sees
-                                            ``reg_ack``.
+                                            ``reg_ack``. A COMMIT that waits for a draining
+                                            symbol is still carried out once the tail has left,
+                                            and the next request is served after it.
 ``rst_n`` and ``reg_rst_n`` together        both domains reset, no transfer in flight afterwards
 request raised during ``reg_rst_n``         not seen by the clk side; served after the reset
 carriers during ``rst_n``                   ignored; the first accepted pair is a carrier 0 at or
@@ -183,9 +215,12 @@ reset          minimum length     what a reset of this domain alone does
 =============  =================  ====================================================
 ``rst_n``      60 ns (func),      clears the estimator, the registers (to the values
                120 ns (shift)     above) and STATUS. Stores are not cleared. The
-                                  reg_clk side keeps running, holds ``reg_ack`` low
-                                  until the clk domain is out of reset, then serves
-                                  the pending request.
+                                  reg_clk side keeps running and sees the reset
+                                  through a synchronizer, two reg_clk edges after
+                                  its fall and after its rise. While it sees it, a
+                                  transfer not yet acknowledged waits with
+                                  ``reg_ack`` low and is served once the clk domain
+                                  is out of reset.
 ``reg_rst_n``  60 ns (func),      clears the register port's request flop and
                120 ns (shift)     handshake state. The estimator, the registers and
                                   the carrier stream keep running.

@@ -214,8 +214,8 @@ is on the ``est_`` pins L0 = 9 cycles after the trigger pair was on the
 After the last pair of a symbol (cycle t_last), the tail is triggered as if
 pairs kept arriving: pair M - A + i is triggered in cycle t_last + 1 + i for
 i = 0 to A - 1, whatever ``car_valid`` does. When a symbol is abandoned in
-cycle t_ab, its pairs not yet triggered are triggered one per cycle from
-t_ab on, with zero estimates and weights.
+cycle t_ab, its pairs not yet triggered are triggered one per cycle in
+ascending order from t_ab on, with zero estimates and weights.
 
 With ``car_valid`` steady every estimate leaves a fixed A + L0 cycles after its
 own pair, so the equalizer can buffer every carrier for the same time.
@@ -424,11 +424,21 @@ Coefficients and commit
 The host writes the N taps of a staging row and then writes COMMIT with a row
 number. The commit copies the staging row into that row of the table. It is
 carried out only while CTRL.run = 0 and no running symbol is in flight, so a
-window never mixes two coefficient sets. A COMMIT written while a running
-symbol is still draining is acknowledged once the copy is done. A COMMIT
-written while CTRL.run = 1 is acknowledged at once without a copy and sets
-STATUS.reject. A full set of 17 rows is therefore loaded with the estimator
-stopped, and takes 17 staging rounds.
+window never mixes two coefficient sets. In flight means STATUS.busy, which
+is high from a running symbol's accepted carrier 0 until the last pair of its
+tail or abandonment flush has passed the interpolator. It includes the clk
+cycle in which the last pair, or the pair that breaks the symbol, stands in
+the input register, before the tail or the flush is loaded.
+
+A COMMIT that finds no running symbol in flight copies in its access cycle,
+into the row that the written data names, and is acknowledged as a staging
+write is. A COMMIT written while a running symbol is still draining waits,
+copies in the first clk cycle with busy low, once that symbol's tail has
+left, and is acknowledged after the copy. The port serves no other request
+until then. A COMMIT written while CTRL.run = 1 is acknowledged at once
+without a copy and sets STATUS.reject, and a COMMIT of a row above 16 is
+acknowledged at once without a copy. A full set of 17 rows is therefore
+loaded with the estimator stopped, and takes 17 staging rounds.
 
 Register port, clocks and resets
 ================================
@@ -444,16 +454,32 @@ reg_clk side, in order of a transfer:
 2. In state IDLE, a sampled request with the returned acknowledge low loads
    the address, write and data registers (no reset) and enters REQ, which
    raises the forwarded request.
-3. In REQ, the synchronized acknowledge loads the read-data register (no
-   reset) and enters ACK, which drives ``reg_ack`` high.
-4. In ACK, a sampled request low enters DROP, which lowers the forwarded
-   request and ``reg_ack``.
-5. In DROP, the synchronized acknowledge low returns to IDLE.
+3. In REQ, the returned acknowledge loads the read-data register (no reset)
+   and enters ACK, which drives ``reg_ack`` high and lowers the forwarded
+   request.
+4. In ACK, a sampled request low enters DROP, which lowers ``reg_ack``.
+5. In DROP, the returned acknowledge low returns to IDLE.
 
-clk side: the synchronized request with the acknowledge low performs the
-access once and then raises the acknowledge, with the read data in a register
-of the clk domain (no reset). The acknowledge falls when the synchronized
-request falls. A COMMIT raises the acknowledge only after the copy.
+The returned acknowledge is the synchronized acknowledge while the reg_clk
+copy of ``rst_n`` shows the clk domain out of reset, and low while it shows
+the clk domain in reset (see Resets). The state, the forwarded request,
+``reg_ack`` and the read-data load change only on reg_clk edges.
+
+clk side, in order of a transfer:
+
+1. The forwarded request is synchronized by two clk flops (cleared by
+   ``rst_n``). In the idle state the synchronized request copies the
+   address, write and data registers of the reg_clk side into registers of
+   the clk domain.
+2. In the next cycle the access is performed, once.
+3. A register access then raises the acknowledge, with the read data in a
+   register of the clk domain (no reset). A coefficient access raises it one
+   clk cycle later, and a COMMIT that waits for a draining symbol only after
+   its copy.
+4. The synchronized request falls, since the reg_clk side has entered ACK,
+   and the acknowledge falls with it. The clk side is back in idle while the
+   host still holds ``reg_req``, so a reset of the clk domain after that
+   point never sees the finished access again.
 
 Because IDLE waits for the returned acknowledge to fall, a new request can
 never be acknowledged by the end of an old one.
@@ -468,16 +494,31 @@ taken straight from its pin.
 * ``rst_n`` clears the clk domain, including the registers. It discards
   every write in flight and every buffered write, and a macro access cut by
   its assertion can leave the addressed word undefined. The first symbol
-  after the reset restarts, so no output reads such a word. It also has a
-  synchronizer in the reg_clk domain, asserted asynchronously, that clears the
-  acknowledge synchronizer. ``reg_ack`` itself is only ever changed on a
-  reg_clk edge. A reset of the clk domain therefore drops the transfer in
-  flight, the port acknowledges nothing until the clk domain is out of reset,
-  and the dropped request is then served. The read-data registers are not
-  reset, so a host never sees ``reg_ack`` with cleared read data.
-* ``reg_rst_n`` clears the reg_clk domain (request flop, state and
-  acknowledge synchronizer). The clk side sees the forwarded request fall and
-  finishes the handshake on its own. The address and data registers are not
+  after the reset restarts, so no output reads such a word.
+* The reg_clk side holds a copy of ``rst_n``, a two-flop synchronizer on
+  reg_clk that samples the ``rst_n`` pin as data, in test mode too, and that
+  ``reg_rst_n`` clears to "clk domain in reset". It shows the fall of
+  ``rst_n`` at the second rising reg_clk edge after it, one edge sooner or
+  later when the fall lands in the synchronizer's resolution window, and the
+  rise two reg_clk edges after the rise. ``rst_n`` has no asynchronous path
+  into the reg_clk domain, so its fall changes no D input of a reg_clk flop
+  between edges.
+* While the copy shows the clk domain in reset, the reg_clk side ignores the
+  returned acknowledge. A transfer in REQ stays there with ``reg_ack`` low,
+  and its request is served once the clk domain is out of reset. An access
+  that the clk side had already performed before the reset is then performed
+  again. A transfer whose ``reg_ack`` is high, or whose ``reg_req`` is
+  already low, when the copy shows the reset completes as it was. So
+  ``reg_ack`` can still rise after ``rst_n`` falls, up to and including the
+  edge at which the copy shows the reset, for an access performed before the
+  reset. A write so acknowledged is cleared by the reset, as any completed
+  write is. The read-data registers are not reset, so a host never sees
+  ``reg_ack`` with cleared read data.
+* ``reg_rst_n`` clears the reg_clk domain (request flop, state, acknowledge
+  synchronizer and the copy of ``rst_n``). The clk side sees the forwarded
+  request fall and finishes the handshake on its own. A COMMIT that waits for
+  a draining symbol is still copied once the tail has left, and the clk side
+  serves the next request after it. The address and data registers are not
   reset, so the clk side never sees a partly cleared access.
 
 A reset of one domain alone leaves the other running. Minimum length of each
@@ -695,6 +736,14 @@ occupancy that it reads in the next cycle, still closes in one cycle. The
 testbench and its expected traces are revision C's and are not changed. Only
 the bench's clock period is set to 7.5 ns.
 
+The grade's RTL is revision C's, with no file of its own, so it copies a
+COMMIT as revisions A, B and C do (section Coefficients and commit). A COMMIT
+that finds no running symbol in flight copies in its access cycle and is
+acknowledged as a staging write is, within the bound of the interface
+description (section Register port) at 7.5 ns as at 8.0 ns. ``make
+bench-sweep`` runs the bench, which holds every such COMMIT to that bound, at
+11 periods from 7.5 to 8.0 ns.
+
 The reset release keeps the rule of section Resets. After ``rst_n`` rises,
 the internal clk reset is released after the second rising clk edge, and the
 first pair that can be accepted is the one sampled at the third edge. The
@@ -776,23 +825,6 @@ Changes from release 1.2
   placed, given its clock tree and routed again. The flow takes the period,
   the RTL and a settings file of the grade as inputs. Without them it builds
   revisions A, B and C as in release 1.2.
-* The COMMIT handshake. In revisions A, B and C a COMMIT takes two clk
-  cycles more than any other access: it enters the wait state, copies in the
-  next cycle and signals the end in the one after. At some phases of reg_clk
-  against clk its acknowledge then comes one reg_clk cycle later than the
-  bound of the interface document (section Register port), and the locked
-  bench fails all of its runs at 7.5 ns on revision C's RTL. In the grade a
-  COMMIT that finds no symbol in flight (``busy`` low) copies the staging row
-  in its access cycle, into the row that the written data names, and ends as a
-  staging write does, one clk cycle after the access. A COMMIT that waits for
-  a draining symbol, and a COMMIT with CTRL.run = 1, behave as before. The
-  rows take the same values as in revision C, one clk cycle sooner, at a time
-  when no symbol reads them, so every ``est_*`` output stays cycle for cycle
-  revision C's and every register read returns revision C's value. The
-  change stands in the grade's own ``che_coef_table.sv``; being a change of timing in the handshake, it is not
-  equal to revision C's unit and is covered by the locked bench instead
-  (every run at 7.5 ns, and ``make bench-sweep`` over 11 periods from 7.5 to
-  8.0 ns).
 * No unit is restructured for timing. The selection of the coefficient rows,
   which the first trial named (run r20), met once the reset tree and the clock
   gate clones had moved the congestion out of its way.
