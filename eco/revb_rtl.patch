@@ -9,7 +9,7 @@ diff --git a/rtl/che.sv b/rtl/che.sv
    assign scan_out = 16'd0;
  
    // resets
-@@ -215,6 +214,7 @@ module che #(
+@@ -216,6 +215,7 @@ module che #(
      .car_valid          (car_valid),
      .car_index          (car_index),
      .car_symbol         (car_symbol),

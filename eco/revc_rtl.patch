@@ -14,7 +14,7 @@ diff -ru a/rtl/che.sv b/rtl/che.sv
    che_regs #(
      .TAPS (TAPS)
    ) u_regs (
-@@ -123,6 +129,8 @@
+@@ -124,6 +130,8 @@
      .event_drop       (event_drop),
      .event_reject     (event_reject),
      .busy             (busy),
@@ -23,7 +23,7 @@ diff -ru a/rtl/che.sv b/rtl/che.sv
      .coef_request     (coef_request),
      .coef_write       (coef_write),
      .coef_address     (coef_address),
-@@ -214,7 +222,7 @@
+@@ -215,7 +223,7 @@
      .car_valid          (car_valid),
      .car_index          (car_index),
      .car_symbol         (car_symbol),
@@ -35,7 +35,7 @@ diff -ru a/rtl/che.sv b/rtl/che.sv
 diff -ru a/rtl/che_regs.sv b/rtl/che_regs.sv
 --- a/rtl/che_regs.sv
 +++ b/rtl/che_regs.sv
-@@ -38,6 +38,8 @@
+@@ -40,6 +40,8 @@
    input  logic        event_drop,
    input  logic        event_reject,
    input  logic        busy,
@@ -44,7 +44,7 @@ diff -ru a/rtl/che_regs.sv b/rtl/che_regs.sv
  
    output logic        coef_request,
    output logic        coef_write,
-@@ -350,6 +352,23 @@
+@@ -352,6 +354,23 @@
      end
    end
  
@@ -68,7 +68,7 @@ diff -ru a/rtl/che_regs.sv b/rtl/che_regs.sv
    // read data, no reset
    logic [15:0] register_value;
  
-@@ -357,6 +376,7 @@
+@@ -359,6 +378,7 @@
      register_value = '0;
      if (hit_ctrl) begin
        register_value[0] = run;
@@ -76,7 +76,7 @@ diff -ru a/rtl/che_regs.sv b/rtl/che_regs.sv
      end
      if (hit_pattern) begin
        register_value[4:0] = pattern;
-@@ -381,6 +401,7 @@
+@@ -383,6 +403,7 @@
      end
      if (hit_status) begin
        register_value[4:0] = status;

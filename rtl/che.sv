@@ -103,6 +103,7 @@ module che #(
     .reg_clock        (reg_clk),
     .reg_reset_n      (port_reset_n),
     .core_reset_pin_n (rst_n),
+    .test_mode        (test_mode),
     .scan_enable      (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),

@@ -14,6 +14,8 @@ module che_regs #(
   input  logic        reg_clock,
   input  logic        reg_reset_n,
   input  logic        core_reset_pin_n,
+  // unused: rst_n resets no reg_clk flop, so test mode needs no bypass here
+  input  logic        test_mode,
   input  logic        scan_enable,
 
   input  logic        reg_req,
