@@ -155,7 +155,8 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Proofs of the interpolator's window selection, of the write buffer's bound,
-# of the stores' read order, of the STATUS flags and of two trigger registers
+# of the stores' read order, of the STATUS flags, of the register port under an
+# rst_n that lands anywhere in a reg_clk cycle and of two trigger registers
 # that need no reset, each with a task that must fail. The quick ones also run
 # in CI.
 FORMAL_DIR = $(abspath build/formal)
@@ -177,6 +178,12 @@ formal-quick:
 	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_prove prove
 	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_cover set_over_clear
 	cd tests/formal && sby -f status_bits.sby -d $(FORMAL_DIR)/status_bits_clear_wins clear_wins; test $$? -eq 2
+	@rm -rf $(FORMAL_DIR)/port_reset_prove $(FORMAL_DIR)/port_reset_cover $(FORMAL_DIR)/port_reset_async_clear
+	@mkdir -p $(FORMAL_DIR)/port_async_clear
+	patch -s -o $(FORMAL_DIR)/port_async_clear/che_regs.sv rtl/che_regs.sv tests/formal/faults/port_async_clear.patch
+	cd tests/formal && sby -f port_reset.sby -d $(FORMAL_DIR)/port_reset_prove prove
+	cd tests/formal && sby -f port_reset.sby -d $(FORMAL_DIR)/port_reset_cover cover
+	cd tests/formal && sby -f port_reset.sby -d $(FORMAL_DIR)/port_reset_async_clear async_clear; test $$? -eq 2
 
 formal: formal-quick
 	@mkdir -p $(FORMAL_DIR)
