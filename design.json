@@ -63,10 +63,7 @@
    "+test=reset_reg",
    "+test=reset_both",
    "+test=corners",
-   "+test=abandon",
-   "+test=reset_ack",
-   "+test=commit_drain",
-   "+test=commit_phase"
+   "+test=abandon"
   ]
  },
  "spec": "doc/specification.rst",

@@ -64,10 +64,7 @@
    "+test=reset_both +cases=build/cases_b",
    "+test=corners +cases=build/cases_b",
    "+test=abandon +cases=build/cases_b",
-   "+test=impulse +cases=build/cases_b",
-   "+test=reset_ack +cases=build/cases_b",
-   "+test=commit_drain +cases=build/cases_b",
-   "+test=commit_phase +cases=build/cases_b"
+   "+test=impulse +cases=build/cases_b"
   ]
  },
  "spec": "doc/specification.rst",

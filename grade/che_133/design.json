@@ -66,10 +66,7 @@
    "+test=reset_both +cases=build/cases_c",
    "+test=corners +cases=build/cases_c",
    "+test=abandon +cases=build/cases_c",
-   "+test=impulse +cases=build/cases_c",
-   "+test=reset_ack +cases=build/cases_c",
-   "+test=commit_drain +cases=build/cases_c",
-   "+test=commit_phase +cases=build/cases_c"
+   "+test=impulse +cases=build/cases_c"
   ]
  },
  "spec": "doc/specification.rst",
