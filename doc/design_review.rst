@@ -43,8 +43,8 @@ First round
    * - R5
      - A read acknowledged just before ``rst_n`` completed on the reg_clk side with reset data.
      - high
-     - ``rst_n`` also synchronized into reg_clk, clearing the acknowledge synchronizer; the transfer is dropped and served after the reset; read data not reset.               m
-     - bench run reset_clk: ``rst_n`` alone in each cycle of a read and of a write transfer, at its inimum length, after random traffic
+     - ``rst_n`` is sampled as data by a two-flop synchronizer on reg_clk. While that copy shows the clk domain in reset the returned acknowledge is ignored, so a transfer not yet acknowledged waits and is served after the reset. Read data not reset.
+     - bench run reset_clk: ``rst_n`` alone in each cycle of a read and of a write transfer, at its minimum length, after random traffic
    * - R6
      - In revision B one flag aligned to either write stage suppresses the wrong symbol's writes at a flagged to clean boundary, and new flops could land on a clock leaf already at IHP's fanout limit of 8.
      - high
@@ -303,10 +303,10 @@ stated.
      - One balanced buffered reset tree below the test-mode mux, with the wire from the pin buffer to the mux counted, and the flow's second setup repair with ``test_mode`` at 1 kept. The specification states the bound for both modes.
      - the grade's sign-off (``signoff/che_133.toml``): recovery in func and in shift at the slow corner, both at 0 or above; the flow's setup repair with ``test_mode`` at 1
    * - G2
-     - Section Resets makes the pair sampled at the third clk edge after ``rst_n`` rises the first one accepted, and the reset runs send carrier 0 at exactly that edge. A register stage per region in the reset distribution loses that carrier 0, so the locked bench fails, and a second stage in some regions only lets the regions leave reset on different edges.
+     - Section Resets makes the pair sampled at the third clk edge after ``rst_n`` rises the first one accepted, and the reset runs send carrier 0 at exactly that edge. A register stage per region in the reset distribution loses that carrier 0, so the bench fails, and a second stage in some regions only lets the regions leave reset on different edges.
      - medium
      - No register stage in the reset distribution. Its timing is met by the reset tree of G1.
-     - the locked bench's runs reset_clk and reset_both and every run of revision C at ``+period_ns=7.5``, which sign-off takes from the grade's design description, on the RTL (bench) and on the synthesized and final netlists (gatesim), in the grade's sign-off
+     - the bench's runs reset_clk and reset_both and every run of revision C at ``+period_ns=7.5``, which sign-off takes from the grade's design description, on the RTL (bench) and on the synthesized and final netlists (gatesim), in the grade's sign-off
    * - G3
      - Run r12 found that twice the spacing on the clock trunks made the register spread worse (0.304 and 0.331 ns against 0.279 ns) and the global route's overflow too (2,782 to 3,686 tracks more). The spread comes from the gated trunks of the coefficient rows along the bottom channel, so the plan's wider, double-spaced trunk rule would break its own bar of 5,873 tracks.
      - medium
@@ -332,3 +332,41 @@ limits differ from the 125 MHz ones only in the clk period and the bound. At
 Every slack at 7.5 ns was scaled from release 1.2's figures, and fast-corner
 hold after the macro lead is set again, the equivalence of a recoded arbiter
 and a wider non-default rule were not checked, for want of a run.
+
+Register port and busy
+======================
+
+Four faults of the register port and of STATUS.busy were found in the RTL
+that revisions A, B and C and the grade share, each with a failing case at the
+ports or in the port's reset paths. The RTL, the interface description and
+the specification were fixed as stated, in every configuration, with no cycle
+added to the ``est_*`` outputs or to the arbiter loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The forwarded request stayed high through ACK, while the host held ``reg_req``. With CTRL written to 0x0003 and ``rst_n`` falling while the host still held ``reg_req`` three or more cycles after ``reg_ack``, the clk side saw the old request after its reset and performed the write again, so CTRL read 0x0003 instead of 0x0000 and the COMMITs of a reload were rejected.
+     - high
+     - The forwarded request is high in REQ only. The reg_clk side lowers it when the acknowledge returns, so the clk side is back in idle while the host still holds ``reg_req``.
+     - bench run reset_clk, its last part: writes of CTRL, COMMIT and PN_SEED, the host holding ``reg_req`` 0 to 5 cycles past ``reg_ack`` and ``rst_n`` falling 1, 9 or 17 ns into each of those cycles
+   * - P2
+     - The reset synchronizer that took ``rst_n`` into reg_clk cleared the acknowledge synchronizer as soon as ``rst_n`` fell, so the port's next state and the read-data load changed between reg_clk edges. A fall inside the setup window of an edge in DROP could take the port to REQ, where the finished transfer was performed again after the reset and its acknowledge was taken by the host's next request.
+     - high
+     - No reg_clk flop is cleared by ``rst_n``. It is sampled as data by a two-flop synchronizer on reg_clk, which ``reg_rst_n`` clears, and the returned acknowledge counts only while that copy shows the clk domain out of reset. ``reg_ack`` can then still rise up to the second reg_clk edge after ``rst_n`` falls, for an access performed before the reset.
+     - the proof port_reset (tests/formal); bench run reset_clk (an acknowledge up to the second reg_clk edge after the fall, none later)
+   * - P3
+     - STATUS.busy was low in the clk cycle in which a running symbol's last pair, or the pair that breaks it, stood in the input register after a gap, before its tail or flush was loaded. A waiting COMMIT copied there, so the last output pair and the 40 tail pairs of an SP16_2 symbol at N = 10 used the new row, and a STATUS read in that cycle gave busy 0.
+     - medium
+     - busy includes the pair in the input register and an abandonment in its cycle, so it is high from carrier 0 until the tail or flush has passed the interpolator.
+     - bench run commit, its second part: COMMITs waiting for a last pair after a gap and for a break by an odd index, and STATUS reads around last and breaking pairs at 8 clock phases
+   * - P4
+     - A COMMIT that found no symbol in flight copied one clk cycle after its access and was acknowledged two clk cycles after any other access. At some phases of reg_clk against clk, ``reg_ack`` rose after 9 reg_clk cycles, over the interface's bound of 8.
+     - medium
+     - Such a COMMIT copies in its access cycle in every configuration and is acknowledged as a staging write is.
+     - bench run commit, its last part: 400 COMMITs with nothing in flight while the phase of reg_clk drifts through 13 ns; ``make bench-sweep`` on the grade's RTL from 7.5 to 8.0 ns, with its fault target

@@ -102,11 +102,24 @@ Resets
 Both resets are active low, asserted asynchronously and released inside the
 block through two-flop synchronizers. Each must last at least three cycles of
 the slower of clk and reg_clk (60 ns in the functional mode, 120 ns in shift
-mode). ``rst_n`` clears the clk domain and drops a register transfer in
-flight, which the port serves once the domain is out of reset. ``reg_rst_n``
-clears only the register port's handshake, and the clk side finishes the
-transfer on its own. A reset of one domain alone leaves the other running.
-In test mode both resets are taken straight from their pins.
+mode). A reset of one domain alone leaves the other running. In test mode
+both resets are taken straight from their pins.
+
+``rst_n`` clears the clk domain, which holds the registers and STATUS. The
+register port keeps running on reg_clk and sees ``rst_n`` only through a
+two-flop synchronizer of its own, at the second rising reg_clk edge after the
+fall, or one edge sooner or later when the fall lands in the synchronizer's
+resolution window. A transfer whose ``reg_ack`` rises at that edge or before
+was performed before the reset, so a write acknowledged there is cleared by
+the reset like any other register. A transfer not acknowledged by then waits
+with ``reg_ack`` low and is served once the clk domain is out of reset, even
+when the clk side had performed it before the reset, so its write holds
+after the reset. Where ``rst_n`` can fall during register traffic, the host
+should therefore tell the two cases apart by the time of ``reg_ack``, or write
+the registers again after the reset.
+
+``reg_rst_n`` clears only the register port's handshake, and the clk side
+finishes the transfer on its own.
 
 Test
 ====
@@ -241,12 +254,12 @@ and ``stage6_power``, and the six new flops (``impulse_history[3:0]``,
 ``impulse_suppress[1:0]``). Each changed register gets revision B's logic
 cone, built from revision A's own nets wherever they already carry the
 function, and the cells of A that lose their last load are removed. On the
-database of run r16, 86 cells are added (22 of them repair buffers) and 39
+database of run r24, 114 cells are added (50 of them repair buffers) and 37
 removed, and no cell of A is moved or resized. The spare cells are not used.
 
-The new flops are scan flops in chain 2, which grows from 802 to 808 flops,
-and they hang on existing clk leaves, which stay within the fanout limit of
-8. ``car_impulse`` already has its pin buffer in revision A, with the output
+The new flops are scan flops in chains 1, 2 and 3, which grow from 802 to
+804, 803 and 805 flops, and they hang on existing clk leaves, which stay
+within the fanout limit of 8. ``car_impulse`` already has its pin buffer in revision A, with the output
 unloaded, and revision B's loads join that output, so the pin net is the
 same in both revisions. Repair buffers the wire from there. The design is then
 routed incrementally, filled, and written to ``build/che_b`` (``final.def``,
@@ -259,7 +272,7 @@ Revision B freezes the ports, pin shapes and order, the outline, the macros,
 the clock tree and the place of every cell of A. Sign-off checks this against
 ``build/che/final.def``, so revision A must be rebuilt exactly (same commit,
 same thread count) before the ECO is run. The arbiter loops keep their slack
-within 7 ps and no register stage is added.
+within 6 ps and no register stage is added.
 
 Revision C
 ==========
@@ -274,12 +287,12 @@ registers they hold). The edits (``eco/revc_edits.tcl``) name each spare and
 the nets of revision B that carry the functions needed; the script
 (``flow/eco_c.tcl``) joins the two new flops to clock, reset and scan-enable
 branches with room, stitches them into a clk scan chain, routes only the nets
-whose pins changed (40 nets) and writes ``build/che_c`` (``final.def``,
+whose pins changed (39 nets) and writes ``build/che_c`` (``final.def``,
 ``final.v``, ``final.gds``, the SPEF of each corner, ``scan_chains.txt``).
 ``make views-c`` writes revision C's views into ``build/che_c/handoff``, with
 the edits, the script and both tables below in ``handoff/eco``.
 
-The spares used, from the ECO's table (run r18):
+The spares used, from the ECO's table (run r24):
 
 ==============================================  =========================== ================  ===============
 function                                        spare                       cell              place (um)
@@ -302,40 +315,40 @@ Twelve of the 1,074 spares are used, from four groups of channel 1 beside the
 register file and the impulse trunk. The gate's mux keeps its A1 on the
 group's tie-low net, so it gives 0 while CTRL[1] is 1. The gate stands where
 the ``car_impulse`` trunk (the pin buffer and the two repeaters of revision B)
-reaches the pilot extractor, before it divides, and STATUS[5]'s set takes the
-trunk ahead of the gate. The pin net itself is unchanged. The read-data bits
+reaches the pilot extractor, where its load and the repeater to the impulse
+history's load divide, and STATUS[5]'s set takes the trunk ahead of the gate. The pin net itself is unchanged. The read-data bits
 are muxed at the D pins of ``core_read_data[1]`` and ``[5]``, selected where
 the register file loads its read value and decodes CTRL or STATUS.
 
 The existing nets that gained a pin, with their loads before and after (the
-ECO's second table, run r18; the spares' tie nets only lost pins):
+ECO's second table, run r24; the spares' tie nets only lost pins):
 
 =========================================  ======  =====  ==================================================
 net                                        before  after  role
 =========================================  ======  =====  ==================================================
-``_084503_``                               2       3      low in a CTRL write (holds ``run``)
-``_077126_``                               5       6      low in a STATUS write (holds STATUS[4:0])
-``_061287_``                               4       6      the register file loads its read value
-``_061313_``                               2       3      the address is CTRL
-``net12200``                               2       3      the address is STATUS
-``net10056``                               5       6      an accepted carrier 0 (loads the impulse history)
-``u_regs.access_data[1]``                  4       5      write data bit 1
-``u_regs.access_data[5]``                  2       3      write data bit 5
-``net63774``                               2       2      ``car_impulse`` trunk: its two loads moved behind
+``_058370_``                               2       3      low in a CTRL write (holds ``run``)
+``_045598_``                               5       6      low in a STATUS write (holds STATUS[4:0])
+``_021481_``                               3       5      the register file loads its read value
+``_021524_``                               2       3      the address is CTRL
+``_021513_``                               6       7      the address is STATUS
+``net10238``                               5       6      an accepted carrier 0 (loads the impulse history)
+``u_regs.access_data[1]``                  6       7      write data bit 1
+``u_regs.access_data[5]``                  6       7      write data bit 5
+``net62265``                               2       2      ``car_impulse`` trunk: its two loads moved behind
                                                           the gate, which and the STATUS set take it now
-``_061356_``, ``_085472_``                 1       1      read data bits 1 and 5, now into the read muxes
-``clknet_leaf_138_clk_pin51465``           7       8      ungated clk leaf of CTRL[1]'s flop
-``clknet_leaf_152_clk_pin51465``           6       7      ungated clk leaf of STATUS[5]'s flop
-``net49940``, ``net51632``                 2, 4    3, 5   branches of the ``rst_n`` reset tree
-``net34676``, ``net48708``                 6, 6    7, 7   branches of the scan-enable tree
-``u_regs.core_read_data[9]``,              3, 3    3, 3   scan links: both flops join chain 2 (808 to 810
-``u_pex.current_sequence[7]``                             flops), after these registers
+``_021581_``, ``_058825_``                 1       1      read data bits 1 and 5, now into the read muxes
+``clknet_leaf_156_clk_pin52253``           6       7      ungated clk leaf of CTRL[1]'s flop
+``clknet_leaf_143_clk_pin52253``           6       7      ungated clk leaf of STATUS[5]'s flop
+``net46107``, ``net30053``                 3, 6    4, 7   branches of the ``rst_n`` reset tree
+``net36405``                               6       8      branch of the scan-enable tree, for both flops
+``u_regs.pattern[0]``, ``net61151``        5, 1    5, 1   scan links: both flops join chain 2 (803 to 805
+                                                          flops), after these nets' registers
 =========================================  ======  =====  ==================================================
 
 No net passes the fanout limit of 8, no new wire needed a spare inverter pair,
-and hold on the new scan links holds by routing alone (0.174 ns at the fast
-corner in the ECO's own timing). Sign-off finds no antenna violation, and the
-stricter antenna deck on revision C's GDS found none either.
+and hold on the new scan links holds by routing alone (0.150 ns at the fast
+corner in the ECO's own timing). Sign-off finds no antenna violation. The
+stricter antenna deck has not been run on this layout's GDS.
 
 Masks. ``make masks`` compares revision B's GDS with revision C's layer by
 layer and fails if anything beyond Metal1 to Metal5 and Via1 to Via4 changes
@@ -410,9 +423,10 @@ sees of it:
   balances its own flops against the block should take these figures.
 - The SRAMs are clocked ahead of the registers inside the block (0.66 ns on
   average, routed; lane 2's bank 0 aimed at 0.35 ns, the others at 0.5 ns).
-- A COMMIT that finds no symbol in flight is acknowledged as soon as a
-  staging write, two clk cycles sooner than in revision C; every other
-  transfer, every reset rule and every ``est_*`` output is revision C's.
+- The RTL is revision C's, with no file of its own, so every register
+  transfer, every reset rule and every ``est_*`` output is revision C's. A
+  COMMIT that finds no symbol in flight is acknowledged as a staging write
+  is, within the interface description's bound at 7.5 ns as at 8.0 ns.
 - The timing models are the grade's own, one per corner, each checked
   against the routed block port by port (``make GRADE=che_133
   compare-views``, within 25 ps of optimism).

@@ -28,12 +28,23 @@ gaps            random and long ``car_valid`` gaps, symbols back to back or apar
 restart         a restart in every warm-up phase for Dy = 2 and 4 by every cause,
                 dropped pairs, SP32_2 to SP3_2 back to back, SP32_4 latency (R3, R7)
 commit          commit while running (rejected), while draining (waits), when stopped,
-                the new row in use after the restart (R8, S5)
+                the new row in use after the restart (R8, S5); COMMITs that wait for a
+                symbol whose last pair comes after 12 gap cycles and for one that an
+                odd index breaks after a gap, the tail checked on the old row, and 152
+                STATUS reads placed just before a last or breaking pair, each at 8
+                clock phases, all with busy = 1 (P3); then reg_clk at 20.003 ns, so
+                that its phase against clk drifts through 13 ns, and 400 COMMITs with
+                nothing in flight (rows 0 to 16 in turn), each acknowledged within 8
+                reg_clk cycles, then every register read (P4)
 regs            every reset value, all 1,024 addresses, every field, sign extension,
                 read-only registers, STATUS write-1-to-clear and busy (R4)
 reset_clk       ``rst_n`` at its minimum length in mid-traffic and at every cycle of a
                 register transfer, the first accepted carrier 0, a slow host across the
-                reset (R5, S1)
+                reset (R5, S1, P2); then writes of CTRL, COMMIT and PN_SEED from a host
+                that holds ``reg_req`` 0 to 5 cycles past ``reg_ack``, with ``rst_n``
+                falling 1, 9 or 17 ns into each of those cycles (189 writes), each
+                register then at its reset value, and the coefficients reloaded with
+                no reject and five symbols (P1)
 reset_reg       ``reg_rst_n`` in each cycle of a transfer, with and without traffic, a
                 request raised during the reset (R4, S1)
 reset_both      both resets together, in mid-traffic and in each cycle of a transfer
@@ -45,6 +56,12 @@ abandon         writes across an abandon: carrier 0s and breaks by other indices
                 up to weights
 ==============  ==========================================================================
 
+The bench checks the handshake in every run by the rules of the interface
+description. After ``rst_n`` falls, ``reg_ack`` may still rise at the first or
+second rising reg_clk edge, for an access performed before the reset, and the
+bench counts that transfer as done before the reset. An acknowledge at a later
+edge while ``rst_n`` is low fails the run.
+
 The abandon run gives its pairs index by index in consecutive cycles (the
 ``pairs`` command of the case files), and opens with the two streams at 16K
 SP3_2, CTRL.run = 1 and ``car_symbol`` 0 that break the write buffer's
@@ -55,10 +72,10 @@ write of word 1, and on RTL without the rule for writes across an abandon the
 run stops there with the store's assertion
 ``che_store: read of word 1 meets a buffered write`` (at 395,004 ns).
 
-All eleven runs take about 15 s in Verilator through the sign-off command's bench
-check. The workload prints ``FIGURE carriers_per_cycle 1.9999``,
-``FIGURE latency_cycles 10`` (L0, at Dx = 3) and
-``FIGURE latency_worst_cycles 17`` (the symbol tail at SP3_2).
+The eleven runs take 16 to 24 s in Verilator, depending on the machine's
+load; the commit run is the longest at about 4 s. The workload prints
+``FIGURE carriers_per_cycle 1.9999``, ``FIGURE latency_cycles 10`` (L0, at
+Dx = 3) and ``FIGURE latency_worst_cycles 17`` (the symbol tail at SP3_2).
 
 Other checks of our own
 =======================
@@ -66,8 +83,16 @@ Other checks of our own
 * ``tests/test_noise_average.py`` feeds steady and noisy noise powers through
   the model's P update and checks that the average settles within half a step
   of the mean (design review S6). With ``--no-dither`` it fails, as it must.
-* The four-state run (``make fourstate``) simulates the RTL from unknown state
-  and fails if any control output is unknown once the resets have acted.
+* The four-state run (``make fourstate``) simulates the RTL of revisions A, B
+  and C and of the grade from unknown state, each at its own clk period (7.5 ns
+  for the grade), and fails if any control output is unknown once the resets
+  have acted. All four pass, each with 24,199 estimate pairs, 3,457 of them
+  with a weight. Its fault target (``make fourstate-fault``) removes the reset
+  of the combiner's ``valid8`` from revision C's RTL, so that ``est_valid`` is
+  unknown in the first cycle after reset, and must fail, as it does. Both run
+  in CI and in ``make signoff``. The run asserts both resets together, so a
+  reset of one domain alone is left to the bench runs reset_clk and
+  reset_reg.
 * The scan shift run (``make scan-sim``) loads and unloads all 16 chains of
   the routed netlist with the kit's cell models. Its fault target breaks one
   chain and must see it fail.
@@ -276,8 +301,8 @@ expected ff6b got ff74``), and a model that takes the warm restart as a full res
 the impulse run with flipped signs, which is review row B2's fault.
 
 The workload prints ``FIGURE carriers_per_cycle 1.9999``, ``FIGURE latency_cycles 10`` and
-``FIGURE latency_worst_cycles 17``, as in revision A. The twelve runs take 21 s of simulation
-in the sign-off command's bench check, and the impulse run takes 7.7 s of it.
+``FIGURE latency_worst_cycles 17``, as in revision A. The twelve runs take 22 to 28 s in
+Verilator, depending on the machine's load, and the impulse run takes about 8 s of it.
 
 ==================================  =====================  ==========
 figure, revision B                  measured               bar
@@ -513,46 +538,27 @@ traces that the committed model writes.
 The 133 MHz grade
 =================
 
-The grade runs revision C's cases and the locked bench unchanged; sign-off
-gives the bench +period_ns=7.5 from the grade's design description
+The grade runs revision C's RTL, cases and bench. Sign-off gives the bench
++period_ns=7.5 from the grade's design description
 (``grade/che_133/design.json``), and runs it on the RTL and, in its gatesim
 check, on the synthesized and the final netlist (review finding G2, with the
-runs reset_clk and reset_both among them).
+runs reset_clk and reset_both among them). ``make GRADE=che_133 equiv``
+proves the grade's final netlist equal to the grade's RTL.
 
-On revision C's RTL the bench fails every run at 7.5 ns with ``no reg_ack 9
-reg_clk cycles after a write of 0x020``. A COMMIT takes two clk cycles more
-than any other access, and at some phases of reg_clk against clk its
-acknowledge comes one reg_clk cycle later than the interface document's bound
-(section Register port). ``make bench-sweep`` runs the unchanged bench's
-workload, commit and regs runs at 11 periods from 7.5 to 8.0 ns on a given
-RTL and fails if any run fails or ends without a verdict:
-
-============  ==========================================  ===============
-RTL           periods (ns) at which a run fails            runs passing
-============  ==========================================  ===============
-revision C    7.5, 7.6, 7.65, 7.75, 7.8, 7.85, 7.9, 7.95   14 of 33
-the grade     none                                        33 of 33
-============  ==========================================  ===============
-
-Revision C (and A and B, whose COMMIT is the same) pass at 8.0 ns by the phase
-of the two clocks in the bench. The same lateness can meet a host on a chip
-whose clocks drift against each other; it is listed under Not covered yet.
-``make bench-sweep-fault`` runs revision C's RTL at 7.5 ns and must fail with
-that message (in CI).
-
-The grade's ``che_coef_table.sv`` copies a COMMIT that finds no symbol in
-flight in its access cycle (specification, section The 133 MHz grade
-(che_133)). It is not equal to revision C's unit, by design: the rows take the
-same values one clk cycle sooner and the acknowledge comes two cycles sooner.
-No other unit differs. The bench covers the change: every run of revision C's
-cases at 7.5 ns checks the ``est_*`` outputs cycle for cycle and every
-register read against revision C's traces, and the commit run writes COMMIT
-with and without a symbol in flight and with CTRL.run = 1. ``make GRADE=che_133
-equiv`` proves the grade's final netlist equal to the grade's RTL.
+The bench holds every transfer to the bound of 8 reg_clk cycles that the
+interface description gives under Register port. Most runs keep one phase of
+reg_clk against clk, and the commit run ends by taking COMMITs with nothing
+in flight through every phase. ``make bench-sweep`` runs the bench's workload,
+commit and regs runs on the grade's RTL at 11 periods from 7.5 to 8.0 ns, and
+fails if any run fails or ends without a verdict. Its fault target, ``make
+bench-sweep-fault``, runs revision C's RTL with
+``grade/faults/late_commit.patch``, which copies a COMMIT with nothing in
+flight one clk cycle after its access and holds the forwarded request high
+through ACK. It must fail at 7.5 ns with ``no reg_ack 9 reg_clk cycles after
+a write of 0x020``, and it does. Both run in CI.
 
 The formal proofs in ``tb/formal`` run on revision A's units and revision C's
-register file, which the grade shares; none was run on the grade's
-``che_coef_table.sv``.
+register file, which the grade shares.
 
 Not covered yet
 ===============
@@ -561,12 +567,7 @@ Revision B's and C's gate-level runs, capture in test mode, the
 shift-mode reset length, a clear of a STATUS flag in the same cycle as its
 event and a register write in the cycle of a carrier 0 at the ports (the
 clock crossing fixes no cycle for either; the STATUS flags' rule is proved on
-the register file by ``status_bits`` and ``impulse_bits``). The sign-off command's gate-level runs of the bench pass on the
-synthesized and the routed netlist (r06), and scan shift is covered by the
-scan shift run above, with the reset held off.
-
-A COMMIT in revisions A, B and C is acknowledged up to one reg_clk cycle
-later than the interface document's bound at some phases of the two clocks
-(``make bench-sweep`` on revision C's RTL, section The 133 MHz grade). The
-releases' benches pass at 8.0 ns, where the phase in the bench hides it; those
-revisions stay as released, and the grade corrects it in its own unit.
+the register file by ``status_bits`` and ``impulse_bits``). The sign-off
+command's gate-level runs of the bench pass on the synthesized and the routed
+netlist (r06), and scan shift is covered by the scan shift run above, with the
+reset held off.
