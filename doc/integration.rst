@@ -352,19 +352,19 @@ stricter antenna deck has not been run on this layout's GDS.
 
 Masks. ``make masks`` compares revision B's GDS with revision C's layer by
 layer and fails if anything beyond Metal1 to Metal5 and Via1 to Via4 changes
-(run r18):
+(run r24):
 
 ================  ======  =============  ============  ============  ===============
 layer             GDS     shapes in B    shapes in C   XOR polygons  XOR area (um2)
 ================  ======  =============  ============  ============  ===============
-Metal2            10/0    7,364,374      7,364,445     171           117.6
-Via1              19/0    5,598,405      5,598,417     60            1.9
-Via2              29/0    2,802,861      2,802,877     210           7.5
-Metal3            30/0    3,188,353      3,188,465     122           401.1
-Via3              49/0    1,366,085      1,366,126     71            2.6
-Via4              66/0    611,478        611,516       76            2.7
-Metal4            50/0    565,969        566,088       71            133.8
-Metal5            67/0    228,633        228,688       37            508.6
+Metal2            10/0    7,350,101      7,350,232     212           191.9
+Via1              19/0    5,592,329      5,592,341     59            1.8
+Via2              29/0    2,799,782      2,799,831     243           8.6
+Metal3            30/0    3,172,087      3,172,285     143           718.0
+Via3              49/0    1,362,262      1,362,314     84            3.0
+Via4              66/0    605,886        605,924       74            2.7
+Metal4            50/0    544,996        545,138       78            131.6
+Metal5            67/0    215,046        215,137       38            532.5
 ================  ======  =============  ============  ============  ===============
 
 Of 34 layers compared, these 8 change, so the order for revision C is the
