@@ -217,12 +217,12 @@ eco-equiv: eco-equiv-inputs
 	$(call equiv_layout_job,$(ECO_EQUIV_DIR))
 	$(call equiv_run,$(ECO_EQUIV_DIR),layout); exit $$status
 
-# A NOR gate of the ECO's own logic, behind the new suppression flag, becomes
-# a NAND in a copy of revision B's layout netlist, and the layout job must
-# find it.
-eco-equiv-fault: EQUIV_FAULT_NET = u_pex.impulse_suppress[1]
-eco-equiv-fault: EQUIV_FAULT_FROM = nor2
-eco-equiv-fault: EQUIV_FAULT_TO = nand2
+# A NAND gate of the ECO's own logic, in the suppressed history write-back,
+# becomes a NOR in a copy of revision B's layout netlist, and the layout job
+# must find it.
+eco-equiv-fault: EQUIV_FAULT_NET = u_pex.history_run[0]
+eco-equiv-fault: EQUIV_FAULT_FROM = nand2
+eco-equiv-fault: EQUIV_FAULT_TO = nor2
 eco-equiv-fault: eco-equiv-inputs
 	$(call equiv_fault,$(ECO_EQUIV_FAULT_DIR),$(ECO_EQUIV_DIR))
 
