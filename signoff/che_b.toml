@@ -76,11 +76,11 @@ except = [
   "u_pex.impulse_suppress*",
   # logic of revision A that only fed the old next state of the changed registers,
   # as build/che_b/reports/eco_changes.txt lists it
-  "_124408_", "_124530_", "_151332_", "_152049_", "_152050_", "_152051_", "_152053_", "_152054_",
-  "_152055_", "_190189_", "_190190_", "_190191_", "_190303_", "_190304_", "_190305_", "_190306_",
-  "_191292_", "_196701_", "_200876_", "_200877_", "_200878_", "_200879_", "_200880_", "_200881_",
-  "_200882_", "_200883_", "_200884_", "_200885_", "_200924_", "_200925_", "_200926_", "_200927_",
-  "_200928_", "_200929_", "_200930_", "_200931_", "_200932_", "rebuffer14702", "rebuffer61160",
+  "_123569_", "_123570_", "_123572_", "_123626_", "_148903_", "_148904_", "_148905_", "_148907_",
+  "_148908_", "_148909_", "_163776_", "_163875_", "_180466_", "_180596_", "_180597_", "_180598_",
+  "_180599_", "_180600_", "_180601_", "_180602_", "_180603_", "_180637_", "_180638_", "_180639_",
+  "_180640_", "_180641_", "_180642_", "_180643_", "_180669_", "_180670_", "_180671_", "_180672_",
+  "_180674_", "_181645_", "_183206_", "_195130_", "_195131_",
 ]
 reason = "the six impulse flag flops are new sinks of the clk tree, and the cells of revision A that the rewired registers left without a load are removed, as the ECO report lists them"
 
