@@ -30,8 +30,8 @@ Behind every pin the chip sees one cell on a short wire. Each signal input
 drives one sg13g2_buf_2 with an sg13g2_antennanp diode beside it, each signal
 output is driven by one sg13g2_buf_2, and ``clk`` and ``reg_clk`` each drive
 the sg13g2_buf_16 at the root of their tree, with a diode. No pin net is longer
-than 29.6 um or loads the chip's driver with more than 21.2 fF at the slow
-corner (``reg_clk``, run r16). ``make port-nets`` writes the table of every
+than 30.3 um (``car_im0[2]``) or loads the chip's driver with more than
+21.4 fF at the slow corner (``reg_clk``), on the layout of run r24. ``make port-nets`` writes the table of every
 pin net into ``reports/port_nets.txt`` of the build folder.
 
 The LEF gives every signal pin its ``ANTENNAGATEAREA`` and
@@ -59,7 +59,7 @@ and chain 15 on reg_clk.
 The top must balance its own flops against the block's clock insertion delay,
 the delay from the clock pin to the block's registers. The table gives the
 mean arrival from sign-off's clock check and the earliest and latest
-register from ``make clock-report``, both on the layout of run r16. The
+register from ``make clock-report``, both on the layout of run r24. The
 insertion delay includes the pin buffer. Revision B hangs its six new flops
 on existing leaves and moves no clock buffer, so its arrivals agree with
 revision A's.
@@ -67,15 +67,15 @@ revision A's.
 =========  ======  ============  ===============
 clock      corner  mean, ns      registers, ns
 =========  ======  ============  ===============
-clk        slow    1.951         1.841 to 2.216
-clk        typ     1.255
-clk        fast    0.857         0.795 to 1.025
-reg_clk    slow    0.869         0.866 to 0.877
-reg_clk    typ     0.585
-reg_clk    fast    0.420         0.414 to 0.427
+clk        slow    2.241         2.117 to 2.488
+clk        typ     1.438
+clk        fast    0.985         0.922 to 1.096
+reg_clk    slow    0.788         0.785 to 0.796
+reg_clk    typ     0.515
+reg_clk    fast    0.362         0.360 to 0.365
 =========  ======  ============  ===============
 
-The SRAMs are clocked ahead of the registers (0.63 ns at the slow corner, on
+The SRAMs are clocked ahead of the registers (0.70 ns at the slow corner, on
 purpose, for their read paths), which matters only inside the block.
 
 Port timing
@@ -222,22 +222,21 @@ slack with that of the flat routed block on the same SPEF
 side is the flow's timing of the routed block. The check fails on any port
 whose model reads more than 25 ps optimistic, and ``make signoff`` runs it
 for both revisions. The table gives the differences, model minus flat, on
-the layout of run r16, so a negative figure means that the model is
-pessimistic. Revision B's figures are the same to within 3 ps.
+the layout of run r24 (revision A), so a negative figure means that the
+model is pessimistic.
 
 =======  =================  =================  ================  =================
 corner   input setup        input hold         output late       output early
 =======  =================  =================  ================  =================
-slow     -7.5 to +1.8 ps    -2.0 to -0.8 ps    -91 to -34 ps     -85 to -31 ps
-typ      -3.8 to +1.6 ps    -1.7 to -0.7 ps    -55 to -21 ps     -52 to -19 ps
-fast     -2.0 to +1.2 ps    -1.3 to -0.6 ps    -43 to -14 ps     -41 to -13 ps
+slow     -17.0 to +1.9 ps   -2.1 to -0.7 ps    -70 to -33 ps     -65 to -31 ps
+typ      -8.1 to +1.6 ps    -1.8 to -0.7 ps    -37 to -21 ps     -35 to -19 ps
+fast     -4.0 to +1.2 ps    -1.3 to -0.6 ps    -26 to -14 ps     -24 to -13 ps
 =======  =================  =================  ================  =================
 
-Every port is within the bound at every corner. The outputs read 13 to 91 ps
+Every port is within the bound at every corner. The outputs read 13 to 70 ps
 pessimistic, because the flat timing counts from a reference register and
-takes clock reconvergence credit against it, which a model can't carry. The
-narrowest port check is hold on ``scan_in[10]`` at the fast corner, 0.095 ns
-flat and 0.094 ns in the model. On release 1.0's layout the same check read
+takes clock reconvergence credit against it, which a model can't carry. On
+release 1.0's layout the same check read
 the resets up to 0.79 ns optimistic and six long ``reg_`` inputs up to 92 ps
 on hold, because their wire then stood at the pin.
 
@@ -444,17 +443,18 @@ The chip integrator should know what the block's checks leave out.
   timing will read the block's internal hold a few picoseconds differently.
 - Power comes from a zero-delay simulation of the workload, so glitch power is
   left out.
-- Sign-off's RTL comparison rests 2,027 of its 40,816 compare points (the
-  coefficient table's read data) on 20,000 random cycles. ``make equiv``
+- Sign-off's RTL comparison rests 2,023 of its 40,804 compare points (the
+  coefficient table's read data) on 20,000 random cycles (revision A, run
+  r24). ``make equiv``
   proves the routed netlist equal to the synthesized one in full, and the
   synthesized one equal to the RTL. Both compare with ``scan_en`` at 0.
 - Scan is checked by shifting every chain in simulation of the routed
   netlist. No test patterns were generated and no fault coverage was measured,
   and the SRAMs have no test access from the chip.
-- The stricter antenna deck (``make antenna-strict``) ran once on each
+- The stricter antenna deck (``make antenna-strict``) ran on each
   revision's GDS of run r16 and on the grade's of run r23 (no violation), on
-  the block alone. It cannot see the chip's
-  wires on the pins, which the LEF's antenna figures are for.
+  the block alone, and has not run on the layouts of run r24. It cannot see
+  the chip's wires on the pins, which the LEF's antenna figures are for.
 - Revision C used 12 spares. The other 1,062 have not carried a change.
 - Sign-off's RTL comparison of revision C reads the two new registers under
   their spare names, so they are listed in its configuration as registers
@@ -462,7 +462,7 @@ The chip integrator should know what the block's checks leave out.
   random runs; ``make eco-c-equiv`` proves that part in full. The netlists
   name the interpolators' product registers by tap and bit, and the
   comparison reads a flat index in the RTL; with its default draw of sampled
-  points it leaves them unpaired in revision C and the grade and fails on
-  the adder registers that they feed, and with another draw it passes (run
-  r22). The project's own proofs (``make eco-c-equiv``, ``make
+  points it leaves them unpaired in revision C and fails on the adder
+  registers that they feed, while it pairs them in revision A and the grade
+  (run r24), and with another draw revision C passes (run r22). The project's own proofs (``make eco-c-equiv``, ``make
   GRADE=che_133 equiv``) prove those registers in full.
