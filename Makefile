@@ -106,7 +106,7 @@ $(RC_RULES): $(PLATFORM_DIR)/rcx_patterns.rules
 	mv $@.new $@
 
 # floorplan, scan swap, power grid and placement
-$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl $(SETTINGS_FILES) $(GRADE_INPUTS) $(SDC_FILES) $(VIEWS) FORCE
+$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl flow/pins.txt $(SETTINGS_FILES) $(GRADE_INPUTS) $(SDC_FILES) $(VIEWS) FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(B)/floorplan.odb $(B)/floorplan.def &: $(B)/floorplan.inputs

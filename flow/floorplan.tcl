@@ -146,7 +146,7 @@ lassign $register_port_x from to
 set_io_pin_constraint -pin_names [concat [ports_matching $ports {^reg_}] {scan_in[15] scan_out[15]}] \
   -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $from * $core_width}] [expr {$core_x0 + $to * $core_width}]]
 
-# A grade that must keep another layout's pins takes them from its table
+# A layout that must keep another layout's pins takes them from its table
 # (pin_table, written by flow/pin_table.py): each signal pin gets that
 # layout's shape, layer and placement status, in place of the placer's.
 if {[info exists pin_table]} {

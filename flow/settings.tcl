@@ -40,6 +40,11 @@ set bottom_channel 230.0
 set macro_halo 10.0
 
 # floorplan: pins
+# Every layout keeps release 1.2's signal pins, shape for shape (flow/pins.txt,
+# written by flow/pin_table.py from that release's revision C DEF). The pin
+# placer's own choice depends on the netlist: it moved 228 pins for the grade
+# in run r20 and 159 for the register-port repair in run r24.
+set pin_table flow/pins.txt
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_x {0.48 0.52}

@@ -11,8 +11,6 @@ FUNC_SDC := constraints/che_133_func.sdc
 SHIFT_SDC := constraints/che_133_shift.sdc
 # the layout settings that differ from revision A's
 GRADE_SETTINGS := $(GRADE_DIR)/settings.tcl
-# revision C's signal pins, which the grade's floorplan takes
-GRADE_INPUTS := $(GRADE_DIR)/pins.txt
 # the RTL: revision C's, with the grade's own files in place of those of the
 # same name
 GRADE_RTL_DIR := $(BUILD_DIR)/rtl

@@ -43,7 +43,3 @@ set sram_clock_leads {
 # non-default rule (-apply_ndr full) routed to 0.227 ns with 5,876 tracks of
 # overflow, so neither is used and the spread is recorded.
 
-# Revision C's signal pins, shape for shape (grade/che_133/pins.txt, written by
-# flow/pin_table.py from revision C's routed DEF): the pin placer's own choice
-# depends on the netlist, and moved 228 of them in run r20.
-set pin_table grade/che_133/pins.txt
