@@ -76,11 +76,11 @@ except = [
   "u_pex.impulse_suppress*",
   # logic of revision A that only fed the old next state of the changed registers,
   # as build/che_b/reports/eco_changes.txt lists it
-  "_123569_", "_123570_", "_123572_", "_123626_", "_148903_", "_148904_", "_148905_", "_148907_",
-  "_148908_", "_148909_", "_163776_", "_163875_", "_180466_", "_180596_", "_180597_", "_180598_",
-  "_180599_", "_180600_", "_180601_", "_180602_", "_180603_", "_180637_", "_180638_", "_180639_",
-  "_180640_", "_180641_", "_180642_", "_180643_", "_180669_", "_180670_", "_180671_", "_180672_",
-  "_180674_", "_181645_", "_183206_", "_195130_", "_195131_",
+  "_123569_", "_123570_", "_123626_", "_148903_", "_148904_", "_148905_", "_148907_", "_148908_",
+  "_148909_", "_163776_", "_163875_", "_180467_", "_180596_", "_180597_", "_180598_", "_180599_",
+  "_180600_", "_180602_", "_180603_", "_180637_", "_180638_", "_180639_", "_180640_", "_180641_",
+  "_180670_", "_180671_", "_180672_", "_180674_", "_183206_", "_195130_", "_195131_", "remap68389",
+  "remap68429", "remap68430", "remap68431", "remap68432", "remap68433", "remap68473", "remap68474", "remap68475",
 ]
 reason = "the six impulse flag flops are new sinks of the clk tree, and the cells of revision A that the rewired registers left without a load are removed, as the ECO report lists them"
 
