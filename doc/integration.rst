@@ -253,12 +253,12 @@ and ``stage6_power``, and the six new flops (``impulse_history[3:0]``,
 ``impulse_suppress[1:0]``). Each changed register gets revision B's logic
 cone, built from revision A's own nets wherever they already carry the
 function, and the cells of A that lose their last load are removed. On the
-database of run r24, 114 cells are added (50 of them repair buffers) and 37
+database of run r24, 111 cells are added (47 of them repair buffers) and 40
 removed, and no cell of A is moved or resized. The spare cells are not used.
 
-The new flops are scan flops in chains 1, 2 and 3, which grow from 802 to
-804, 803 and 805 flops, and they hang on existing clk leaves, which stay
-within the fanout limit of 8. ``car_impulse`` already has its pin buffer in revision A, with the output
+The new flops are scan flops in chain 2, which grows from 802 to 808 flops,
+and they hang on existing clk leaves, which stay within the fanout limit of
+8. ``car_impulse`` already has its pin buffer in revision A, with the output
 unloaded, and revision B's loads join that output, so the pin net is the
 same in both revisions. Repair buffers the wire from there. The design is then
 routed incrementally, filled, and written to ``build/che_b`` (``final.def``,
@@ -313,9 +313,9 @@ read data bit 5                                 ``spare_channel1_07_mux2``  sg13
 Twelve of the 1,074 spares are used, from four groups of channel 1 beside the
 register file and the impulse trunk. The gate's mux keeps its A1 on the
 group's tie-low net, so it gives 0 while CTRL[1] is 1. The gate stands where
-the ``car_impulse`` trunk (the pin buffer and the two repeaters of revision B)
-reaches the pilot extractor, where its load and the repeater to the impulse
-history's load divide, and STATUS[5]'s set takes the trunk ahead of the gate. The pin net itself is unchanged. The read-data bits
+the ``car_impulse`` trunk (the pin buffer and the three repeaters of revision
+B) reaches the pilot extractor, before it divides, and STATUS[5]'s set takes
+the trunk ahead of the gate. The pin net itself is unchanged. The read-data bits
 are muxed at the D pins of ``core_read_data[1]`` and ``[5]``, selected where
 the register file loads its read value and decodes CTRL or STATUS.
 
@@ -327,25 +327,25 @@ net                                        before  after  role
 =========================================  ======  =====  ==================================================
 ``_058370_``                               2       3      low in a CTRL write (holds ``run``)
 ``_045598_``                               5       6      low in a STATUS write (holds STATUS[4:0])
-``_021481_``                               3       5      the register file loads its read value
+``_021482_``                               6       8      the register file loads its read value
 ``_021524_``                               2       3      the address is CTRL
 ``_021513_``                               6       7      the address is STATUS
-``net10238``                               5       6      an accepted carrier 0 (loads the impulse history)
+``net54513``                               2       3      an accepted carrier 0 (loads the impulse history)
 ``u_regs.access_data[1]``                  6       7      write data bit 1
-``u_regs.access_data[5]``                  6       7      write data bit 5
-``net62265``                               2       2      ``car_impulse`` trunk: its two loads moved behind
+``u_regs.access_data[5]``                  5       6      write data bit 5
+``net70481``                               2       2      ``car_impulse`` trunk: its two loads moved behind
                                                           the gate, which and the STATUS set take it now
 ``_021581_``, ``_058825_``                 1       1      read data bits 1 and 5, now into the read muxes
-``clknet_leaf_156_clk_pin52253``           6       7      ungated clk leaf of CTRL[1]'s flop
-``clknet_leaf_143_clk_pin52253``           6       7      ungated clk leaf of STATUS[5]'s flop
-``net46107``, ``net30053``                 3, 6    4, 7   branches of the ``rst_n`` reset tree
-``net36405``                               6       8      branch of the scan-enable tree, for both flops
-``u_regs.pattern[0]``, ``net61151``        5, 1    5, 1   scan links: both flops join chain 2 (803 to 805
-                                                          flops), after these nets' registers
+``clknet_leaf_177_clk_pin57687``           5       6      ungated clk leaf of CTRL[1]'s flop
+``clknet_leaf_119_clk_pin57687``           5       6      ungated clk leaf of STATUS[5]'s flop
+``net44204``, ``net43933``                 4, 6    5, 7   branches of the ``rst_n`` reset tree
+``net15480``                               6       8      branch of the scan-enable tree, for both flops
+``net70100``,                              1, 2    1, 2   scan links: both flops join chain 2 (808 to 810
+``u_pex.u_trigger.output3_offset1``                       flops), after these nets' registers
 =========================================  ======  =====  ==================================================
 
 No net passes the fanout limit of 8, no new wire needed a spare inverter pair,
-and hold on the new scan links holds by routing alone (0.150 ns at the fast
+and hold on the new scan links holds by routing alone (0.192 ns at the fast
 corner in the ECO's own timing). Sign-off finds no antenna violation. The
 stricter antenna deck has not been run on this layout's GDS.
 

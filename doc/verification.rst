@@ -442,7 +442,10 @@ Survivors
 
 The same survivors appear in every run of both revisions: mutants 0, 3 and 8
 of the draw over all modules, mutant 101 of the control draw, and mutant 13
-when its proof runs out of time. None of them can be caught by a test, so no
+when its proof runs out of time. The repaired register port changes the text
+that the draw reads, and on its RTL (run r24) revision A's survivors are
+mutants 0, 3, 4 and 8 over all modules and 97 and 101 in control logic
+(86.7% and 90%). None of them can be caught by a test, so no
 case was added. None of them changes a port that the interface description
 fixes, for the reasons in the table and below.
 
@@ -452,10 +455,16 @@ number  module               mutation                                    why no 
 0       ``che_trigger``      ``virtual_weight`` never reset              equivalent, flushed before use
 3       ``che_freq_interp``  ``~select_fill[w]`` stuck at 1 in           equivalent, never meets a pair
                              ``u_lane2.u_fi.pick_same``                  with estimates
+4       ``che_regs``         bit 1 of ``serve_next`` stuck at 0 where    equivalent, that bit of
+                             the access returns to ``SERVE_IDLE``        ``SERVE_IDLE`` is 0
 8       ``che_store``        ``~drain | push`` stuck at 0 in             equivalent, the buffer never
                              ``u_lane1.u_store.second_valid``            holds two writes
 13      ``che_trigger``      ``pair_offset0`` never reset                equivalent, read only through
                                                                          a closed clock gate
+97      ``che_regs``         the load of ``port_data`` on IDLE to REQ    equivalent for a host that holds
+                             stuck at 1 (it loads on every edge)         its pins until ``reg_ack``; from
+                                                                         ACK on the clk side no longer
+                                                                         reads the held access
 101     ``che_regs``         ``access_address <= 10'h20f`` stuck at 1    only the acknowledge time can
                              in ``coef_hit``                             change, and the interface
                                                                          bounds it without fixing it

@@ -2,19 +2,19 @@ name,figure,value
 che,bench_carriers_per_cycle,1.9999
 che,bench_latency_cycles,10
 che,bench_latency_worst_cycles,17
-che,cell_area_um2,2.06848e+06
+che,cell_area_um2,2.09296e+06
 che,core_area_um2,6.76759e+06
 che,die_area_um2,6.88675e+06
 che,excepted_endpoints,22354
 che,exceptions,8
-che,hold_slack_ns,0.085029
+che,hold_slack_ns,0.082106
 che,max_delays_ns,8
 che,period_ns,8
-che,power_mw,155.642
-che,setup_slack_ns,0.077309
+che,power_mw,156.224
+che,setup_slack_ns,0.18284
 che,synth_cells,117581
 che,timed_endpoints,75252
-che,wire_length_um,1.06304e+07
+che,wire_length_um,1.07883e+07
 che_133,bench_carriers_per_cycle,1.9999
 che_133,bench_latency_cycles,10
 che_133,bench_latency_worst_cycles,17
