@@ -445,9 +445,21 @@ of the draw over all modules, mutant 101 of the control draw, and mutant 13
 when its proof runs out of time. The repaired register port changes the text
 that the draw reads, and on its RTL (run r24) revision A's survivors are
 mutants 0, 3, 4 and 8 over all modules and 97 and 101 in control logic
-(86.7% and 90%). None of them can be caught by a test, so no
-case was added. None of them changes a port that the interface description
-fixes, for the reasons in the table and below.
+(86.7% and 90%). The grade's run of the same draw loses mutant 14 (the lost
+reset of ``pair_offset0``, whose proof ran out of time) as well, and gives
+25 of 30 (83.3%), under the bar of 85%.
+
+Mutant 4 is a miss of the bench. It turns SERVE_DONE into SERVE_ACCESS while
+the forwarded request is still high, so the clk side performs a finished
+access again once a cycle until the request falls. A repeated write of the
+same value leaves every register as it was, and a repeated read reloads the
+same value unless the register changes in those few clk cycles. A STATUS
+clear that meets a new event in those cycles, or a STATUS read that meets a
+change, would show it at the ports, but no case places an event there yet.
+It stands in the pending list for the grade, whose score it takes under the
+bar. None of the other survivors can be caught by a test, and none changes a
+port that the interface description fixes, for the reasons in the table and
+below.
 
 ======  ===================  ==========================================  ================================
 number  module               mutation                                    why no test catches it
@@ -455,8 +467,8 @@ number  module               mutation                                    why no 
 0       ``che_trigger``      ``virtual_weight`` never reset              equivalent, flushed before use
 3       ``che_freq_interp``  ``~select_fill[w]`` stuck at 1 in           equivalent, never meets a pair
                              ``u_lane2.u_fi.pick_same``                  with estimates
-4       ``che_regs``         bit 1 of ``serve_next`` stuck at 0 where    equivalent, that bit of
-                             the access returns to ``SERVE_IDLE``        ``SERVE_IDLE`` is 0
+4       ``che_regs``         ``serve_state[1]`` stuck at 0 where         not equivalent: a miss of the
+                             ``SERVE_DONE`` holds                        bench, listed below
 8       ``che_store``        ``~drain | push`` stuck at 0 in             equivalent, the buffer never
                              ``u_lane1.u_store.second_valid``            holds two writes
 13      ``che_trigger``      ``pair_offset0`` never reset                equivalent, read only through
