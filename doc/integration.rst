@@ -30,8 +30,8 @@ Behind every pin the chip sees one cell on a short wire. Each signal input
 drives one sg13g2_buf_2 with an sg13g2_antennanp diode beside it, each signal
 output is driven by one sg13g2_buf_2, and ``clk`` and ``reg_clk`` each drive
 the sg13g2_buf_16 at the root of their tree, with a diode. No pin net is longer
-than 30.3 um (``car_im0[2]``) or loads the chip's driver with more than
-21.4 fF at the slow corner (``reg_clk``), on the layout of run r24. ``make port-nets`` writes the table of every
+than 29.6 um or loads the chip's driver with more than 21.2 fF at the slow
+corner (``reg_clk``), on the layout of run r24. ``make port-nets`` writes the table of every
 pin net into ``reports/port_nets.txt`` of the build folder.
 
 The LEF gives every signal pin its ``ANTENNAGATEAREA`` and
@@ -67,15 +67,15 @@ revision A's.
 =========  ======  ============  ===============
 clock      corner  mean, ns      registers, ns
 =========  ======  ============  ===============
-clk        slow    2.241         2.117 to 2.488
-clk        typ     1.438
-clk        fast    0.985         0.922 to 1.096
-reg_clk    slow    0.788         0.785 to 0.796
-reg_clk    typ     0.515
-reg_clk    fast    0.362         0.360 to 0.365
+clk        slow    2.213         2.117 to 2.415
+clk        typ     1.411
+clk        fast    0.954         0.883 to 1.103
+reg_clk    slow    0.844         0.843 to 0.855
+reg_clk    typ     0.568
+reg_clk    fast    0.408         0.408 to 0.412
 =========  ======  ============  ===============
 
-The SRAMs are clocked ahead of the registers (0.70 ns at the slow corner, on
+The SRAMs are clocked ahead of the registers (0.64 ns at the slow corner, on
 purpose, for their read paths), which matters only inside the block.
 
 Port timing
@@ -228,12 +228,12 @@ model is pessimistic.
 =======  =================  =================  ================  =================
 corner   input setup        input hold         output late       output early
 =======  =================  =================  ================  =================
-slow     -17.0 to +1.9 ps   -2.1 to -0.7 ps    -70 to -33 ps     -65 to -31 ps
-typ      -8.1 to +1.6 ps    -1.8 to -0.7 ps    -37 to -21 ps     -35 to -19 ps
-fast     -4.0 to +1.2 ps    -1.3 to -0.6 ps    -26 to -14 ps     -24 to -13 ps
+slow     -12.1 to +1.8 ps   -2.1 to -0.8 ps    -81 to -34 ps     -78 to -31 ps
+typ      -5.8 to +1.6 ps    -1.8 to -0.7 ps    -50 to -22 ps     -48 to -19 ps
+fast     -3.0 to +1.2 ps    -1.3 to -0.6 ps    -43 to -15 ps     -40 to -13 ps
 =======  =================  =================  ================  =================
 
-Every port is within the bound at every corner. The outputs read 13 to 70 ps
+Every port is within the bound at every corner. The outputs read 13 to 81 ps
 pessimistic, because the flat timing counts from a reference register and
 takes clock reconvergence credit against it, which a model can't carry. On
 release 1.0's layout the same check read
@@ -356,14 +356,14 @@ layer and fails if anything beyond Metal1 to Metal5 and Via1 to Via4 changes
 ================  ======  =============  ============  ============  ===============
 layer             GDS     shapes in B    shapes in C   XOR polygons  XOR area (um2)
 ================  ======  =============  ============  ============  ===============
-Metal2            10/0    7,350,101      7,350,232     212           191.9
-Via1              19/0    5,592,329      5,592,341     59            1.8
-Via2              29/0    2,799,782      2,799,831     243           8.6
-Metal3            30/0    3,172,087      3,172,285     143           718.0
-Via3              49/0    1,362,262      1,362,314     84            3.0
-Via4              66/0    605,886        605,924       74            2.7
-Metal4            50/0    544,996        545,138       78            131.6
-Metal5            67/0    215,046        215,137       38            532.5
+Metal2            10/0    7,342,619      7,342,663     180           135.6
+Via1              19/0    5,598,003      5,598,015     71            2.2
+Via2              29/0    2,787,195      2,787,209     234           8.1
+Metal3            30/0    3,150,283      3,150,419     146           592.1
+Via3              49/0    1,362,246      1,362,312     112           4.0
+Via4              66/0    604,507        604,606       165           6.0
+Metal4            50/0    540,925        541,182       137           224.4
+Metal5            67/0    209,325        209,526       81            1,069.5
 ================  ======  =============  ============  ============  ===============
 
 Of 34 layers compared, these 8 change, so the order for revision C is the
@@ -402,24 +402,24 @@ sees of it:
   files.
 - Clock insertion delay on the grade's layout, from ``make GRADE=che_133
   clock-report`` (registers' earliest to latest, midway between early and
-  late), run r20, attempt 7, and at the typical corner the mean from
-  sign-off's clock check (run r21):
+  late), and at the typical corner the mean from sign-off's clock check,
+  both on the layout of run r24:
 
   =========  ======  ============  ===============
   clock      corner  mean, ns      registers, ns
   =========  ======  ============  ===============
-  clk        slow    1.925         1.813 to 2.175
-  clk        typ     1.260
-  clk        fast    0.880         0.822 to 1.058
-  reg_clk    slow    0.913         0.903 to 0.921
-  reg_clk    typ     0.602
-  reg_clk    fast    0.427         0.422 to 0.434
+  clk        slow    1.906         1.830 to 2.129
+  clk        typ     1.222
+  clk        fast    0.832         0.770 to 0.943
+  reg_clk    slow    0.795         0.794 to 0.804
+  reg_clk    typ     0.525
+  reg_clk    fast    0.366         0.364 to 0.371
   =========  ======  ============  ===============
 
-  The clk mean is within 25 ps of revision C's (1.950 ns slow, 0.856 ns
-  fast, by the same report), and its registers spread over 0.362 ns against
-  0.376 ns (slow); the earliest and latest registers differ, so a top that
-  balances its own flops against the block should take these figures.
+  The clk mean is about 0.3 ns earlier than revision C's at the slow
+  corner (2.215 ns by the same report), and its registers spread over
+  0.299 ns against 0.297 ns, so a top that balances its own flops against
+  the block should take the grade's own figures.
 - The SRAMs are clocked ahead of the registers inside the block (0.66 ns on
   average, routed; lane 2's bank 0 aimed at 0.35 ns, the others at 0.5 ns).
 - The RTL is revision C's, with no file of its own, so every register
@@ -443,7 +443,7 @@ The chip integrator should know what the block's checks leave out.
   timing will read the block's internal hold a few picoseconds differently.
 - Power comes from a zero-delay simulation of the workload, so glitch power is
   left out.
-- Sign-off's RTL comparison rests 2,023 of its 40,804 compare points (the
+- Sign-off's RTL comparison rests 2,022 of its 40,634 compare points (the
   coefficient table's read data) on 20,000 random cycles (revision A, run
   r24). ``make equiv``
   proves the routed netlist equal to the synthesized one in full, and the

@@ -39,6 +39,7 @@ r20    81fb0bc   route, 133  +0.088     0.0       +0.061    3,297       0 r   2.
 r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       0     2.107         r21_grade_signoff.rst
 r22    83843e6   RTL check   -          -         -         -           -     -             r22_rtl_pairing.rst
 r23    83843e6   release     +0.096 s   0.0       +0.084 s  3,297       0     2.107         r23_release.rst
+r24    25c2a42   release     +0.183 s   0.0       +0.082 s  2,098       0     2.093         r24_port_repair.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -77,3 +78,7 @@ r23 rebuilt the three revisions and the grade from a clean checkout with
 the release bars; the row is the grade's, and revisions A, B and C repeat
 r19 figure for figure. Revision C and the grade failed the release (run
 record).
+r24 laid the register-port repair out in every configuration: revision A
+from the repaired RTL on release 1.2's pins, revisions B and C by their
+ECOs on it, and the grade again; the row is revision A's, signed off with
+the release bars on the development build (run record).
