@@ -116,7 +116,9 @@ wrote the figures that the record check compares.
 configuration    verdict with the release bars                          time
 ===============  =====================================================  ========
 revision A       SIGNOFF PASS, 30 checks                                40 min
-revision B       run started, not finished before the stop              -
+revision B       mutants fail (25 of 30: survivors 0, 3, 4, 8, 13;       -
+                 97, 101); drc, lvs, ir, frozen and the rest passed;
+                 its RTL comparison was still running at the stop
 revision C       not run; its RTL comparison fails with the default     -
                  draw (``--only rtl``, 509 registers), pending 'tool:'
 grade            SIGNOFF FAIL on mutants alone, 30 checks passing       44 min
@@ -158,7 +160,7 @@ What was not run
 ----------------
 
 The stricter antenna deck was not run on these GDS files, revision C was not
-run with the release bars, revision B's run did not finish, and no clean
+run with the release bars, revision B's RTL comparison did not finish, and no clean
 ``make release`` from a fresh checkout was made; the sign-off runs above ran
 on the development build that made the layouts.
 

@@ -20,7 +20,7 @@ register-port repair of commit cd81fa5 in every configuration: revision A
 is a new run from the repaired RTL, revision B its ECO on that database,
 revision C its metal-only ECO from the same twelve spares on revision B's
 new database, and the grade a new run. Every layout keeps release 1.2's
-signal pins (`flow/pins.txt`). Sign-off with the release bars ran on the development build at commit 25c2a42 (run r24): revision A gave SIGNOFF PASS (30 checks); the grade failed on its mutant score alone (25 of 30, 83.3%, against 85%; pending below), with every other check passing, its frozen check of ports, pins, pin order and outline against revision C included; revision B's run did not finish before the stop; revision C was not run with the release bars, since its RTL comparison fails with the default draw (pending, 'tool:'). For revisions B and C the table gives the figures that a run of the bench, size, placement, timing, power and routing checks recorded (r).
+signal pins (`flow/pins.txt`). Sign-off with the release bars ran on the development build at commit 25c2a42 (run r24): revision A gave SIGNOFF PASS (30 checks); the grade failed on its mutant score alone (25 of 30, 83.3%, against 85%; pending below), with every other check passing, its frozen check of ports, pins, pin order and outline against revision C included; revision B's run failed on its mutant score (25 of 30, the same misses) with every check that had ended by the stop passing, its frozen check against revision A included, and its RTL comparison still running at the stop; revision C was not run with the release bars, since its RTL comparison fails with the default draw (pending, 'tool:'). For revisions B and C the table gives the figures that a run of the bench, size, placement, timing, power and routing checks recorded (r).
 Releases 1.0 (a0c47f9), 1.1 (58ee972) and 1.2 (2f50f77) stay as they were
 and carry the four faults below; release 1.3 is not declared, since no
 clean `make release` has run on the repaired design.
@@ -102,12 +102,12 @@ Open items in `signoff/pending`, each with its figure and cause:
   proves revision C's layout equal to its RTL, the product registers
   included, and stands in. Under the release bars an open item fails, so
   revision C gets no SIGNOFF PASS until this row closes.
-- `che_133:mutants:all`: the grade's mutant check catches 25 of 30 (83.3%,
-  bar 85%). Mutant 4 of the new draw, which performs a finished access again
+- `che_133:mutants:all` and `che_b:mutants:all`: the mutant checks of the
+  grade and of revision B catch 25 of 30 (83.3%, bar 85%). Mutant 4 of the new draw, which performs a finished access again
   while the forwarded request is still high, is not equivalent and no bench
   case catches it yet (a STATUS clear that meets a new event in those clk
-  cycles would); mutant 14's proof ran out of time in this run. Revision A's
-  run of the same draw passes at 26 of 30.
+  cycles would); the proof of the lost reset of `pair_offset0` (mutant 13 or
+  14) ran out of time in these runs. Revision A's run passes at 26 of 30.
 - `grade_register_spread`: the grade's clk registers spread over 0.299 ns
   routed by the project's own measure (0.155 ns on the tree's estimate), over
   the plan's 0.20 ns (revision A: 0.297 ns). Four attempts in run r20 did
@@ -135,7 +135,7 @@ names another source.
 
 | target | specification | revision A | revision B | revision C | grade che_133 | source |
 |---|---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | not finished before the stop | not run (RTL comparison fails with the default draw, 'tool:') | SIGNOFF FAIL (mutants) | r24 |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | mutants fail (25 of 30); RTL comparison unfinished | not run (RTL comparison fails with the default draw, 'tool:') | SIGNOFF FAIL (mutants) | r24 |
 | main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.183 ns s, +0.165 ns f | +0.182 ns r, +0.165 ns f | +0.182 ns r, +0.164 ns f | 7.5 ns: +0.265 ns s, +0.237 ns f | r24 |
 | hold, every corner | slack >= 0 | +0.082 ns s (fast corner) | +0.082 ns r | +0.082 ns r | +0.084 ns s (fast corner) | r24 |
 | shift mode, setup and recovery at slow corner | slack >= 0 | +0.949 ns s | not run | not run | +1.114 ns s | r24 |
