@@ -5,7 +5,7 @@ CASE_FILES := $(sort $(wildcard tests/cases/*.case))
 PENDING := signoff/pending
 CONFIG_B ?= signoff/che_b.toml
 
-.PHONY: cases cases-b test signoff release formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points
+.PHONY: cases cases-b test signoff release formal formal-quick check-slack check-cts-slack check-route-slack check-slack-fault noise-test feed-points check-feed-points bench-repeat-fault
 
 # stimulus and expected traces of the bench, written by the reference model
 $(CASES_DIR)/cases.inputs: model/che_model.py model/make_cases.py $(CASE_FILES) FORCE
@@ -62,6 +62,32 @@ check-slack-fault: $(B)/placed.def
 	  --overflow $(B)/check/overflow_summary.txt > $(B)/check/overflow_fault.log 2>&1; test $$? -eq 1
 	grep -q 'route_overflow is not pending' $(B)/check/overflow_fault.log
 
+# The regs run must fail on revision A's RTL at 8.0 ns and on the grade's at 7.5 ns when the
+# clk side performs an access again every second cycle for as long as it sees the forwarded
+# request high (tests/faults/serve_repeat.patch). The STATUS clear is then repeated until about
+# two clk cycles after reg_ack rises, and the order event of the run's clear sweep is lost.
+REPEAT_FAULT_DIR := build/repeat_fault
+REPEAT_FAULT_TEXT := after a clear and an event at or after its reg_ack
+REPEAT_FAULT_RTL_133 = $(patsubst build/che_133/rtl/%,$(REPEAT_FAULT_DIR)/che_133/rtl/%,$(call read_files,grade/che_133/design.json))
+
+bench-repeat-fault: $(CASES_DIR)/cases.done build/cases_c/cases.done build/che_c/rtl.done
+	$(MAKE) GRADE=che_133 build/che_133/rtl.done
+	rm -rf $(REPEAT_FAULT_DIR)
+	mkdir -p $(REPEAT_FAULT_DIR)/che $(REPEAT_FAULT_DIR)/che_133
+	cp -r rtl $(REPEAT_FAULT_DIR)/che/rtl
+	cp -r build/che_133/rtl $(REPEAT_FAULT_DIR)/che_133/rtl
+	patch -s -d $(REPEAT_FAULT_DIR)/che/rtl -p1 < tests/faults/serve_repeat.patch
+	patch -s -d $(REPEAT_FAULT_DIR)/che_133/rtl -p1 < tests/faults/serve_repeat.patch
+	$(MAKE) bench-sweep SWEEP_RTL="$(patsubst rtl/%,$(REPEAT_FAULT_DIR)/che/rtl/%,$(RTL_FILES))" \
+	  SWEEP_CASES=$(CASES_DIR) SWEEP_TESTS=regs SWEEP_PERIODS=8.0 SWEEP_DIR=$(REPEAT_FAULT_DIR)/che \
+	  > $(REPEAT_FAULT_DIR)/che/fault.log 2>&1; test $$? -ne 0
+	$(MAKE) bench-sweep SWEEP_RTL="$(REPEAT_FAULT_RTL_133)" \
+	  SWEEP_CASES=build/cases_c SWEEP_TESTS=regs SWEEP_PERIODS=7.5 SWEEP_DIR=$(REPEAT_FAULT_DIR)/che_133 \
+	  > $(REPEAT_FAULT_DIR)/che_133/fault.log 2>&1; test $$? -ne 0
+	cat $(REPEAT_FAULT_DIR)/che/sweep.txt $(REPEAT_FAULT_DIR)/che_133/sweep.txt
+	grep -q '^8\.0 *regs *FAIL .*$(REPEAT_FAULT_TEXT)' $(REPEAT_FAULT_DIR)/che/sweep.txt
+	grep -q '^7\.5 *regs *FAIL .*$(REPEAT_FAULT_TEXT)' $(REPEAT_FAULT_DIR)/che_133/sweep.txt
+
 # CI: function checks on the RTL, the flow at full size through routing, the
 # equivalence proof, early sign-off of the placed design, and our own checks
 test: cases
@@ -99,7 +125,7 @@ test: cases
 	$(MAKE) masks
 	$(MAKE) views-c
 	$(MAKE) port-nets PORT_NETS_SOURCE=$(REVC_DIR)
-	$(MAKE) check-digests check-digests-fault supply-compare-fault bench-sweep-fault
+	$(MAKE) check-digests check-digests-fault supply-compare-fault bench-sweep-fault bench-repeat-fault
 	$(MAKE) check-grade-pins check-grade-pins-fault
 	$(MAKE) GRADE=che_133 build/che_133/rtl.done bench-sweep
 	signoff run $(CONFIG_133) --only design,bench

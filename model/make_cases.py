@@ -462,9 +462,15 @@ class Case:
     def close_windows(self):
         self.windows = []
 
-    def host_segment(self, ops, mark_name=None, deadline="quiet"):
-        """Run host operations: at a quiet point, or after a carrier marker while traffic goes on."""
+    def host_segment(self, ops, mark_name=None, deadline="quiet", acknowledge=False):
+        """Run host operations: at a quiet point, or after a carrier marker while traffic goes on.
+
+        With acknowledge the segment is one transfer at a quiet point, and the carrier stream
+        goes on from the clk cycle in which its reg_ack rises instead of waiting for the host.
+        """
         model = self.model
+        if acknowledge and mark_name is not None:
+            raise CaseError("an acknowledge wait belongs in a segment at a quiet point")
         if mark_name is None:
             while not model.idle_outputs():
                 self.cycle()
@@ -483,6 +489,8 @@ class Case:
             raise CaseError("anycycle belongs in a segment after a mark")
         if holds and holds != len(ops):
             raise CaseError("a held transfer needs a host segment of its own")
+        if acknowledge:
+            self.host.append("k %d" % (self.event + 1))
         for op in ops:
             if self.after_drain:
                 raise CaseError("operations after a draining commit belong in a later segment")
@@ -490,9 +498,13 @@ class Case:
         if writes & IMMEDIATE and model.busy():
             raise CaseError("a host segment writes an immediate register while a running "
                             "symbol is in flight")
+        if acknowledge and transfers != 1:
+            raise CaseError("an acknowledge wait needs a segment of one transfer")
         self.event += 1
         self.host.append("g %d" % self.event)
-        if mark_name is None:
+        if acknowledge:
+            self.car_line("k %d" % self.event)
+        elif mark_name is None:
             self.car_line("w %d" % self.event)
         else:
             window = Window(self.event, model.cycle, reads, writes, deadline, transfers,
@@ -1025,6 +1037,40 @@ class Case:
                 self.cycle()
         self.open_symbol = None
 
+    def step_clear_sweep(self, tokens):
+        """For every K, a STATUS clear while a symbol is in progress, and the pair that breaks
+        that symbol K cycles after the clear's reg_ack rose. The clear is performed before its
+        reg_ack rises, so the break comes after it and STATUS.order must read 1.
+
+        The symbol has P pairs (pairs=P). Each K is tried S times (spread=S), with 0 to S - 1
+        idle cycles between the read before and the symbol. The read locks the stream to the
+        host's reg_clk, so the clear's request meets every phase of clk that the two periods
+        allow.
+        """
+        settings, _ = options(tokens[2:])
+        pairs = int(settings.get("pairs", 20))
+        spread = int(settings.get("spread", 1))
+        model = self.model
+        if int(tokens[0]) < 0:
+            raise CaseError("clearsweep breaks the symbol at or after the rise of reg_ack")
+        for offset in range(int(tokens[0]), int(tokens[1]) + 1):
+            for idle in range(spread):
+                for _ in range(idle):
+                    self.cycle()
+                if pairs + 2 > model.pattern().pairs:
+                    raise CaseError("clearsweep needs a symbol longer than %d pairs" % (pairs + 1))
+                symbol = self.stream_symbol({}, [], count=pairs)
+                if model.current is None:
+                    raise CaseError("clearsweep needs a symbol in progress at the clear")
+                self.host_segment([["clear"]], acknowledge=True)
+                for _ in range(offset):
+                    self.cycle()
+                self.cycle(self.pair_of(symbol, pairs + 1))
+                if not model.status & cm.ORDER:
+                    raise CaseError("the pair after the clear does not break the symbol")
+                self.host_segment([["read", "STATUS"]])
+        self.open_symbol = None
+
     def step_junk(self, tokens):
         count = int(tokens[0])
         rng = self.rng
@@ -1113,6 +1159,7 @@ class Case:
     #   partial PAIRS [mark=NAME:PAIR flag_at=0], break skip|repeat [more=K], junk COUNT,
     #   resume PAIRS|end (more pairs of the last partial symbol, its next index first),
     #   busysweep odd|stop|last D0 D1 [gap=G spread=S] (see step_busy_sweep),
+    #   clearsweep K0 K1 [pairs=P spread=S] (see step_clear_sweep),
     #   pairs INDEX... [number=L flag_at=I,J...] (one pair a cycle, each index 0 a new symbol,
     #     numbered L if given, with the flag at the I-th and J-th of them)
     #   flat RE [IM] (every pilot carries this sign-removed value, with no noise, until the
@@ -1244,6 +1291,8 @@ class Case:
             self.step_pairs(args)
         elif command == "busysweep":
             self.step_busy_sweep(args)
+        elif command == "clearsweep":
+            self.step_clear_sweep(args)
         elif command == "resume":
             self.step_resume(args)
         elif command == "junk":

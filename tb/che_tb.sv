@@ -603,7 +603,7 @@ module che_tb;
           void'($fscanf(ref_car_fd, "%d", ref_fall));
         end else if (tag == "u") begin
           void'($fscanf(ref_car_fd, "%d", ref_rise));
-        end else if (tag == "m" || tag == "w" || tag == "d") begin
+        end else if (tag == "m" || tag == "w" || tag == "d" || tag == "k") begin
           void'($fscanf(ref_car_fd, "%d", value));
         end else if (tag == "P") begin
           void'($fscanf(ref_car_fd, "%h %h %h %h", field[0], field[1], field[2], field[3]));
@@ -660,7 +660,7 @@ module che_tb;
         fail("the reference trace has cycles beyond the end of the case");
         return;
       end
-      if (tag == "m" || tag == "w" || tag == "d" || tag == "r" || tag == "u") begin
+      if (tag == "m" || tag == "w" || tag == "d" || tag == "k" || tag == "r" || tag == "u") begin
         void'($fscanf(ref_car_fd, "%d", value));
       end else if (tag == "P") begin
         void'($fscanf(ref_car_fd, "%h %h %h %h", field[0], field[1], field[2], field[3]));
@@ -670,21 +670,36 @@ module che_tb;
 
   int fall_kind = 0;
   int rise_kind = 0;
+  realtime edge_time = 0.0;
+  bit car_now = 1'b0;
 
-  // one clk cycle: drive the inputs, move the resets, check the outputs
+  // One clk cycle: drive the inputs, move the resets, check the outputs. After an
+  // acknowledge wait the first cycle is the one under way, so its inputs go on the pins at
+  // once and its outputs, those of the edge that began it, are checked at once.
   task automatic car_cycle(input bit valid, input logic [13:0] index, input logic [7:0] number,
                            input logic impulse, input logic [11:0] data [4], input bit counted);
+    bit now;
+    now = car_now;
+    car_now = 1'b0;
     if (counted) begin
       ref_step(valid, index, number, impulse, data);
     end else begin
       ref_now = 1'b0;
     end
-    @(posedge clk);
-    cycle_count++;
+    if (now && (fall_kind != 0 || rise_kind != 0)) begin
+      finish_bench("a reset line right after an acknowledge wait");
+    end
+    if (!now) begin
+      @(posedge clk);
+      edge_time = $realtime;
+      cycle_count++;
+    end
     if (counted) begin
       trace_cycle++;
     end
-    #1.0;
+    if (!now) begin
+      #1.0;
+    end
     car_valid = valid;
     if (valid) begin
       car_index = index;
@@ -704,6 +719,10 @@ module che_tb;
       car_re1 = 12'($urandom);
       car_im1 = 12'($urandom);
     end
+    if (now) begin
+      check_outputs();
+      return;
+    end
     #1.0;
     if (fall_kind != 0) begin
       note_reset(fall_kind);
@@ -720,6 +739,25 @@ module che_tb;
       car_reg_rst = 1'b0;
       rise_kind = 0;
     end
+  endtask
+
+  // Idle until reg_ack rises in the transfer that the host names for this segment. The next
+  // counted cycle is the clk cycle of the rise, so the first clk edge after the rise samples
+  // its inputs. A rise less than 0.2 ns before a clk edge is taken at the edge after it.
+  task automatic wait_acknowledge(input int segment);
+    int waited;
+    waited = 0;
+    while (ack_risen < segment) begin
+      car_idle(1, 1'b0);
+      while (ack_risen < segment && $realtime < edge_time + period_ns - 0.2) begin
+        #0.1;
+      end
+      waited++;
+      if (waited > 100000) begin
+        finish_bench($sformatf("no reg_ack came for the wait of host segment %0d", segment));
+      end
+    end
+    car_now = 1'b1;
   endtask
 
   task automatic car_idle(input int count, input bit counted);
@@ -814,6 +852,12 @@ module che_tb;
               finish_bench($sformatf("the host did not finish segment %0d", value));
             end
           end
+        end
+        "k": begin
+          if ($fscanf(car_fd, "%d", value) != 1) begin
+            finish_bench("unparsed acknowledge wait line");
+          end
+          wait_acknowledge(value);
         end
         "d": begin
           if ($fscanf(car_fd, "%d", value) != 1) begin
@@ -947,6 +991,19 @@ module che_tb;
   int pulses_started = 0;
   int pulses_done = 0;
 
+  // The host names the segment of its next transfer, whose reg_ack rise the carrier stream
+  // waits for, and whose effect its next read checks.
+  int ack_watch = 0;
+  int ack_risen = 0;
+  int ack_read = 0;
+
+  always @(posedge reg_ack) begin
+    if (ack_watch != 0 && xfer_active) begin
+      ack_risen = ack_watch;
+      ack_watch = 0;
+    end
+  end
+
   task automatic host_reset_pulse(input int kind, input int delay_cycles);
     repeat (delay_cycles) @(negedge reg_clk);
     #3.5;
@@ -1007,6 +1064,13 @@ module che_tb;
             @(negedge reg_clk);
           end
         end
+        "k": begin
+          if ($fscanf(reg_fd, "%d", field[0]) != 1) begin
+            finish_bench("unparsed host acknowledge line");
+          end
+          ack_watch = int'(field[0]);
+          ack_read = ack_watch;
+        end
         "g": begin
           if ($fscanf(reg_fd, "%d", field[0]) != 1) begin
             finish_bench("unparsed host event line");
@@ -1028,10 +1092,14 @@ module che_tb;
           end
           compared = ref_transfer(tag, field, theirs);
           transfer(1'b0, field[0][9:0], 16'h0000, rdata, ack_limit, 1'b0);
-          if ((rdata & field[2]) !== (field[1] & field[2])) begin
+          if ((rdata & field[2]) !== (field[1] & field[2]) && ack_read != 0) begin
+            fail($sformatf("read of 0x%03h after a clear and an event at or after its reg_ack (host segment %0d) expected %h got %h (mask %h)",
+                           field[0][9:0], ack_read, field[1], rdata, field[2]));
+          end else if ((rdata & field[2]) !== (field[1] & field[2])) begin
             fail($sformatf("read of 0x%03h expected %h got %h (mask %h)", field[0][9:0], field[1],
                            rdata, field[2]));
           end
+          ack_read = 0;
           bits = field[2] & ~ref_bits(field[0]);
           if (compared && (rdata & bits) !== (theirs[1] & bits)) begin
             ref_mismatches++;
@@ -1149,7 +1217,7 @@ module che_tb;
         ref_reg_end = 1'b1;
         return 1'b0;
       end
-      if (tag == "i" || tag == "s" || tag == "g" || tag == "f") begin
+      if (tag == "i" || tag == "s" || tag == "g" || tag == "f" || tag == "k") begin
         void'($fscanf(ref_reg_fd, "%d", n));
       end else if (tag == "e") begin
         ref_reg_end = 1'b1;
@@ -1252,7 +1320,7 @@ module che_tb;
         ref_reg_end = 1'b1;
         return;
       end
-      if (tag == "i" || tag == "s" || tag == "g" || tag == "f") begin
+      if (tag == "i" || tag == "s" || tag == "g" || tag == "f" || tag == "k") begin
         void'($fscanf(ref_reg_fd, "%d", n));
       end else if (tag != "v") begin
         fail("the reference host trace has transfers beyond the end of the case");
