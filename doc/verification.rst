@@ -37,7 +37,10 @@ commit          commit while running (rejected), while draining (waits), when st
                 nothing in flight (rows 0 to 16 in turn), each acknowledged within 8
                 reg_clk cycles, then every register read (P4)
 regs            every reset value, all 1,024 addresses, every field, sign extension,
-                read-only registers, STATUS write-1-to-clear and busy (R4)
+                read-only registers, STATUS write-1-to-clear and busy (R4); then 24
+                STATUS clears, each met by a pair that breaks the symbol in progress
+                0, 1 or 2 clk cycles after the clear's ``reg_ack`` rises, at eight
+                clock phases, with order read as 1 afterwards
 reset_clk       ``rst_n`` at its minimum length in mid-traffic and at every cycle of a
                 register transfer, the first accepted carrier 0, a slow host across the
                 reset (R5, S1, P2); then writes of CTRL, COMMIT and PN_SEED from a host
@@ -443,23 +446,28 @@ Survivors
 The same survivors appear in every run of both revisions: mutants 0, 3 and 8
 of the draw over all modules, mutant 101 of the control draw, and mutant 13
 when its proof runs out of time. The repaired register port changes the text
-that the draw reads, and on its RTL (run r24) revision A's survivors are
+that the draw reads, and on its RTL (run r24) revision A's survivors were
 mutants 0, 3, 4 and 8 over all modules and 97 and 101 in control logic
-(86.7% and 90%). The grade's run of the same draw loses mutant 14 (the lost
-reset of ``pair_offset0``, whose proof ran out of time) as well, and gives
+(86.7% and 90%). The grade's run of the same draw lost mutant 14 (the lost
+reset of ``pair_offset0``, whose proof ran out of time) as well, and gave
 25 of 30 (83.3%), under the bar of 85%.
 
-Mutant 4 is a miss of the bench. It turns SERVE_DONE into SERVE_ACCESS while
-the forwarded request is still high, so the clk side performs a finished
-access again once a cycle until the request falls. A repeated write of the
-same value leaves every register as it was, and a repeated read reloads the
-same value unless the register changes in those few clk cycles. A STATUS
-clear that meets a new event in those cycles, or a STATUS read that meets a
-change, would show it at the ports, but no case places an event there yet.
-It stands in the pending list for the grade, whose score it takes under the
-bar. None of the other survivors can be caught by a test, and none changes a
-port that the interface description fixes, for the reasons in the table and
-below.
+Mutant 4 was a miss of the bench, and the regs run catches it since run r25.
+It turns SERVE_DONE into SERVE_ACCESS while the forwarded request is still
+high, so the clk side performs a finished access again every second clk
+cycle until it sees the request fall, about two clk cycles after ``reg_ack``
+rises. A repeated write of the same value leaves every register as it was,
+but a repeated STATUS clear removes an event that came after the real one.
+The regs run's clear sweep breaks a symbol in progress with a skipped index
+0, 1 or 2 clk cycles after the clear's ``reg_ack`` rises, at eight phases of
+the clocks. The order flag must then read 1, since the clear was performed
+at least two reg_clk edges before the rise. On the mutant each break in the
+cycle of the rise is lost, so the run fails at 8.0 ns and at 7.5 ns (``make
+bench-repeat-fault``, in CI, with the mutation as a patch). Breaks one or two
+cycles later pass on the mutant, so the case catches it with one clk cycle
+of margin. None of the other survivors can be caught by a test, and none
+changes a port that the interface description fixes, for the reasons in the
+table and below.
 
 ======  ===================  ==========================================  ================================
 number  module               mutation                                    why no test catches it
@@ -467,8 +475,8 @@ number  module               mutation                                    why no 
 0       ``che_trigger``      ``virtual_weight`` never reset              equivalent, flushed before use
 3       ``che_freq_interp``  ``~select_fill[w]`` stuck at 1 in           equivalent, never meets a pair
                              ``u_lane2.u_fi.pick_same``                  with estimates
-4       ``che_regs``         ``serve_state[1]`` stuck at 0 where         not equivalent: a miss of the
-                             ``SERVE_DONE`` holds                        bench, listed below
+4       ``che_regs``         ``serve_state[1]`` stuck at 0 where         caught by the regs run's clear
+                             ``SERVE_DONE`` holds                        sweep since run r25
 8       ``che_store``        ``~drain | push`` stuck at 0 in             equivalent, the buffer never
                              ``u_lane1.u_store.second_valid``            holds two writes
 13      ``che_trigger``      ``pair_offset0`` never reset                equivalent, read only through
@@ -576,7 +584,11 @@ bench-sweep-fault``, runs revision C's RTL with
 ``grade/faults/late_commit.patch``, which copies a COMMIT with nothing in
 flight one clk cycle after its access and holds the forwarded request high
 through ACK. It must fail at 7.5 ns with ``no reg_ack 9 reg_clk cycles after
-a write of 0x020``, and it does. Both run in CI.
+a write of 0x020``, and it does. Both run in CI. ``make bench-repeat-fault``
+runs the regs run on revision A's RTL at 8.0 ns and on the grade's at 7.5 ns,
+each with ``tests/faults/serve_repeat.patch``, which makes the clk side
+perform a served access again while it still sees the forwarded request
+high. Both must fail with the clear sweep's message, and they do (CI).
 
 The formal proofs in ``tb/formal`` run on revision A's units and revision C's
 register file, which the grade shares.

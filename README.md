@@ -182,7 +182,7 @@ names another source.
 | command | what it does |
 |---|---|
 | `make cases`, `make cases-b`, `make cases-c` | writes the bench's stimulus and expected traces from the reference model, for revision A, B or C (C's traces are compared with A's and B's as they are written) |
-| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the quick proofs (the register port's reset paths among them), revision B's and C's benches, the cases comparison fault and the proof of C's register bits, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point and scan shift checks, the four-state check on the RTL of all four configurations, the views of revision A with their antenna figures, pin nets and model comparison, revision B's ECO with its proofs, scan shift, views and pin nets, and revision C's ECO with its equivalence, scan, chain and mask checks, views and pin nets, the digests of A, B and C against run r24's, and the grade's pin table, bench sweep, bench, layout, clock report, worst paths, equivalence, views, pin nets, supply pins and feed points |
+| `make test` | the CI test: noise-average test, lock, design, bench, coverage and mutant checks, the quick proofs (the register port's reset paths among them), revision B's and C's benches, the cases comparison fault and the proof of C's register bits, the flow at full size through routing with its slack and overflow checks, equivalence, early sign-off, floorplan, feed-point and scan shift checks, the four-state check on the RTL of all four configurations, the views of revision A with their antenna figures, pin nets and model comparison, revision B's ECO with its proofs, scan shift, views and pin nets, and revision C's ECO with its equivalence, scan, chain and mask checks, views and pin nets, the digests of A, B and C against run r24's, the register port fault on the bench (`make bench-repeat-fault`), and the grade's pin table, bench sweep, bench, layout, clock report, worst paths, equivalence, views, pin nets, supply pins and feed points |
 | `make final` | synthesis to revision A's routed database, DEF, netlist, parasitics and GDS |
 | `make eco` | revision B: the RTL patch in `eco/`, its synthesis and the ECO on revision A's routed database |
 | `make eco-c` | revision C: its RTL patch on revision B's, its synthesis, and the metal-only ECO from the spares on revision B's routed database, with the tables of spares used and nets that gained a pin |
@@ -199,6 +199,7 @@ names another source.
 | `make GRADE=che_133 final`, `make grade-133` | the 133 MHz grade: the same flow with its design description, constraints and settings file, into `build/che_133`; `grade-133` adds its pictures, congestion maps, clock report and worst paths by group |
 | `make signoff-133` | the grade's layout, own checks (scan shift, floorplan, feed points, equivalence, views, pin nets, bench sweep, supply pins against revision C, model comparison) and sign-off run; `make signoff` and `make release` end with it |
 | `make check-digests`, `make check-grade-pins`, `make supply-compare`, `make bench-sweep`, `make path-groups`, `make docs-check` | the layouts of A, B and C against run r24's digests, the grade's pin table against revision C's DEF, its supply pins and feed points against revision C's, the bench over 11 periods, the worst path of each group, and every document read by docutils; each has a fault target that must fail |
+| `make bench-repeat-fault` | the regs run on revision A's RTL (8.0 ns) and the grade's (7.5 ns) with a register port that performs a served access again; both must fail on the STATUS clear sweep |
 | `make picture congestion` | the placed and routed pictures, and the congestion maps of the global route after placement and after the clock trees |
 
 The project needs the installed `signoff` command, which is its sign-off,
