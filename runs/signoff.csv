@@ -37,7 +37,7 @@ che_b,bench_latency_worst_cycles,17
 che_b,cell_area_um2,2.09393e+06
 che_b,core_area_um2,6.76759e+06
 che_b,die_area_um2,6.88675e+06
-che_b,eco_cells_changed,125
+che_b,eco_cells_changed,151
 che_b,excepted_endpoints,22366
 che_b,exceptions,8
 che_b,hold_slack_ns,0.082106
