@@ -346,8 +346,8 @@ net                                        before  after  role
 
 No net passes the fanout limit of 8, no new wire needed a spare inverter pair,
 and hold on the new scan links holds by routing alone (0.192 ns at the fast
-corner in the ECO's own timing). Sign-off finds no antenna violation. The
-stricter antenna deck has not been run on this layout's GDS.
+corner in the ECO's own timing). Sign-off finds no antenna violation, and
+neither does the stricter antenna deck on this layout's GDS (run r25).
 
 Masks. ``make masks`` compares revision B's GDS with revision C's layer by
 layer and fails if anything beyond Metal1 to Metal5 and Via1 to Via4 changes
@@ -451,10 +451,10 @@ The chip integrator should know what the block's checks leave out.
 - Scan is checked by shifting every chain in simulation of the routed
   netlist. No test patterns were generated and no fault coverage was measured,
   and the SRAMs have no test access from the chip.
-- The stricter antenna deck (``make antenna-strict``) ran on each
-  revision's GDS of run r16 and on the grade's of run r23 (no violation), on
-  the block alone, and has not run on the layouts of run r24. It cannot see
-  the chip's wires on the pins, which the LEF's antenna figures are for.
+- The stricter antenna deck (``make antenna-strict``) ran on the GDS of
+  revisions A, B and C and of the grade of run r24 (run r25, no violation),
+  on the block alone. It cannot see the chip's wires on the pins, which the
+  LEF's antenna figures are for.
 - Revision C used 12 spares. The other 1,062 have not carried a change.
 - Sign-off's RTL comparison of revision C reads the two new registers under
   their spare names, so they are listed in its configuration as registers
@@ -463,6 +463,7 @@ The chip integrator should know what the block's checks leave out.
   name the interpolators' product registers by tap and bit, and the
   comparison reads a flat index in the RTL; with its default draw of sampled
   points it leaves them unpaired in revision C and fails on the adder
-  registers that they feed, while it pairs them in revision A and the grade
-  (run r24), and with another draw revision C passes (run r22). The project's own proofs (``make eco-c-equiv``, ``make
+  registers that they feed, while it pairs them in revisions A and B and
+  the grade (runs r24 and r25), and with another draw revision C passes
+  (run r22). The project's own proofs (``make eco-c-equiv``, ``make
   GRADE=che_133 equiv``) prove those registers in full.

@@ -130,7 +130,8 @@ Other checks of our own
 * ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, in
   which only a diffusion joined below a layer protects the gates on it, on a
   hand-off GDS. It lists violations and fails only if the run itself does.
-  It was run once on each revision of run r16.
+  It found none on the GDS of revisions A, B and C and the grade of run r24
+  (run r25).
 
 CI runs all of these but ``make antenna-strict``, with the sign-off command's lock,
 design, bench, coverage and mutant checks, the quick proofs, revision B's
@@ -465,7 +466,9 @@ at least two reg_clk edges before the rise. On the mutant each break in the
 cycle of the rise is lost, so the run fails at 8.0 ns and at 7.5 ns (``make
 bench-repeat-fault``, in CI, with the mutation as a patch). Breaks one or two
 cycles later pass on the mutant, so the case catches it with one clk cycle
-of margin. None of the other survivors can be caught by a test, and none
+of margin. With it, the release-bar runs of run r25 caught 27 of 30 and 18
+of 20 in revisions A and C and the grade, and 26 of 30 and 18 of 20 in
+revision B, whose proof of mutant 13 ran out of time. None of the other survivors can be caught by a test, and none
 changes a port that the interface description fixes, for the reasons in the
 table and below.
 

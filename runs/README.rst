@@ -40,6 +40,7 @@ r21    81fb0bc   sign-off    +0.096 s   0.0       +0.084 s  3,297       0     2.
 r22    83843e6   RTL check   -          -         -         -           -     -             r22_rtl_pairing.rst
 r23    83843e6   release     +0.096 s   0.0       +0.084 s  3,297       0     2.107         r23_release.rst
 r24    25c2a42   release     +0.183 s   0.0       +0.082 s  2,098       0     2.093         r24_port_repair.rst
+r25    8b62714   release     +0.183 s   0.0       +0.082 s  2,098       0     2.093         r25_release_bars.rst
 =====  ========  ==========  =========  ========  ========  ==========  ====  ============  =============================
 
 r07 and r08 were trials on the settings of 3bfccd6 with one change each
@@ -82,3 +83,6 @@ r24 laid the register-port repair out in every configuration: revision A
 from the repaired RTL on release 1.2's pins, revisions B and C by their
 ECOs on it, and the grade again; the row is revision A's, signed off with
 the release bars on the development build (run record).
+r25 signed off run r24's layouts again with the release bars, after the
+bench's clear sweep caught the mutant that had left revision B and the
+grade under the bar; the row is revision A's (run record).

@@ -20,10 +20,17 @@ register-port repair of commit cd81fa5 in every configuration: revision A
 is a new run from the repaired RTL, revision B its ECO on that database,
 revision C its metal-only ECO from the same twelve spares on revision B's
 new database, and the grade a new run. Every layout keeps release 1.2's
-signal pins (`flow/pins.txt`). Sign-off with the release bars ran on the development build at commit 25c2a42 (run r24): revision A gave SIGNOFF PASS (30 checks); the grade failed on its mutant score alone (25 of 30, 83.3%, against 85%; pending below), with every other check passing, its frozen check of ports, pins, pin order and outline against revision C included; revision B's run failed on its mutant score (25 of 30, the same misses) with every check that had ended by the stop passing, its frozen check against revision A included, and its RTL comparison still running at the stop; revision C was not run with the release bars, since its RTL comparison fails with the default draw (pending, 'tool:'). For revisions B and C the table gives the figures that a run of the bench, size, placement, timing, power and routing checks recorded (r).
+signal pins (`flow/pins.txt`). Sign-off with the release bars ran again on
+these layouts in run r25 (development build, files of commits 8b62714 and
+5bdd49e), after the regs run gained a STATUS clear sweep that catches the
+one mutant of the repaired register port that the bench had missed:
+revision A, revision B and the grade each gave SIGNOFF PASS, and revision C
+failed on its pending 'tool:' row alone (the RTL comparison), with 30
+checks passing.
 Releases 1.0 (a0c47f9), 1.1 (58ee972) and 1.2 (2f50f77) stay as they were
-and carry the four faults below; release 1.3 is not declared, since no
-clean `make release` has run on the repaired design.
+and carry the four faults below. Release 1.3 is not declared: no clean
+`make release` from a fresh checkout has run on the repaired design, and
+revision C cannot pass the release bars while its 'tool:' row is open.
 
 The repair, in the RTL that all four configurations share:
 
@@ -48,7 +55,8 @@ What stands (figures from run r24 at the commits it names):
 
 - CI rebuilds revisions A, B and C with their routed DEF and GDS equal to run
   r24's (`make check-digests`), and the grade, with every own check of
-  the list under Using the repository. CI on a clean clone of 25c2a42 passed, with the grade's routed DEF byte for byte the development build's.
+  the list under Using the repository. CI on a clean clone of 8b62714
+  passed (run r25).
 - The four-state check runs on the RTL of all four configurations, and the
   proofs `status_bits`, `read_order`, `buffer_bound` and `port_reset` run in
   CI, each with a copy that must fail.
@@ -77,8 +85,8 @@ What revision C is (run r24, on revision B's database of the same run):
   the ports cannot time.
 - Every net that gained a pin stays within the fanout limit of 8; no spare
   inverter pair was needed as a repeater, and hold on the new scan links is
-  met by routing (0.192 ns). The stricter antenna deck has not been run on
-  this GDS.
+  met by routing (0.192 ns). The stricter antenna deck finds no violation
+  in this GDS (run r25), nor in those of revisions A and B and the grade.
 
 Open items in `signoff/pending`, each with its figure and cause:
 
@@ -95,19 +103,14 @@ Open items in `signoff/pending`, each with its figure and cause:
   interpolator product registers by tap and bit, and sign-off's reading of
   the RTL by a flat index, so the RTL comparison pairs them itself, and it
   does so only with some draws of its sampled points (run r22). On the
-  layouts of run r24 its default draw pairs them in revision A and the
-  grade and leaves them unpaired in revision C, which then fails on 509
-  registers. The flow does not rename them to the names that the check
-  reads (that made the grade's netlist pass in run r22). `make eco-c-equiv`
-  proves revision C's layout equal to its RTL, the product registers
-  included, and stands in. Under the release bars an open item fails, so
-  revision C gets no SIGNOFF PASS until this row closes.
-- `che_133:mutants:all` and `che_b:mutants:all`: the mutant checks of the
-  grade and of revision B catch 25 of 30 (83.3%, bar 85%). Mutant 4 of the new draw, which performs a finished access again
-  while the forwarded request is still high, is not equivalent and no bench
-  case catches it yet (a STATUS clear that meets a new event in those clk
-  cycles would); the proof of the lost reset of `pair_offset0` (mutant 13 or
-  14) ran out of time in these runs. Revision A's run passes at 26 of 30.
+  layouts of run r24 its default draw pairs them in revisions A and B and
+  the grade and leaves them unpaired in revision C, which then fails on 509
+  registers; tried again in run r25 with the installed signoff 1.6d, it
+  gave the same 509. The flow does not rename them to the names that the
+  check reads (that made the grade's netlist pass in run r22). `make
+  eco-c-equiv` proves revision C's layout equal to its RTL, the product
+  registers included, and stands in. Under the release bars an open item
+  fails, so revision C gets no SIGNOFF PASS until this row closes.
 - `grade_register_spread`: the grade's clk registers spread over 0.299 ns
   routed by the project's own measure (0.155 ns on the tree's estimate), over
   the plan's 0.20 ns (revision A: 0.297 ns). Four attempts in run r20 did
@@ -118,8 +121,9 @@ same cycle; the proofs `status_bits` (STATUS[4:0], in CI, with a copy whose
 clear wins failing) and `impulse_bits` (STATUS[5]) take that rule on the
 register file. The mutant scores move between runs by one mutant, whose
 proof inside the sign-off command is cut by its time limit in some runs
-(verification document, Mutant survivors). The stricter antenna deck has
-not run on the layouts of run r24.
+(verification document, Mutant survivors). The regs run's clear sweep
+catches a port that performs a served access again with one clk cycle of
+margin: a repeat that ended one cycle sooner would pass it.
 
 The RTL of revision A was frozen at fe84d40 and changed twice after that,
 for writes across an abandon (b839c01) and for the register-port repair
@@ -129,42 +133,41 @@ is frozen at e624d4f.
 ## Targets and results
 
 Figures come from sign-off's runs with the release bars on the layouts of
-run r24 at commit 25c2a42 ("s"), from a run of some of its checks that
-recorded figures ("r"), and from the flow's last timing ("f"), unless a row
-names another source.
+run r24 in run r25 ("s", commits 8b62714 and 5bdd49e), and from the flow's
+last timing in run r24 ("f"), unless a row names another source.
 
 | target | specification | revision A | revision B | revision C | grade che_133 | source |
 |---|---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | mutants fail (25 of 30); RTL comparison unfinished | not run (RTL comparison fails with the default draw, 'tool:') | SIGNOFF FAIL (mutants) | r24 |
-| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.183 ns s, +0.165 ns f | +0.182 ns r, +0.165 ns f | +0.182 ns r, +0.164 ns f | 7.5 ns: +0.265 ns s, +0.237 ns f | r24 |
-| hold, every corner | slack >= 0 | +0.082 ns s (fast corner) | +0.082 ns r | +0.082 ns r | +0.084 ns s (fast corner) | r24 |
-| shift mode, setup and recovery at slow corner | slack >= 0 | +0.949 ns s | not run | not run | +1.114 ns s | r24 |
+| sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF FAIL on the RTL comparison alone (pending, 'tool:'), 30 checks passing | SIGNOFF PASS (31 checks) | r25 |
+| main clock, setup at slow corner | 8.0 ns, slack >= 0 | +0.183 ns s, +0.165 ns f | +0.182 ns s, +0.165 ns f | +0.182 ns s, +0.164 ns f | 7.5 ns: +0.265 ns s, +0.237 ns f | r25, r24 |
+| hold, every corner | slack >= 0 | +0.082 ns s (fast corner) | +0.082 ns s | +0.082 ns s | +0.084 ns s (fast corner) | r25 |
+| shift mode, setup and recovery at slow corner | slack >= 0 | +0.949 ns s | +0.941 ns s | +0.941 ns s | +1.114 ns s | r25 |
 | paths through the new logic | slack >= 0 | - | - | setup +0.854 ns f (slow), hold +0.192 ns f (fast, a new scan link) | - | r24, `make eco-c` |
 | arbiter loops, slow corner | closed, no cycle added | 0.601 to 0.661 ns f | 0.595 to 0.661 ns f, no register added | not touched | +0.095 ns at worst at the global route | r24 |
-| clock skew and port skew | sign-off's limits (port skew 0.5 ns) | 0.288 ns and 0.188 ns s | not run | not run | 0.300 ns and 0.187 ns s | r24 |
+| clock skew and port skew | sign-off's limits (port skew 0.5 ns) | 0.288 ns and 0.188 ns s | 0.288 ns and 0.188 ns s | 0.288 ns and 0.188 ns s | 0.300 ns and 0.187 ns s | r25 |
 | macro clock lead | 0.4 to 0.8 ns before the registers | 0.64 ns at the slow corner, routed | clock tree frozen | clock tree frozen, two sinks added | 0.66 ns, routed (lane 2 bank 0 aimed at 0.35 ns) | r24, `make clock-report` |
 | register clock spread, slow corner | - | 0.297 ns routed (0.141 ns after the tree) | clock tree frozen | clock tree frozen | 0.299 ns routed (0.155 ns after the tree), open | r24, `make clock-report` |
 | pins | release 1.2's, kept | taken from `flow/pins.txt` | frozen against A | frozen against B | frozen against C | r24, `make check-grade-pins` |
 | pin nets | <= 100 um and 30 fF, one cell besides diodes | 29.6 um and 21.24 fF at most (`reg_clk`) | `make port-nets` in CI | `make port-nets` in CI | `make port-nets` in CI | CI |
 | timing models against the routed block | within 25 ps of optimism | +1.8 ps at most, every port and corner | - | - | - | CI, `make compare-views` |
 | antenna figures in the LEF | on every signal pin | 376 of 376 pins | 376 of 376 pins | 376 of 376 pins | 376 of 376 pins | CI, `make check-views` |
-| stricter antenna deck | listed | not run on r24 (0 violations on release 1.2's layouts) | not run on r24 | not run on r24 | not run on r24 (0 violations on run r23's GDS) | r16, r18, r23 |
+| stricter antenna deck | listed | 0 violations | 0 violations | 0 violations | 0 violations | r25, `make antenna-strict` |
 | spare cells | about 1% of the instances | 1,074 spares and 358 tie cells in 179 groups (1.0%) | the same, unused | 12 used, 1,062 left | 1,074 in 179 groups | r24 |
 | cells added, removed, resized, moved | metal-only: 0 | - | 111, 40, 0, 0 (151 of 200) | 0, 0, 0, 0; 12 spares, 39 nets routed again | - (laid out again) | r24 |
 | masks that change | Metal1 to Metal5, Via1 to Via4 only | - | base layers (cells added) | Metal2 to Metal5, Via1 to Via4 | - (laid out again) | r24, `make masks` |
 | nets that gained a pin | fanout <= 8 | - | - | 18 existing nets, largest 8 loads | - | r24, `make eco-c` |
 | global-route overflow | none before detailed routing | 2,930 tracks on 2,098 gcell edges (pending) | incremental route only | incremental route only | 2,992 tracks (pending) | r24 |
 | router DRC, antennas, opens, unrouted nets | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | r24 |
-| sign-off DRC and LVS | clean | 0 violations (density and extra rules not run), LVS pass | not run | not run | 0 violations (density and extra rules not run), LVS pass | r24 |
-| static IR drop | <= 3% per rail | 0.19% (2.32 mV) | not run | not run | 0.25% (2.95 mV) | r24 |
-| power on the workload | - | 156.22 mW | 159.39 mW r | 159.41 mW r | 170.38 mW at 7.5 ns | r24 |
+| sign-off DRC and LVS | clean | 0 violations (density and extra rules not run), LVS pass | 0 violations (the same rules), LVS pass | 0 violations (the same rules), LVS pass | 0 violations (density and extra rules not run), LVS pass | r25 |
+| static IR drop | <= 3% per rail | 0.19% (2.32 mV) | 0.19% (2.34 mV) | 0.19% (2.34 mV) | 0.25% (2.95 mV) | r25 |
+| power on the workload | - | 156.22 mW | 159.39 mW | 159.41 mW | 170.38 mW at 7.5 ns | r25 |
 | throughput | >= 1.999 carriers per cycle | 1.9999 | 1.9999 | 1.9999 | 1.9999 | bench, workload run |
 | latency L0 | <= 16 cycles | 10 (9 for even Dx) | 10 | 10 | 10 | bench, workload run |
 | literal worst estimate latency | listed where it passes 16 | 17 at SP3_2 (pending `latency_literal`) | 17 | 17 | 17 | bench, workload run |
 | outline | 2:1, <= 6,887,000 um2 | 3,695.52 x 1,863.54 um, 6,886,749 um2 | frozen | frozen | the same, pins and outline frozen against revision C | r24 |
-| cells | <= 200,000 | 117,581 synthesized, 141,611 placed | 117,550 synthesized r | 117,140 synthesized (RTL) r | 117,996 synthesized, 139,734 placed | r24 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% | not run | not run | 83.3% and 90% | r24 |
-| coverage | 90% lines and branches | 99.83% lines, 99.00% branches | not run | not run | 99.83% lines, 99.02% branches | r24 |
+| cells | <= 200,000 | 117,581 synthesized, 141,611 placed | 117,549 synthesized, 141,682 placed | 117,140 synthesized (RTL), 141,682 placed | 117,996 synthesized, 139,734 placed | r25 |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 90% | 86.7% and 90% | 90% and 90% | 90% and 90% | r25 |
+| coverage | 90% lines and branches | 99.83% lines, 99.00% branches | 99.83% lines, 99.01% branches | 99.83% lines, 99.02% branches | 99.83% lines, 99.02% branches | r25 |
 | equivalence with the RTL | proved | proved (`make equiv`) | proved (`make eco-equiv`) | proved (`make eco-c-equiv`) | proved (`make GRADE=che_133 equiv`) | CI |
 | register port under rst_n at any point of a reg_clk cycle | interface, Where requests meet and Resets | proved on the register file (`port_reset`); a copy with the asynchronous clear fails | same RTL | same RTL | same RTL | CI, `make formal-quick` |
 | scan shift, 16 chains | every chain shifts | pass on the routed netlist | pass (chain 2 now 808 flops) | pass (chain 2 now 810 flops); chain 15 held to reg_clk flops | pass | CI |
